@@ -1,0 +1,510 @@
+.. =====================================================================
+.. specification.rst   Antigorite-DACE block specification
+.. =====================================================================
+
+=====================================
+Antigorite-DACE channel estimator
+=====================================
+
+1 The design
+============
+
+Antigorite-DACE is the decision-aided DMRS channel estimator of the handset
+modem. It serves two 100 MHz carriers with four receive antennas each and up to
+four layers (DMRS ports 0 to 3, configuration type 1, one front-loaded symbol).
+The block has two levels. The top, ``dace_top``, holds eight instances of one
+hardened partition, ``dace_part``, and its own logic. Partition ``u_part<p>``
+serves antenna ``a`` of carrier ``c``, with ``p = 4c + a``.
+
+Every partition descrambles the DMRS of its antenna, despreads the frequency
+cover into least-squares (LS) estimates per port, smooths them with a
+real-coefficient FIR over frequency and interpolates them to every subcarrier.
+On refinement passes it also correlates the received grid with the soft symbols
+that the remodulator returns. The top accumulates each carrier's 4x4 Gram
+matrix of the soft symbols, factors it once per window and broadcasts the
+factored inverse to the carrier's four partitions, which solve for a
+data-aided estimate and combine it with the DMRS estimate. Estimates leave on
+the east edge beside the delayed grid, at a latency of exactly 352 cycles.
+
+The kit is ASAP7 with the RVT and LVT libraries only. The SRAMs are the kit's
+``fakeram_256x128`` and ``fakeram7_64x256``, which have a typical view only, so
+every timing figure that involves them is an estimate.
+
+The bit-exact reference model (``model/dace_model.py``) is part of this
+specification. Where the text below leaves an order of operations open, the
+model decides.
+
+2 Stream format
+===============
+
+2.1 Slot, pass and window
+-------------------------
+
+A carrier has 273 PRBs (3,276 subcarriers at 30 kHz) and a slot has 14
+symbols. The grid buffer sends a slot as three passes. Pass 0 uses the DMRS
+alone. Passes 1 and 2 are refinement passes, on which soft symbols also arrive.
+
+A pass is 22,932 consecutive cycles, numbered by the sample index ``n`` from
+0. Each cycle carries two resource elements (REs), on lane 0 and lane 1. The
+pass is cut into windows of 2 PRBs by 14 symbols, sent symbol by symbol. The
+window, symbol and RE pair of sample ``n`` are given in the following table.
+
+============================  ======================  ==========================
+Quantity                      Windows 0 to 135        Window 136 (half window)
+============================  ======================  ==========================
+window ``w``                  ``n div 168``           ``136`` for ``n >= 22,848``
+offset ``u`` in the window    ``n - 168 w``           ``n - 22,848``
+cycles a symbol               12                      6
+symbol ``l``                  ``u div 12``            ``u div 6``
+RE pair ``j``                 ``u mod 12``            ``u mod 6``
+subcarrier of lane 0, ``k0``  ``24 w + 2 j``          ``24 w + 2 j``
+subcarrier of lane 1          ``k0 + 1``              ``k0 + 1``
+============================  ======================  ==========================
+
+A full window takes 168 cycles and the half window 84. The three passes and
+one latency take 3 x 22,932 + 352 = 69,148 cycles of the slot's 69,300
+(77 us at 900 MHz), which leaves 152 cycles for gaps between passes.
+
+2.2 Start of pass
+-----------------
+
+Both input streams carry a start-of-pass flag (``sop``) and the pass number
+(``pass``) beside ``valid``. A pass starts on a cycle with ``valid`` and
+``sop`` both high, and the block then takes exactly the next 22,932 cycles,
+that one included, as the pass. ``valid`` and ``sop`` are not looked at again
+until the pass ends, so a gap inside a pass is a protocol error that the block
+does not detect. The cycle after the last sample of a pass can start the next
+pass, and gaps of any length are allowed between passes.
+
+A grid pass with ``pass = 0`` is a DMRS-only pass, and any other value is a
+refinement pass. The soft stream carries refinement passes only; a soft ``sop``
+with ``pass = 0`` is ignored. The soft samples of window ``w`` of pass ``p``
+must arrive at the north ports between 8 and 500 cycles (the lead) before the
+grid samples of the same window and pass arrive at the west ports.
+
+After a core reset the block ignores both streams until their next ``sop``,
+so a pass that was cut by the reset is dropped as a whole and the stream
+counters stay aligned (section 3.2).
+
+2.3 Number formats
+------------------
+
+Every quantity is a two's-complement integer. A complex value has its real
+part (I) in the low half of its field and the imaginary part (Q) in the high
+half. The following operators are used below.
+
+=================  ========================================================
+Operator           Meaning
+=================  ========================================================
+``rnd(x, s)``      ``floor((x + 2^(s-1)) / 2^s)`` for ``s >= 1``; ``x`` for ``s = 0``
+``asr(x, s)``      ``floor(x / 2^s)``
+``sat(x, b)``      ``x`` clamped to ``[-2^(b-1), 2^(b-1) - 1]``
+``bitlen(x)``      number of bits of ``x >= 0`` (``bitlen(0) = 0``)
+``conj(z)``        complex conjugate
+=================  ========================================================
+
+A complex operator applies to I and Q alike. Grid REs are 16-bit complex.
+Soft symbols are 6-bit complex (I in bits 5:0, Q in bits 11:6).
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks and modes
+--------------------
+
+The block has two clocks and two modes, listed in the following table.
+
+==========  ==========  ==========================================================
+Item        Name        Value
+==========  ==========  ==========================================================
+Core clock  ``clk``     1.111 ns (900 MHz) in ``func``, 10.0 ns in ``shift``
+APB clock   ``pclk``    6.666 ns (150 MHz) in ``func``, 10.0 ns in ``shift``, asynchronous to ``clk``
+Core reset  ``rst_n``   active low, asserted asynchronously, released through a synchronizer
+APB reset   ``presetn`` active low, as above, in the ``pclk`` domain
+Functional  ``func``    ``scan_en`` = 0
+Scan shift  ``shift``   ``scan_en`` = 1, both clocks at 100 MHz
+==========  ==========  ==========================================================
+
+Partitions have ``clk`` only. The APB slave and its crossing into ``clk`` stay
+at the top. Only the reset synchronizers hold flops with an asynchronous reset.
+Every other flop has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous reset.
+
+3.2 Core reset
+--------------
+
+The core reset is synchronized at the top by two flops and then registered
+twice more before use: inside each partition, and in the top's south band for
+the top's own logic. Every ``clk`` flop of both levels therefore leaves reset
+on one edge. Call ``K`` the first rising edge of ``clk`` at which the
+synchronizer's first stage samples ``rst_n`` high. The end of reset is edge
+``K + 4``: it is the first edge at which a port register takes a sample, so a
+``sop`` at the west or north ports is accepted at ``K + 4`` and ignored at
+``K + 3``.
+
+A core reset alone has the following effects.
+
+* Both streams are dropped until their next ``sop``. Outputs on the east ports
+  are low in ``valid`` from the first edge of reset until the first sample of
+  the next accepted pass leaves, 352 cycles after it arrived.
+* The configuration returns to its defaults (section 8).
+* The inverse queue, the skew buffers' pass tags and every counter are
+  cleared. SRAM contents are left as they are and never read before they are
+  written again.
+* Every clock gate is held open while reset is asserted, so that every flop
+  behind it sees the edges that its synchronous reset needs.
+
+3.3 APB reset
+-------------
+
+``presetn`` is synchronized in the ``pclk`` domain in the same way. An APB
+reset alone resets the APB slave and its side of the crossing only. The
+configuration, which lives in the core domain, keeps its values. An access
+that was crossing into the core when the APB reset began either takes effect
+in full or not at all; it takes effect when the core had sampled the request
+before the reset began. The access itself is abandoned and gets no response.
+While the APB domain is in reset ``apb_pready`` is low.
+
+4 Signal processing
+===================
+
+This section defines every result bit-exactly. Indices ``q`` count LS positions
+within a pass, and ``P = 819`` is their number (136 x 6 + 3).
+
+4.1 DMRS reference
+------------------
+
+The reference is the type-1 DMRS of 3GPP TS 38.211, section 7.4.1.1, on symbol
+``l0`` of every window: ``l0 = 2``, or 3 when ``DMRS_CFG.POS3`` is set (the
+type A position). The first DMRS pair of a pass is therefore at least 24 cycles
+after its ``sop``. The Gold sequence ``c(i)``
+of TS 38.211, section 5.2.1, is initialized at every accepted grid ``sop`` with
+
+``c_init = (2^17 (14 n_s + l0 + 1)(2 N_ID + 1) + 2 N_ID + n_SCID) mod 2^31``
+
+from the configuration in force for that pass. The first subcarrier of the
+carrier is common resource block 0, subcarrier 0. RE pair ``j`` of window
+``w`` uses the QPSK symbol ``m = 12 w + j`` for both lanes, that is the bits
+``a = c(2m)`` and ``b = c(2m + 1)``.
+
+4.2 Descrambling
+----------------
+
+On symbol ``l0`` each lane's RE ``y`` is multiplied by the conjugate reference
+scaled by the square root of two. With ``sa = 1 - 2a`` and ``sb = 1 - 2b``:
+
+``zI = sa yI + sb yQ``,  ``zQ = sa yQ - sb yI``  (17 bits).
+
+4.3 Frequency cover despreading
+-------------------------------
+
+Lane 0 carries CDM group 0 (ports 0 and 1) and lane 1 carries CDM group 1
+(ports 2 and 3). Pairs ``j = 2i`` and ``j = 2i + 1`` of window ``w`` form LS
+position ``q = 6 w + i``. With ``zg0`` and ``zg1`` the descrambled values of lane
+``g`` at ``j = 2i`` and ``j = 2i + 1``:
+
+``LS_2g[q] = sat(rnd(zg0 + zg1, 2), 16)``,  ``LS_2g+1[q] = sat(rnd(zg0 - zg1, 2), 16)``.
+
+4.4 FIR smoothing
+-----------------
+
+With ``T = FIR_TAPS`` taps, ``o = T div 2`` and the signed 12-bit
+coefficients ``h_t`` of ``FIR_COEF``:
+
+``F_p[q] = sat(rnd(sum_t h_t LS_p[clamp(q + t - o, 0, P - 1)], 11), 16)``.
+
+Positions beyond either end of the pass repeat the edge estimate, so the gain
+holds at the band edges, and no pass takes values from another. The FIR looks
+``T - 1 - o`` positions ahead (2 at six taps), all of which lie in the first
+pairs of the next window's DMRS symbol. Coefficients that sum to 2,896
+(2^11 times the square root of two) give unit gain.
+
+4.5 Interpolation
+-----------------
+
+The estimate of port ``p`` on subcarrier ``k`` of the pass, with ``q = k div 4``
+and ``f = k mod 4``, weighs the two nearest positions (index clamped to
+``[0, P - 1]``) as listed in the following table.
+
+=====  ========================================
+``f``  ``I_p(k)``
+=====  ========================================
+0      ``rnd(3 F_p[q-1] + 5 F_p[q], 3)``
+1      ``rnd(1 F_p[q-1] + 7 F_p[q], 3)``
+2      ``rnd(7 F_p[q] + 1 F_p[q+1], 3)``
+3      ``rnd(5 F_p[q] + 3 F_p[q+1], 3)``
+=====  ========================================
+
+4.6 Correlation
+---------------
+
+On a refinement pass, for each window ``w`` and layer ``l``, with ``x_l`` the
+soft symbol of that layer on the same sample and lane as the RE ``y``:
+
+``t = y conj(x_l)``:  ``tI = yI xI + yQ xQ``,  ``tQ = yQ xI - yI xQ``,
+
+``C_l[w] = sum over the window's samples and both lanes of rnd(t, 3)``.
+
+Each term is at most 2^18 in magnitude after rounding, so 168 cycles of two
+lanes stay under 2^27 and the 28-bit accumulator cannot wrap. Every sample of
+the window counts, the DMRS symbol included.
+
+4.7 Gram matrix
+---------------
+
+For each carrier and window, over both lanes of every sample:
+
+``G_ab[w] = sum conj(x_a) x_b`` for ``a <= b``,
+
+exactly (diagonal at most 688,128; every part fits 22 bits). ``G_ba`` is
+``conj(G_ab)``.
+
+4.8 Factored inverse
+--------------------
+
+Per window the top computes the LDL factors of the normalized Gram matrix.
+
+1. ``s = max(0, bitlen(max_a G_aa) - 15)``, and ``A_ab = asr(G_ab, s)`` for
+   every part, so that every diagonal entry is below 2^15. ``A_ab`` for
+   ``a > b`` is ``conj(A_ba)``.
+2. For ``j = 0`` to 3, with ``L`` in Q14 (18 bits) and ``W`` the unscaled
+   column (17 bits):
+
+   * ``d_j = A_jj - rnd(sum_(k<j) (W_jkI L_jkI + W_jkQ L_jkQ), 14)``
+   * ``ok_j = (d_j >= PIVOT_MIN)``, from ``INV_PIVOT_MIN`` (default 64).
+   * If ``ok_j``: ``e_j = bitlen(d_j)``, ``dn = d_j 2^(16 - e_j)`` and
+     ``r_j = min(floor(2^31 / dn), 65,535)``. Otherwise ``e_j = r_j = 0``.
+   * For ``i > j``: ``W_ij = sat(A_ij - rnd(sum_(k<j) W_ik conj(L_jk), 14), 17)``
+     and ``L_ij = sat(rnd(W_ij r_j, e_j + 1), 18)`` if ``ok_j``, else 0.
+
+   The complex product is ``W conj(L) = (WI LI + WQ LQ) + j (WQ LI - WI LQ)``.
+   ``r_j 2^(-15 - e_j)`` approximates ``1 / d_j``.
+
+The broadcast carries ``L_10, L_20, L_30, L_21, L_31, L_32``, ``r_0..3``,
+``e_0..3``, ``s`` and ``ok_0..3``. A layer whose pivot is under the minimum (a
+layer that is absent in a two-layer slot, or one whose soft symbols all round
+to zero) is flagged, gets a zero reciprocal and a zero column of ``L``, and
+the other layers are solved without it.
+
+4.9 Joint solve
+---------------
+
+For each window of a refinement pass with a valid broadcast, and for each
+partition (``C`` is its own correlation):
+
+1. ``c_l = rnd(C_l, 8)``.
+2. Forward: ``u_0 = c_0``, ``u_i = sat(c_i - rnd(sum_(k<i) L_ik u_k, 14), 24)``.
+3. Scale: ``v_i = sat(rnd(u_i r_i, 7 + e_i), 24)`` if ``ok_i``, else 0.
+4. Back: ``h_3 = v_3``, ``h_i = sat(v_i - rnd(sum_(k>i) conj(L_ki) h_k, 14), 24)``
+   for ``i = 2, 1, 0``.
+5. Data estimate: ``D_i = sat(rnd(h_i AMP, s), 16)``, with ``AMP`` from
+   ``SOFT_AMP`` (the soft symbol's amplitude, default 23).
+
+The complex products are ``L u = (LI uI - LQ uQ) + j (LI uQ + LQ uI)`` and
+``conj(L) h = (LI hI + LQ hQ) + j (LI hQ - LQ hI)``.
+
+4.10 Combination
+----------------
+
+The estimate of layer ``l`` on subcarrier ``k`` is
+
+* ``E_l(k) = sat(rnd((8 - wgt) I_l(k) + wgt D_l, 3), 16)`` on a refinement
+  pass when the window's broadcast was received with ``ok_l`` set, with
+  ``wgt = min(COMB.WEIGHT, 8)``;
+* ``E_l(k) = I_l(k)`` otherwise, and the beat is then flagged
+  ``est_out_dmrs_only``.
+
+5 Partition
+===========
+
+5.1 Units
+---------
+
+The partition pipeline is listed below in data-flow order. Cell figures are
+planning estimates that the first synthesis replaces (runs/).
+
+=================  ==============================================================  ======
+Unit               Function                                                        Cells
+=================  ==============================================================  ======
+``part_ingress``   west port registers, pass, window, symbol and pair counters      1,200
+``dmrs_gen``       Gold sequence with the 1,600-step advance as a fixed XOR map      900
+``dmrs_descramble``  multiply the DMRS REs by the conjugate reference                  600
+``occ_despread``   frequency cover despreading into LS estimates                     900
+``est_fir``        ``FIR_TAPS``-tap FIR over frequency and interpolation            8,000
+``grid_delay``     grid delay line on one 256x128 SRAM                              1,500
+``soft_skew``      soft-symbol skew buffers on two 256x128 SRAMs                    1,500
+``corr``           two-lane correlator, 32 multipliers of 16 x 6 bits               8,000
+``joint_solve``    forward and back substitution with the broadcast factors         3,000
+``est_bank``       combination and the ping-pong estimate banks on two 64x256 SRAMs  1,200
+``part_egress``    east port registers, grid and estimate stream alignment           700
+``part_cfg``       configuration registers and their per-pass copy                   500
+=================  ==============================================================  ======
+
+5.2 Schedule
+------------
+
+Every step after the ingress runs at a fixed cycle relative to ``T0``, the
+edge at which the partition's ingress register takes the first sample of
+window ``w``. This keeps the latency identical in every pass, window and
+partition. The fixed points are listed below.
+
+=====================================================  ================
+Event                                                  Cycle
+=====================================================  ================
+first sample of window ``w`` taken by the ingress      ``T0``
+broadcast beats 0 to 3 taken at the partition's pins   ``T0 + 288`` to ``T0 + 291``
+estimate words of window ``w`` written (12 cycles)     ``T0 + 328`` to ``T0 + 339``
+first grid and estimate beat taken by the egress       ``T0 + 350``
+=====================================================  ================
+
+The grid leaves the egress exactly 350 cycles after the ingress took it, and
+the top adds one register on each side, so the latency from the west ports
+to the east ports is 352 cycles.
+
+5.3 Skew buffers
+----------------
+
+The soft samples are written in arrival order into a ring of 512 samples per
+lane, and the write position carries on across passes. At each soft ``sop``
+the partition records the pass number and the ring position in a tag. At a
+grid ``sop`` of a refinement pass the correlator reads from the ring position
+of the tag with the same pass number. With a lead of at most 500 cycles a
+sample is read before the ring comes round to it again.
+
+A single-port SRAM cannot read and write in one cycle, so each word holds two
+samples (96 bits) and write and read cycles alternate on a free-running
+parity. A completed word waits in a 96-bit holding register for the next write
+cycle.
+
+5.4 Grid delay line
+-------------------
+
+The grid delay line delays the RE pairs by a fixed number of cycles, not
+samples: every cycle is written, valid or not, two cycles to a word, on a
+free-running parity. The egress rebuilds ``valid``, ``sop`` and ``pass`` from the
+ingress's record of each accepted ``sop``. Gaps between passes, of odd or even
+length, therefore change neither the delay nor the port schedule of the SRAM.
+
+5.5 Estimate banks
+------------------
+
+Window ``w`` is written to bank ``b = N mod 2``, where ``N`` counts every window
+that the partition has processed since reset, across passes, so that the half
+window and the next pass's window 0 fall in different banks. Within a bank the
+window takes 12 words at ``12 ((N div 2) mod 5)``. Word ``3 l + t`` holds layer
+``l``, subcarriers ``8 t`` to ``8 t + 7`` of the window, eight 32-bit values from
+the lowest subcarrier up. The half window uses words ``3 l`` and the low half
+of ``3 l + 1``.
+
+A bank is written at ``T0 + 328`` to ``T0 + 339`` of its window and read from
+``T0 + 346`` to ``T0 + 398``. Window ``w`` is read while window ``w + 1`` is written
+in the other bank. The next write to the same bank, of window ``w + 2``, starts
+at least 84 + 168 + 328 cycles after ``T0``, after the last read, so the two
+never meet on one port.
+
+6 Top
+=====
+
+6.1 Units
+---------
+
+The top's own logic is listed below.
+
+=================  ===================================================================  ======
+Unit               Function                                                             Cells
+=================  ===================================================================  ======
+``grid_port``      west port registers for eight partitions                             1,500
+``out_port``       east port registers for eight partitions                             3,000
+``soft_port``      north port registers and fan-out of soft symbols to each carrier      800
+``gram_acc`` (x2)  Gram accumulation of one carrier, two lanes a cycle                   2,500
+``gram_inv`` (x2)  normalization, LDL and reciprocal of one carrier, one Gram holding    3,200
+                   register
+``inv_bcast``      queue of four factored inverses per carrier and the broadcast         3,000
+``apb_regs``       APB slave in ``pclk``, holding no configuration                          500
+``cfg_cdc``        request and acknowledge crossing of every access                          400
+``cfg_bus``        core-domain register file and configuration bus to the partitions        400
+=================  ===================================================================  ======
+
+6.2 Port registers
+------------------
+
+The grid path has one register stage at the top (``grid_port``), and the soft
+path two (``soft_port``: the port register and a fan-out register), so at a
+partition's pins the soft lead is 7 to 499 cycles. Every east output has one
+register stage at the top (``out_port``). The broadcast leaves ``inv_bcast``'s
+output register, beat 0 at edge ``E + 288``, where ``E`` is the edge at which
+``grid_port`` takes the window's first sample, and the partition takes it at
+``E + 289``, which is its ``T0 + 288``.
+
+6.3 Inverse timing and queue depth
+----------------------------------
+
+A Gram matrix closes 4 cycles after the last soft sample of its window. The
+factorization takes at most 100 cycles. A Gram that closes while the previous
+one is still being factored waits in the holding register, which happens
+only for the half window, 84 cycles after window 135.
+
+The inverse of window ``w`` is sent at its slot, 284 cycles after the first
+grid sample of the window was taken by the west port register. With a lead of
+500 cycles the inverse of window 133 waits from ``H - 722`` until its slot at
+``H - 220``, where ``H`` is the first grid sample of the half window, while those
+of windows 134, 135 and 136 are finished at ``H - 554``, ``H - 386`` and
+``H - 276``. Four inverses are then held at once, so the queue has four entries
+per carrier.
+
+At each slot the queue's head is sent when its pass and window match the grid
+window. A head from an earlier window of the same pass is dropped first. At a
+grid ``sop`` every entry of another pass is dropped. When no entry matches, the
+partitions get no broadcast and keep the DMRS estimate, and ``STATUS.LATE``
+counts the event on a refinement pass. A new inverse that finds the queue full
+is dropped and counted in ``STATUS.DROPPED``.
+
+7 Latency budget
+================
+
+The budget below covers the refinement path, which is the longest. Cycles
+count from the edge at which the top's west register takes the first RE of
+window ``w``.
+
+======================================================  ======  =======
+Step                                                    Cycles  Ends at
+======================================================  ======  =======
+top west register, partition ingress                    1       1
+window streamed                                         168     169
+correlator close (adder drain)                          4       173
+inverse, queued for its slot                            111     284
+broadcast (register, M7 flight, register, four beats)   7       291
+joint solve                                             38      329
+estimate bank write (12 words)                          12      341
+bank read, egress                                       10      351
+top east register                                       1       352
+======================================================  ======  =======
+
+8 Configuration
+===============
+
+The configuration has one copy, in the core domain (``cfg_bus`` holds the
+readable registers and ``part_cfg`` in each partition a copy that the same
+write updates). Each partition takes the values that a pass uses into a
+working copy at the pass's ``sop``, so a write during a pass applies from the
+next pass on. The register map is in the interface description.
+
+9 Test and clock gating
+=======================
+
+Every flop except the reset synchronizers is a scan flop, in chains of at most
+1,000 flops that never mix clocks. Each partition has 8 chains and the top 7,
+one of them in ``pclk``. Clock gates are ASAP7 ICG cells behind the
+``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
+
+The gates and their enables are listed below. Every gate is also held open
+while the core reset is asserted.
+
+==================================  ==========================================================
+Gated logic                         Enable
+==================================  ==========================================================
+soft path (north registers, skew    soft ``valid`` or a pass in progress, and until the holding
+buffer writes, Gram, inverse)       registers, Gram units and inverters are empty
+correlator, skew-buffer reads       grid refinement pass in progress, and the adder drain
+FIR                                 grid pass in progress, and until its pipeline is empty
+==================================  ==========================================================

@@ -1,0 +1,32 @@
+// =====================================================================
+// sram_256x128.sv   256x128 single-port SRAM with output register
+// =====================================================================
+
+// A request presented in cycle c is taken by the macro at the end of
+// cycle c; its read data shows on rdata in cycle c + 2.
+module sram_256x128 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  logic [127:0] macro_rdata;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // Output register beside the macro
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+endmodule

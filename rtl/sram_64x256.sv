@@ -1,0 +1,32 @@
+// =====================================================================
+// sram_64x256.sv   64x256 single-port SRAM with output register
+// =====================================================================
+
+// A request presented in cycle c is taken by the macro at the end of
+// cycle c; its read data shows on rdata in cycle c + 2.
+module sram_64x256 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
+  input  logic [255:0] wdata,
+  output logic [255:0] rdata
+);
+
+  logic [255:0] macro_rdata;
+
+  fakeram7_64x256 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // Output register beside the macro
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+endmodule
