@@ -193,7 +193,7 @@ carrier is common resource block 0, subcarrier 0. RE pair ``j`` of window
 On symbol ``l0`` each lane's RE ``y`` is multiplied by the conjugate reference
 scaled by the square root of two. With ``sa = 1 - 2a`` and ``sb = 1 - 2b``:
 
-``zI = sa yI + sb yQ``,  ``zQ = sa yQ - sb yI``  (17 bits).
+``zI = sa yI + sb yQ``,  ``zQ = sa yQ - sb yI``  (18 bits, since ``-2^15 - 2^15`` needs one more).
 
 4.3 Frequency cover despreading
 -------------------------------
@@ -222,9 +222,11 @@ pairs of the next window's DMRS symbol. Coefficients that sum to 2,896
 4.5 Interpolation
 -----------------
 
-The estimate of port ``p`` on subcarrier ``k`` of the pass, with ``q = k div 4``
-and ``f = k mod 4``, weighs the two nearest positions (index clamped to
-``[0, P - 1]``) as listed in the following table.
+The estimate of port ``p`` on subcarrier ``k`` of the pass weighs the two
+nearest positions (indices clamped to ``[0, P - 1]``) as listed in the
+following table, with ``q = k div 4`` and ``f = k mod 4`` for an odd tap count.
+An even tap count centres ``F_p[q]`` half a position early, so it uses
+``q = (k + 2) div 4`` and ``f = (k + 2) mod 4``.
 
 =====  ========================================
 ``f``  ``I_p(k)``
@@ -256,7 +258,7 @@ For each carrier and window, over both lanes of every sample:
 
 ``G_ab[w] = sum conj(x_a) x_b`` for ``a <= b``,
 
-exactly (diagonal at most 688,128; every part fits 22 bits). ``G_ba`` is
+exactly (diagonal at most 688,128; every part fits 21 bits). ``G_ba`` is
 ``conj(G_ab)``.
 
 4.8 Factored inverse
@@ -271,7 +273,9 @@ Per window the top computes the LDL factors of the normalized Gram matrix.
    column (17 bits):
 
    * ``d_j = A_jj - rnd(sum_(k<j) (W_jkI L_jkI + W_jkQ L_jkQ), 14)``
-   * ``ok_j = (d_j >= PIVOT_MIN)``, from ``INV_PIVOT_MIN`` (default 64).
+   * ``ok_j = (d_j >= PIVOT_MIN and d_j > 0)``, with ``PIVOT_MIN`` from
+     ``INV_PIVOT_MIN`` (default 64). A zero pivot is flagged even at a zero
+     minimum.
    * If ``ok_j``: ``e_j = bitlen(d_j)``, ``dn = d_j 2^(16 - e_j)`` and
      ``r_j = min(floor(2^31 / dn), 65,535)``. Otherwise ``e_j = r_j = 0``.
    * For ``i > j``: ``W_ij = sat(A_ij - rnd(sum_(k<j) W_ik conj(L_jk), 14), 17)``
@@ -294,7 +298,9 @@ partition (``C`` is its own correlation):
 
 1. ``c_l = rnd(C_l, 8)``.
 2. Forward: ``u_0 = c_0``, ``u_i = sat(c_i - rnd(sum_(k<i) L_ik u_k, 14), 24)``.
-3. Scale: ``v_i = sat(rnd(u_i r_i, 7 + e_i), 24)`` if ``ok_i``, else 0.
+3. Scale: ``v_i = sat(rnd(u_i r_i, 4 + e_i), 24)`` if ``ok_i``, else 0. The
+   shift also undoes the correlator's 3-bit rounding, so ``D`` has the grid's
+   scale.
 4. Back: ``h_3 = v_3``, ``h_i = sat(v_i - rnd(sum_(k>i) conj(L_ki) h_k, 14), 24)``
    for ``i = 2, 1, 0``.
 5. Data estimate: ``D_i = sat(rnd(h_i AMP, s), 16)``, with ``AMP`` from
@@ -473,10 +479,10 @@ top west register, partition ingress                    1       1
 window streamed                                         168     169
 correlator close (adder drain)                          4       173
 inverse, queued for its slot                            111     284
-broadcast (register, M7 flight, register, four beats)   7       291
-joint solve                                             38      329
-estimate bank write (12 words)                          12      341
-bank read, egress                                       10      351
+broadcast (register, M7 flight, register, four beats)   8       292
+joint solve                                             35      327
+estimate bank write (12 words)                          13      340
+bank read, egress                                       11      351
 top east register                                       1       352
 ======================================================  ======  =======
 
