@@ -76,7 +76,7 @@ ID    Change                                            Reason and check        
 ====  ================================================  ==========================================================  ====================================
 C1    the broadcast carries the inverse in factored     the factors need about half the multiplications of the      ``workload``, ``vectors``;
       form (L and the reciprocals of D), and each                  explicit inverse, so the inverter fits 100 cycles; the       inverter cycle count in its unit
-      partition solves by substitution                             partition's solve stays at 16 complex products; the         test
+      partition solves by substitution                             partition's solve takes 20 complex products; the         test
                                                                    beats and the latency budget (specification 7) hold
 C2    estimates are interpolated between LS positions   the detector gets a distinct value on every subcarrier      ``workload``, ``vectors``
       (specification 4.5)                                          at the same bank size and beat count

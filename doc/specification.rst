@@ -512,5 +512,7 @@ Gated logic                         Enable
 soft path (north registers, skew    soft ``valid`` or a pass in progress, and until the holding
 buffer writes, Gram, inverse)       registers, Gram units and inverters are empty
 correlator, skew-buffer reads       grid refinement pass in progress, and the adder drain
+                                    (each with its own gate)
+joint solve                         from the broadcast slot until its results are loaded
 FIR                                 grid pass in progress, and until its pipeline is empty
 ==================================  ==========================================================
