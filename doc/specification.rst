@@ -459,8 +459,11 @@ of windows 134, 135 and 136 are finished at ``H - 554``, ``H - 386`` and
 per carrier.
 
 At each slot the queue's head is sent when its pass and window match the grid
-window. A head from an earlier window of the same pass is dropped first. At a
-grid ``sop`` every entry of another pass is dropped. When no entry matches, the
+window. A head from an earlier window of the same pass is dropped first. At
+the slot of window 0 every entry of another pass is dropped. (Dropping them at
+the grid ``sop`` itself would lose windows 135 and 136 of the previous pass,
+whose slots come after the next ``sop`` when the gap is short.) The entry
+being sent counts as held until its last beat has left. When no entry matches, the
 partitions get no broadcast and keep the DMRS estimate, and ``STATUS.LATE``
 counts the event on a refinement pass. A new inverse that finds the queue full
 is dropped and counted in ``STATUS.DROPPED``.
@@ -515,4 +518,6 @@ correlator, skew-buffer reads       grid refinement pass in progress, and the ad
                                     (each with its own gate)
 joint solve                         from the broadcast slot until its results are loaded
 FIR                                 grid pass in progress, and until its pipeline is empty
+inverse queue entries (one gate     a write to that entry
+each)
 ==================================  ==========================================================

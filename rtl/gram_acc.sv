@@ -1,0 +1,184 @@
+// =====================================================================
+// gram_acc.sv   Gram matrix accumulation of one carrier
+// =====================================================================
+
+module gram_acc (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         soft_valid,
+  input  logic         soft_sop,
+  input  logic [1:0]   soft_pass,
+  input  logic [95:0]  soft_data,
+  input  logic [14:0]  pivot_min,
+  output logic         gram_valid,
+  output logic [1:0]   gram_pass,
+  output logic [7:0]   gram_window,
+  output logic [14:0]  gram_pivot_min,
+  output logic [351:0] gram_data
+);
+
+  localparam int ACC_BITS  = 22;
+  localparam int TERM_BITS = 13;
+
+  // ===================================================================
+  // Pass and window position
+  // ===================================================================
+
+  logic       in_pass;
+  logic [7:0] window;
+  logic [7:0] offset;
+  logic       start;
+  logic       take;
+  logic       pass_last;
+  logic       window_last;
+
+  assign start       = soft_valid & soft_sop & (soft_pass != 2'd0) & !in_pass;
+  assign take        = start | in_pass;
+  assign pass_last   = (window == 8'd136) & (offset == 8'd83);
+  assign window_last = (offset == 8'd167) | pass_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_pass <= 1'b0;
+      window  <= '0;
+      offset  <= '0;
+    end else if (take) begin
+      if (pass_last) begin
+        in_pass <= 1'b0;
+        window  <= '0;
+        offset  <= '0;
+      end else if (window_last) begin
+        in_pass <= 1'b1;
+        window  <= window + 8'd1;
+        offset  <= '0;
+      end else begin
+        in_pass <= 1'b1;
+        offset  <= offset + 8'd1;
+      end
+    end
+  end
+
+  // ===================================================================
+  // Clock gate
+  // ===================================================================
+
+  logic term_valid;
+  logic term_first;
+  logic term_last;
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (soft_valid | in_pass | term_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ===================================================================
+  // Lane terms
+  // ===================================================================
+
+  logic signed [TERM_BITS-1:0] sym_i [2][4];
+  logic signed [TERM_BITS-1:0] sym_q [2][4];
+  logic signed [TERM_BITS-1:0] term_comb [2][16];
+  logic signed [TERM_BITS-1:0] term [2][16];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        sym_i[lane][layer] = TERM_BITS'($signed(soft_data[48 * lane + 12 * layer +: 6]));
+        sym_q[lane][layer] = TERM_BITS'($signed(soft_data[48 * lane + 12 * layer + 6 +: 6]));
+      end
+    end
+  end
+
+  // conj(x_a) x_b for every slot of the matrix
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int a = 0; a < 4; a++) begin
+        term_comb[lane][a] = sym_i[lane][a] * sym_i[lane][a]
+                           + sym_q[lane][a] * sym_q[lane][a];
+      end
+      for (int a = 0; a < 4; a++) begin
+        for (int b = a + 1; b < 4; b++) begin
+          term_comb[lane][4 + 2 * pair_index(a, b)] = sym_i[lane][a] * sym_i[lane][b]
+                                                      + sym_q[lane][a] * sym_q[lane][b];
+          term_comb[lane][5 + 2 * pair_index(a, b)] = sym_i[lane][a] * sym_q[lane][b]
+                                                      - sym_q[lane][a] * sym_i[lane][b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    term <= term_comb;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    term_first <= (offset == 8'd0);
+    term_last  <= window_last;
+  end
+
+  // ===================================================================
+  // Accumulation
+  // ===================================================================
+
+  logic signed [ACC_BITS-1:0] acc [16];
+  logic        [7:0]          term_window;
+  logic        [1:0]          pass_tag;
+  logic        [14:0]         pivot_tag;
+
+  always_ff @(posedge gated_clk) begin
+    if (term_valid) begin
+      for (int slot = 0; slot < 16; slot++) begin
+        acc[slot] <= (term_first ? ACC_BITS'(0) : acc[slot])
+                   + ACC_BITS'(term[0][slot])
+                   + ACC_BITS'(term[1][slot]);
+      end
+    end
+  end
+
+  // Tags of the window in flight
+  always_ff @(posedge gated_clk) begin
+    term_window <= window;
+    if (start) begin
+      pass_tag  <= soft_pass;
+      pivot_tag <= pivot_min;
+    end
+    if (term_valid & term_last) begin
+      gram_window    <= term_window;
+      gram_pass      <= pass_tag;
+      gram_pivot_min <= pivot_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gram_valid <= 1'b0;
+    end else begin
+      gram_valid <= term_valid & term_last;
+    end
+  end
+
+  // Slots 0 to 3 hold G_aa, then G_01, G_02, G_03, G_12, G_13 and G_23, I before Q
+  always_comb begin
+    for (int slot = 0; slot < 16; slot++) begin
+      gram_data[ACC_BITS * slot +: ACC_BITS] = acc[slot];
+    end
+  end
+
+  // Index of the pair (a, b), a < b, in the order 01, 02, 03, 12, 13, 23
+  function automatic int pair_index(input int a, input int b);
+    return (a == 0) ? b - 1 : a + b;
+  endfunction
+
+endmodule
