@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------
+# dace_part.toml   partition sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/dace_part.limits.toml"
+design  = "designs/dace_part.json"
+
+[files]
+synth = "build/dace_part/synth.v"
+def   = "build/dace_part/final.def"
+gds   = "build/dace_part/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dace_part.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dace_part.sdc"]
+vars = { MODE = "shift" }
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit ships an empty stub for this memory, so the project gives the model
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# ------------------------------------------------------------------
+# Port budgets, derived from the top's floorplan
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["grid_in_*", "cfg_*", "rst_n"]
+input_ns = [0.0, 0.720]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = ["soft_in_*", "bcast_*"]
+input_ns = [0.0, 0.630]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["grid_out_*", "est_out_*"]
+output_ns = [0.0, 0.610]
+load_ff   = 3.0
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 3.0
+
+[[timing.port]]
+name   = ["clk", "scan_en"]
+driver = "BUFx2_ASAP7_75t_R"

@@ -1,0 +1,97 @@
+# ------------------------------------------------------------------
+# dace_top.toml   top-level sign-off configuration
+# ------------------------------------------------------------------
+
+include = "signoff/dace_top.limits.toml"
+design  = "designs/dace_top.json"
+
+[files]
+synth = "build/dace_top/synth.v"
+def   = "build/dace_top/final.def"
+gds   = "build/dace_top/final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/dace_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dace_top.sdc"]
+vars = { MODE = "shift" }
+
+# ------------------------------------------------------------------
+# Macros and the hardened partition
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit ships an empty stub for this memory, so the project gives the model
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "dace_part"
+lef  = "build/dace_part/abstract/dace_part.lef"
+gds  = "build/dace_part/final.gds"
+lib  = { slow = "build/dace_part/abstract/dace_part_SS.lib", typical = "build/dace_part/abstract/dace_part_TT.lib", fast = "build/dace_part/abstract/dace_part_FF.lib" }
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# ------------------------------------------------------------------
+# Port budgets that the specification leaves to the project
+# ------------------------------------------------------------------
+
+# Functional budgets also in shift mode
+[[timing.port]]
+name     = "grid_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.445]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name     = "soft_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.610]
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = ["grid_out_*", "est_out_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.500]
+load_ff   = 3.0
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 3.0
+
+# Scan chains, south edge, a fifth of the chain's clock period
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+input_pct  = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 3.0
+
+# Clocks, resets and the scan enable
+[[timing.port]]
+name   = ["clk", "pclk", "rst_n", "presetn", "scan_en"]
+driver = "BUFx2_ASAP7_75t_R"
