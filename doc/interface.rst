@@ -168,16 +168,17 @@ access follows the rules in section 5.
 ======================================  ===========================================================
 Event                                   Outcome
 ======================================  ===========================================================
-core reset alone, mid-pass              east ``valid`` low from the first edge of reset; passes resume
+core reset alone, mid-pass              east ``valid`` low from edge ``A + 2`` (specification 3.2); passes resume
                                         at the next ``sop`` after reset ends; configuration to defaults
 APB reset alone                         configuration unchanged; an access in flight is abandoned and
                                         takes effect only if the core had sampled it
 access raised while the core is in      answered with ``apb_pslverr``, nothing changes
 reset
-access still pending when the core      answered with ``apb_pslverr``, nothing changes
-leaves reset
-access raised after the core's end of   performed normally
-reset
+access still pending when the core      answered with ``apb_pslverr``, nothing changes; an access whose
+leaves reset                            request reaches the core within three ``clk`` cycles after the
+                                        end of reset counts as pending
+access raised after the core's end of   performed normally, once its request reaches the core more than
+reset                                   three ``clk`` cycles after the end of reset
 ======================================  ===========================================================
 
 5 APB and registers

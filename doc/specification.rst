@@ -142,11 +142,13 @@ synchronizer's first stage samples ``rst_n`` high. The end of reset is edge
 ``sop`` at the west or north ports is accepted at ``K + 4`` and ignored at
 ``K + 3``.
 
-A core reset alone has the following effects.
+The assertion of ``rst_n`` takes the same path. Call ``A`` the first rising
+edge of ``clk`` after ``rst_n`` falls; every ``clk`` flop is in reset from edge
+``A + 2``. A core reset alone has the following effects.
 
 * Both streams are dropped until their next ``sop``. Outputs on the east ports
-  are low in ``valid`` from the first edge of reset until the first sample of
-  the next accepted pass leaves, 352 cycles after it arrived.
+  are low in ``valid`` from edge ``A + 2`` until the first sample of the next
+  accepted pass leaves, 352 cycles after it arrived.
 * The configuration returns to its defaults (section 8).
 * The inverse queue, the skew buffers' pass tags and every counter are
   cleared. SRAM contents are left as they are and never read before they are
@@ -359,7 +361,8 @@ Event                                                  Cycle
 =====================================================  ================
 first sample of window ``w`` taken by the ingress      ``T0``
 broadcast beats 0 to 3 taken at the partition's pins   ``T0 + 288`` to ``T0 + 291``
-estimate words of window ``w`` written (12 cycles)     ``T0 + 328`` to ``T0 + 339``
+data estimate sampled by the estimate bank              ``T0 + 328``
+estimate words of window ``w`` written (12 cycles)     ``T0 + 330`` to ``T0 + 341``
 first grid and estimate beat taken by the egress       ``T0 + 350``
 =====================================================  ================
 
@@ -402,8 +405,8 @@ window takes 12 words at ``12 ((N div 2) mod 5)``. Word ``3 l + t`` holds layer
 the lowest subcarrier up. The half window uses words ``3 l`` and the low half
 of ``3 l + 1``.
 
-A bank is written at ``T0 + 328`` to ``T0 + 339`` of its window and read from
-``T0 + 346`` to ``T0 + 398``. Window ``w`` is read while window ``w + 1`` is written
+A bank is written at ``T0 + 330`` to ``T0 + 341`` of its window and read from
+``T0 + 346`` to ``T0 + 391``, one word every four beats. Window ``w`` is read while window ``w + 1`` is written
 in the other bank. The next write to the same bank, of window ``w + 2``, starts
 at least 84 + 168 + 328 cycles after ``T0``, after the last read, so the two
 never meet on one port.

@@ -45,6 +45,8 @@ module cfg_cdc (
   logic        fire;
   logic        error_core;
   logic [31:0] rdata_core;
+  logic [1:0]  reset_settle;
+  logic        in_reset;
 
   // ===================================================================
   // APB side
@@ -129,16 +131,30 @@ module cfg_cdc (
 
   assign fire = req_core && !ack_core;
 
+  // A request raised in the last cycles of a reset reaches the core only
+  // after the reset has ended, through the synchronizer. Every access
+  // that fires within three cycles of the end of reset is therefore
+  // taken as raised in reset and refused.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_settle <= 2'd3;
+    end else if (reset_settle != 2'd0) begin
+      reset_settle <= reset_settle - 2'd1;
+    end
+  end
+
+  assign in_reset = rst || (reset_settle != 2'd0);
+
   always_ff @(posedge clk) begin
     if (fire) begin
-      error_core <= rst || access_error;
+      error_core <= in_reset || access_error;
       rdata_core <= access_rdata;
     end else begin
       error_core <= error_core || rst;
     end
   end
 
-  assign access_valid = fire && !rst;
+  assign access_valid = fire && !in_reset;
   assign access_write = hold_write;
   assign access_addr  = hold_addr;
   assign access_wdata = hold_wdata;

@@ -702,8 +702,6 @@ module joint_solve (
   end
 
   // Substitution and scale results never finish together
-  always_comb begin
-    assert (rst | ~(substitution_done & scale_done));
-  end
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(substitution_done & scale_done));
 
 endmodule

@@ -234,8 +234,6 @@ module soft_skew (
   );
 
   // Writes and reads must keep to their own slots
-  always_comb begin
-    assert (rst | ~(write_now & read_slot));
-  end
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(write_now & read_slot));
 
 endmodule
