@@ -174,11 +174,11 @@ APB reset alone                         configuration unchanged; an access in fl
                                         takes effect only if the core had sampled it
 access raised while the core is in      answered with ``apb_pslverr``, nothing changes
 reset
-access still pending when the core      answered with ``apb_pslverr``, nothing changes; an access whose
-leaves reset                            request reaches the core within three ``clk`` cycles after the
-                                        end of reset counts as pending
-access raised after the core's end of   performed normally, once its request reaches the core more than
-reset                                   three ``clk`` cycles after the end of reset
+access still pending when the core      answered with ``apb_pslverr``, nothing changes
+leaves reset
+access raised within 32 ``clk`` cycles  answered either way (the request's crossing decides)
+after the core's end of reset
+access raised later                     performed normally
 ======================================  ===========================================================
 
 5 APB and registers

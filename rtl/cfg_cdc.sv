@@ -45,7 +45,7 @@ module cfg_cdc (
   logic        fire;
   logic        error_core;
   logic [31:0] rdata_core;
-  logic [1:0]  reset_settle;
+  logic [4:0]  reset_settle;
   logic        in_reset;
 
   // ===================================================================
@@ -131,19 +131,19 @@ module cfg_cdc (
 
   assign fire = req_core && !ack_core;
 
-  // A request raised in the last cycles of a reset reaches the core only
-  // after the reset has ended, through the synchronizer. Every access
-  // that fires within three cycles of the end of reset is therefore
-  // taken as raised in reset and refused.
+  // A request raised late in a reset reaches the core only after the
+  // reset has ended, up to three pclk cycles and the synchronizer later.
+  // Every access that fires within 32 cycles of the end of reset is
+  // therefore taken as raised in reset and refused.
   always_ff @(posedge clk) begin
     if (rst) begin
-      reset_settle <= 2'd3;
-    end else if (reset_settle != 2'd0) begin
-      reset_settle <= reset_settle - 2'd1;
+      reset_settle <= 5'd31;
+    end else if (reset_settle != 5'd0) begin
+      reset_settle <= reset_settle - 5'd1;
     end
   end
 
-  assign in_reset = rst || (reset_settle != 2'd0);
+  assign in_reset = rst || (reset_settle != 5'd0);
 
   always_ff @(posedge clk) begin
     if (fire) begin
