@@ -20,12 +20,13 @@ module dace_tb;
 
   // Core reset timing, in clk edges
   localparam int     RESET_DELAY    = 2;
-  localparam int     PENDING_CYCLES = 3;
-  localparam int     SWEEP_STEPS    = 28;
+  localparam int     SWEEP_STEPS    = 56;
+  localparam int     SWEEP_LAUNCH   = 44;
 
-  // Margin for the request synchronizer, whose depth the interface leaves open
-  localparam int     CDC_MARGIN     = 3;
-  localparam int     APB_SETTLE     = PENDING_CYCLES + CDC_MARGIN + 2;
+  // Accesses raised up to 32 clk cycles after the end of a core reset may be
+  // refused, so every access that must succeed waits six pclk cycles
+  localparam int     APB_OPEN_AFTER = 32;
+  localparam int     APB_SETTLE     = 36;
 
   // =================================================================
   // Pass record of the bench
@@ -147,6 +148,7 @@ module dace_tb;
   real    period_ns = 1.111;
   real    clk_high_ns;
   real    clk_low_ns;
+  real    clk_period_ns;
   real    pclk_half_ns = 3.333;
   longint cyc  = 0;
   longint pcyc = 0;
@@ -155,10 +157,11 @@ module dace_tb;
   initial begin
     int period_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps   = int'(period_ns * 1000.0);
-    clk_high_ns = (period_ps / 2) / 1000.0;
-    clk_low_ns  = (period_ps - period_ps / 2) / 1000.0;
-    clocks_on   = 1;
+    period_ps     = int'(period_ns * 1000.0);
+    clk_high_ns   = (period_ps / 2) / 1000.0;
+    clk_low_ns    = (period_ps - period_ps / 2) / 1000.0;
+    clk_period_ns = period_ps / 1000.0;
+    clocks_on     = 1;
     forever begin
       #(clk_low_ns)  clk = 1'b1;
       #(clk_high_ns) clk = 1'b0;
@@ -175,7 +178,6 @@ module dace_tb;
     end
   end
 
-  always @(posedge clk)  cyc++;
   always @(posedge pclk) pcyc++;
 
   // =================================================================
@@ -205,10 +207,16 @@ module dace_tb;
   bit          in_reset         = 1;
   longint      reset_first      = NEVER;
   longint      reset_end        = NEVER;
-  realtime     reset_release_at = 0.0;
+  realtime     reset_end_at     = 0.0;
   longint      data_check_from  = NEVER;
   longint      check_from       = 6;
   int          reset_epoch      = 0;
+
+  // Edge count and time of the end of reset
+  always @(posedge clk) begin
+    cyc++;
+    if (cyc == reset_end) reset_end_at = $realtime;
+  end
 
   // Configuration and status as the bench expects them
   cfg_t        cfg_model;
@@ -627,6 +635,7 @@ module dace_tb;
     reset_epoch++;
     data_check_from  = NEVER;
     reset_end        = NEVER;
+    reset_end_at     = NEVER;
     cfg_model        = cfg_default();
     late_expected    = 0;
     dropped_expected = 0;
@@ -638,7 +647,6 @@ module dace_tb;
     #0.1;
     rst_n            = 1'b1;
     in_reset         = 0;
-    reset_release_at = $realtime;
     reset_end        = cyc + 1 + 4;
     data_check_from  = reset_end + LATENCY;
     $display("core reset: A %0d, K %0d, end of reset %0d", reset_first, cyc + 1, reset_end);
@@ -1047,7 +1055,7 @@ module dace_tb;
     void'(add_segment(1, 1, k + 4, PASS_SAMPLES, 1, 1, 1, 1, b));
     void'(add_segment(0, 1, k + 204, PASS_SAMPLES, 1, 1, 1, 1, b));
 
-    wait_edge(reset_end + 20);
+    wait_edge(reset_end + APB_SETTLE);
     check_all_registers();
     wait_idle();
     apb_check(12'h060);
@@ -1224,10 +1232,11 @@ module dace_tb;
     check_all_registers();
   endtask
 
-  // Writes raised at clk steps around the end of a core reset. A write raised
-  // shortly after the end may reach the core within three cycles of it, so the
-  // bench accepts either outcome there and checks only that a refused write
-  // changed nothing and a performed one took effect.
+  // Writes raised at clk steps around the end of a core reset. The release
+  // moves one clk cycle a step while the write is launched at a fixed point, so
+  // the rising edge of apb_psel falls from inside the reset to more than 32
+  // cycles after its end. In between, either outcome is accepted and only its
+  // effect on DMRS_SLOT is checked.
   task automatic reset_end_sweep();
     int performed      = 0;
     int refused        = 0;
@@ -1238,12 +1247,15 @@ module dace_tb;
       logic [31:0] rdata, readback;
       bit          err, done, read_err, read_done;
       bit          raised_in_reset, raised_late;
+      string       outcome;
+      longint      raised_edge;
+      realtime     raised_at, offset_ns;
 
       core_reset_assert();
       repeat (5) @(negedge clk);
       fork
         begin
-          repeat (SWEEP_STEPS / 2) @(negedge clk);
+          repeat (SWEEP_LAUNCH) @(negedge clk);
           apb_transfer(1, 12'h014, value, rdata, err, done);
         end
         begin
@@ -1251,12 +1263,20 @@ module dace_tb;
           core_reset_release();
         end
       join
-      raised_in_reset = apb_raised_at < reset_release_at;
-      raised_late     = apb_raised_edge > reset_end + PENDING_CYCLES + CDC_MARGIN;
+      raised_edge = apb_raised_edge;
+      raised_at   = apb_raised_at;
+      wait_edge(reset_end + APB_SETTLE);
+
+      // Offset of the rising edge of apb_psel from edge K + 4
+      offset_ns       = raised_at - reset_end_at;
+      raised_in_reset = offset_ns < 0.0;
+      raised_late     = offset_ns > APB_OPEN_AFTER * clk_period_ns;
       in_reset_count += raised_in_reset;
       late_count     += raised_late;
-      wait_edge(reset_end + APB_SETTLE);
       apb_transfer(0, 12'h014, '0, readback, read_err, read_done);
+      outcome = err ? "refused" : "performed";
+      $display("sweep step %0d: write raised %.3f clk cycles after the end of reset, %s",
+               step, offset_ns / clk_period_ns, outcome);
       if (!done || !read_done || read_err) begin
         fail($sformatf("test=%s step=%0d write or read back of DMRS_SLOT got no clean response",
                        test_name, step));
@@ -1266,17 +1286,17 @@ module dace_tb;
       if (err) begin
         refused++;
         if (raised_late)
-          fail($sformatf("test=%s step=%0d write raised at edge %0d, end of reset %0d: pslverr expected=0 got=1",
-                         test_name, step, apb_raised_edge, reset_end));
-        if (rdata !== 32'h0 || readback !== 32'h0)
-          fail($sformatf("test=%s step=%0d refused write changed DMRS_SLOT or returned data: prdata=0x%08h readback=0x%08h",
-                         test_name, step, rdata, readback));
+          fail($sformatf("test=%s step=%0d write raised at edge %0d (%.3f clk cycles after the end of reset %0d): pslverr expected=0 got=1",
+                         test_name, step, raised_edge, offset_ns / clk_period_ns, reset_end));
+        if (rdata !== 32'h0 || readback !== {27'(0), cfg_model.n_s})
+          fail($sformatf("test=%s step=%0d refused write changed DMRS_SLOT or returned data: prdata=0x%08h readback expected=0x%08h got=0x%08h",
+                         test_name, step, rdata, {27'(0), cfg_model.n_s}, readback));
       end else begin
         performed++;
         reg_update(12'h014, value);
         if (raised_in_reset)
-          fail($sformatf("test=%s step=%0d write raised in reset at edge %0d, end of reset %0d: pslverr expected=1 got=0",
-                         test_name, step, apb_raised_edge, reset_end));
+          fail($sformatf("test=%s step=%0d write raised at edge %0d (%.3f clk cycles before the end of reset %0d): pslverr expected=1 got=0",
+                         test_name, step, raised_edge, -offset_ns / clk_period_ns, reset_end));
         if (readback !== value)
           fail($sformatf("test=%s step=%0d performed write: DMRS_SLOT expected=0x%08h got=0x%08h",
                          test_name, step, value, readback));
@@ -1284,6 +1304,9 @@ module dace_tb;
     end
     $display("writes around the end of reset: %0d raised in reset, %0d raised late, %0d between; %0d performed, %0d refused",
              in_reset_count, late_count, SWEEP_STEPS - in_reset_count - late_count, performed, refused);
+    if (in_reset_count == 0 || late_count == 0)
+      fail($sformatf("test=%s sweep reached %0d writes in reset and %0d late writes, expected some of each",
+                     test_name, in_reset_count, late_count));
   endtask
 
   // ---------------------------------------------------------------
