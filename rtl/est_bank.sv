@@ -23,26 +23,29 @@ module est_bank
   output logic [63:0]  eb_data
 );
 
-  // An even tap count centres F[q] half a position early, so the
-  // interpolation reads two subcarriers further on and a window needs
-  // positions 6w to 6w + 6. An odd count needs 6w - 1 to 6w + 6, and the
-  // first F of a pass is queued twice to stand for position -1.
+  // An even tap count centres F[q] half a position early, so a window
+  // needs positions 6w to 6w + 6 and the last F of a pass is queued twice
+  // to stand for position P. An odd count needs 6w - 1 to 6w + 6, and the
+  // first F of a pass is queued twice to stand for position -1. Either
+  // way the half window holds four entries and every pop takes two.
   localparam int ODD        = FIR_TAPS % 2;
   localparam int AHEAD      = FIR_TAPS - 1 - FIR_TAPS / 2;
   localparam int SHIFT      = 2 - 2 * ODD;
   localparam int SLOTS      = 3 + ODD;
   localparam int NEEDED     = 7 + ODD;
-  localparam int FIRST_PUSH = 1 + ODD;
-  localparam int HALF_POP   = 3 + ODD;
-  localparam int CLAMP_SLOT = 1 + ODD;
+  localparam int HALF_NEED  = 4;
 
   // The worst case is a pass that follows the last one with no gap. The
   // last two windows then wait beside the first two of the next pass.
-  localparam int DEPTH = 15 + 2 * ODD - AHEAD;
+  localparam int DEPTH = 16 + ODD - AHEAD;
 
   // The schedule's first cycle follows edge T0 + 326, two edges before
   // the broadcast result is sampled, and ig_sop shows after edge T0 + 1.
   localparam logic [8:0] START_DELAY = 9'(BANK_WRITE - 4);
+
+  // Words go out part by part (subcarriers 8t to 8t + 7 of every layer),
+  // from offset 2 so that the bank takes them at T0 + 330 to T0 + 341
+  localparam logic [7:0] WORD_FIRST = 8'd2;
 
   // =====================================================================
   // Window schedule
@@ -108,7 +111,7 @@ module est_bank
   end
 
   // The pass's weight, taken when its schedule starts because the last
-  // windows are combined after the next pass has taken its configuration
+  // windows are read after the next pass has taken its configuration
   always_ff @(posedge clk) begin
     if (start) begin
       weight  <= (cfg_weight > 4'd8) ? 4'd8 : cfg_weight;
@@ -117,23 +120,65 @@ module est_bank
   end
 
   // =====================================================================
+  // Word sequence
+  // =====================================================================
+
+  logic [3:0] word_index;
+  logic [1:0] word_layer;
+  logic [1:0] word_part;
+  logic       word_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+      word_index <= '0;
+    end else if (active && offset == WORD_FIRST - 8'd1) begin
+      word_valid <= 1'b1;
+      word_index <= '0;
+    end else if (word_valid) begin
+      word_valid <= word_index != (half ? 4'd7 : 4'd11);
+      word_index <= word_index + 4'd1;
+    end
+  end
+
+  assign word_layer = word_index[1:0];
+  assign word_part  = word_index[3:2];
+
+  // =====================================================================
   // F queue
   // =====================================================================
 
-  // Entry 0 holds the first position of the window being written. Each
-  // entry is filled port by port as the FIR delivers, and a window's
-  // positions leave with its last word.
+  // Entry 0 holds the first position that the next word needs. Each entry
+  // is filled port by port as the FIR delivers, and two positions leave
+  // after each part of the window.
   logic [31:0] fifo [DEPTH][4];
   logic [4:0]  fifo_count;
   logic [4:0]  fifo_tail;
   logic        pop;
-  logic [2:0]  pop_count;
+  logic        twice;
   logic [1:0]  push_count;
 
-  assign pop        = active & (offset == 8'd11);
-  assign pop_count  = half ? 3'(HALF_POP) : 3'd6;
-  assign fifo_tail  = fifo_count - (pop ? 5'(pop_count) : 5'd0);
-  assign push_count = (f_valid && f_port == 2'd3) ? (f_first ? 2'(FIRST_PUSH) : 2'd1) : 2'd0;
+  generate
+    if (ODD == 1) begin : g_odd
+      assign twice = f_first;
+    end else begin : g_even
+      logic [9:0] position;
+      logic       f_last;
+
+      always_ff @(posedge clk) begin
+        if (f_valid && f_port == 2'd3) begin
+          position <= f_first ? 10'd1 : position + 10'd1;
+        end
+      end
+
+      assign f_last = ~f_first & (position == 10'(LS_POSITIONS - 1));
+      assign twice  = f_last;
+    end
+  endgenerate
+
+  assign pop        = word_valid & (word_layer == 2'd3);
+  assign fifo_tail  = fifo_count - (pop ? 5'd2 : 5'd0);
+  assign push_count = (f_valid && f_port == 2'd3) ? (twice ? 2'd2 : 2'd1) : 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,12 +192,10 @@ module est_bank
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int lane_port = 0; lane_port < 4; lane_port++) begin
         if (f_valid && f_port == 2'(lane_port)
-            && (fifo_tail == 5'(entry) || (FIRST_PUSH == 2 && f_first && fifo_tail + 5'd1 == 5'(entry)))) begin
+            && (fifo_tail == 5'(entry) || (twice && fifo_tail + 5'd1 == 5'(entry)))) begin
           fifo[entry][lane_port] <= f_data;
-        end else if (pop && half && entry + HALF_POP < DEPTH) begin
-          fifo[entry][lane_port] <= fifo[(entry + HALF_POP) % DEPTH][lane_port];
-        end else if (pop && !half && entry + 6 < DEPTH) begin
-          fifo[entry][lane_port] <= fifo[(entry + 6) % DEPTH][lane_port];
+        end else if (pop && entry + 2 < DEPTH) begin
+          fifo[entry][lane_port] <= fifo[(entry + 2) % DEPTH][lane_port];
         end
       end
     end
@@ -162,7 +205,7 @@ module est_bank
   // Broadcast result, sampled at T0 + 328
   // =====================================================================
 
-  // wgt D + 4 per layer, so that the mix below is a single sum
+  // wgt D + 4 per layer, so that the mix at the read is a single sum
   logic [3:0]         layer_ok;
   logic signed [20:0] data_term_i [4];
   logic signed [20:0] data_term_q [4];
@@ -178,68 +221,29 @@ module est_bank
   end
 
   // =====================================================================
-  // Write pipeline: select, interpolate, combine
+  // Interpolation into the bank word
   // =====================================================================
 
-  logic [1:0] word_layer;
-  logic [1:0] word_part;
-  logic       word_valid;
+  // Slots are entries 0 up of the word's layer. In the half window the
+  // position after the last one of the pass repeats it.
+  logic [31:0] slot_value [SLOTS];
 
   always_comb begin
-    word_layer = 2'd0;
-    word_part  = 2'd0;
-    for (int word = 0; word < 12; word++) begin
-      if (offset[3:0] == 4'(word)) begin
-        word_layer = 2'(word / 3);
-        word_part  = 2'(word % 3);
-      end
-    end
-  end
-
-  assign word_valid = active & (offset < 8'd12) & ~(half & (word_part == 2'd2));
-
-  // Word t of a layer starts at entry 2t. In the half window the position
-  // after the last one of the pass repeats it.
-  logic        select_valid;
-  logic [3:0]  select_word;
-  logic [1:0]  select_layer;
-  logic [31:0] select_slot [SLOTS];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      select_valid <= 1'b0;
-    end else begin
-      select_valid <= word_valid;
-    end
-    if (word_valid) begin
-      select_word  <= offset[3:0];
-      select_layer <= word_layer;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        if (half && word_part == 2'd1 && slot == CLAMP_SLOT) begin
-          select_slot[slot] <= fifo[2 + CLAMP_SLOT - 1][word_layer];
-        end else begin
-          select_slot[slot] <= fifo[2*word_part + 2'(slot)][word_layer];
-        end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (ODD == 1 && half && word_part == 2'd1 && slot == 2) begin
+        slot_value[slot] = fifo[1][word_layer];
+      end else begin
+        slot_value[slot] = fifo[slot][word_layer];
       end
     end
   end
 
   // Value v is subcarrier 8t + v and weighs its nearest position against
   // the one below (phase 0, 1) or above (phase 2, 3)
-  logic        interp_valid;
-  logic [3:0]  interp_word;
-  logic [1:0]  interp_layer;
-  logic [31:0] interp_value [8];
+  logic [255:0] write_data;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      interp_valid <= 1'b0;
-    end else begin
-      interp_valid <= select_valid;
-    end
-    if (select_valid) begin
-      interp_word  <= select_word;
-      interp_layer <= select_layer;
+    if (word_valid) begin
       for (int value = 0; value < 8; value++) begin
         for (int comp = 0; comp < 2; comp++) begin
           int phase;
@@ -253,40 +257,10 @@ module est_bank
           near_slot  = (value + SHIFT) / 4 + ODD;
           far_slot   = (phase < 2) ? near_slot - 1 : near_slot + 1;
           far_weight = (phase == 0 || phase == 3) ? 3 : 1;
-          near       = 19'(signed'(select_slot[near_slot % SLOTS][16*comp +: 16]));
-          far        = 19'(signed'(select_slot[far_slot % SLOTS][16*comp +: 16]));
+          near       = 19'(signed'(slot_value[near_slot % SLOTS][16*comp +: 16]));
+          far        = 19'(signed'(slot_value[far_slot % SLOTS][16*comp +: 16]));
           sum        = near * 19'(8 - far_weight) + far * 19'(far_weight) + 19'sd4;
-          interp_value[value][16*comp +: 16] <= sum[18:3];
-        end
-      end
-    end
-  end
-
-  // E = ((8 - wgt) I + wgt D + 4) >> 3 where the layer has a broadcast,
-  // else E = I. The mix is convex, so no saturation is needed.
-  logic [255:0] write_data;
-
-  always_ff @(posedge clk) begin
-    if (interp_valid) begin
-      for (int value = 0; value < 8; value++) begin
-        for (int comp = 0; comp < 2; comp++) begin
-          logic signed [20:0] estimate;
-          logic signed [20:0] scaled_high;
-          logic signed [20:0] scaled_mid;
-          logic signed [20:0] scaled_low;
-          logic signed [20:0] data_term;
-          logic signed [20:0] mix;
-          estimate    = 21'(signed'(interp_value[value][16*comp +: 16]));
-          scaled_high = inverse[3] ? (estimate <<< 3) : (inverse[2] ? (estimate <<< 2) : 21'sd0);
-          scaled_mid  = inverse[1] ? (estimate <<< 1) : 21'sd0;
-          scaled_low  = inverse[0] ? estimate : 21'sd0;
-          data_term   = (comp == 0) ? data_term_i[interp_layer] : data_term_q[interp_layer];
-          mix         = scaled_high + scaled_mid + scaled_low + data_term;
-          if (layer_ok[interp_layer]) begin
-            write_data[32*value + 16*comp +: 16] <= mix[18:3];
-          end else begin
-            write_data[32*value + 16*comp +: 16] <= estimate[15:0];
-          end
+          write_data[32*value + 16*comp +: 16] <= sum[18:3];
         end
       end
     end
@@ -334,17 +308,17 @@ module est_bank
   logic [5:0]   ram_addr;
   logic [255:0] ram_rdata [2];
 
-  // Write requests are loaded beside the combined data of the same word
+  // Write requests are loaded beside the interpolated data of the same word
   always_ff @(posedge clk) begin
     if (rst) begin
       ram_ce <= '0;
     end else begin
-      ram_ce[0] <= (interp_valid | read_word_start) & ~bank;
-      ram_ce[1] <= (interp_valid | read_word_start) & bank;
+      ram_ce[0] <= (word_valid | read_word_start) & ~bank;
+      ram_ce[1] <= (word_valid | read_word_start) & bank;
     end
-    ram_we <= interp_valid;
-    if (interp_valid) begin
-      ram_addr <= base + 6'(interp_word);
+    ram_we <= word_valid;
+    if (word_valid) begin
+      ram_addr <= base + 6'(word_layer) * 6'd3 + 6'(word_part);
     end else begin
       ram_addr <= base + 6'(read_layer) * 6'd3 + 6'(read_index[3:2]);
     end
@@ -369,7 +343,7 @@ module est_bank
   );
 
   // =====================================================================
-  // Beat register
+  // Beat register and combination
   // =====================================================================
 
   // Beat tags follow the request to the SRAM output register, and the
@@ -377,7 +351,7 @@ module est_bank
   logic [2:0] tag_valid;
   logic [2:0] tag_sow;
   logic [1:0] tag_slice [3];
-  logic [2:0] tag_dmrs_only;
+  logic [1:0] tag_layer [3];
   logic [2:0] tag_bank;
 
   always_ff @(posedge clk) begin
@@ -386,12 +360,44 @@ module est_bank
     end else begin
       tag_valid <= {tag_valid[1:0], read_active};
     end
-    tag_sow       <= {tag_sow[1:0], (read_layer == 2'd0) & (read_index == 4'd0)};
-    tag_slice[0]  <= read_index[1:0];
-    tag_slice[1]  <= tag_slice[0];
-    tag_slice[2]  <= tag_slice[1];
-    tag_dmrs_only <= {tag_dmrs_only[1:0], ~layer_ok[read_layer]};
-    tag_bank      <= {tag_bank[1:0], bank};
+    tag_sow      <= {tag_sow[1:0], (read_layer == 2'd0) & (read_index == 4'd0)};
+    tag_slice[0] <= read_index[1:0];
+    tag_slice[1] <= tag_slice[0];
+    tag_slice[2] <= tag_slice[1];
+    tag_layer[0] <= read_layer;
+    tag_layer[1] <= tag_layer[0];
+    tag_layer[2] <= tag_layer[1];
+    tag_bank     <= {tag_bank[1:0], bank};
+  end
+
+  // The bank holds I. E = ((8 - wgt) I + wgt D + 4) >> 3 where the layer
+  // has a broadcast, else E = I. The mix is convex, so no saturation is
+  // needed.
+  logic [63:0] beat_value;
+  logic        beat_ok;
+  logic [63:0] beat_mix;
+
+  assign beat_value = ram_rdata[tag_bank[2]][64*tag_slice[2] +: 64];
+  assign beat_ok    = layer_ok[tag_layer[2]];
+
+  always_comb begin
+    for (int value = 0; value < 2; value++) begin
+      for (int comp = 0; comp < 2; comp++) begin
+        logic signed [20:0] estimate;
+        logic signed [20:0] scaled_high;
+        logic signed [20:0] scaled_mid;
+        logic signed [20:0] scaled_low;
+        logic signed [20:0] data_term;
+        logic signed [20:0] mix;
+        estimate    = 21'(signed'(beat_value[32*value + 16*comp +: 16]));
+        scaled_high = inverse[3] ? (estimate <<< 3) : (inverse[2] ? (estimate <<< 2) : 21'sd0);
+        scaled_mid  = inverse[1] ? (estimate <<< 1) : 21'sd0;
+        scaled_low  = inverse[0] ? estimate : 21'sd0;
+        data_term   = (comp == 0) ? data_term_i[tag_layer[2]] : data_term_q[tag_layer[2]];
+        mix         = scaled_high + scaled_mid + scaled_low + data_term;
+        beat_mix[32*value + 16*comp +: 16] = beat_ok ? mix[18:3] : estimate[15:0];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -403,8 +409,8 @@ module est_bank
     if (tag_valid[2]) begin
       eb_sow       <= tag_sow[2];
       eb_window    <= window;
-      eb_dmrs_only <= tag_dmrs_only[2];
-      eb_data      <= ram_rdata[tag_bank[2]][64*tag_slice[2] +: 64];
+      eb_dmrs_only <= ~beat_ok;
+      eb_data      <= beat_mix;
     end else begin
       eb_sow       <= 1'b0;
       eb_window    <= '0;
@@ -419,11 +425,11 @@ module est_bank
 
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(active && offset == 8'd0) || fifo_count >= (half ? 5'(HALF_POP) : 5'(NEEDED)))
+      assert (!(active && offset == WORD_FIRST) || fifo_count >= (half ? 5'(HALF_NEED) : 5'(NEEDED)))
         else $error("F queue short of a window at its write");
       assert (5'(fifo_tail) + 5'(push_count) <= 5'(DEPTH))
         else $error("F queue overflow");
-      assert (!(interp_valid && read_word_start))
+      assert (!(word_valid && read_word_start))
         else $error("bank write and read on one cycle");
     end
   end

@@ -21,7 +21,7 @@ module est_fir
 );
 
   localparam int AHEAD  = FIR_TAPS - 1 - FIR_TAPS / 2;
-  localparam int QUEUE  = 3;
+  localparam int QUEUE  = 4;
   localparam int LEVELS = $clog2(FIR_TAPS);
   localparam int TERMS1 = (FIR_TAPS + 1) / 2;
   localparam int TERMS2 = (TERMS1 + 1) / 2;
@@ -33,7 +33,7 @@ module est_fir
 
   logic              fir_clk;
   logic              fir_enable;
-  logic [1:0]        queue_count;
+  logic [2:0]        queue_count;
   logic              busy;
   logic [2:0]        flush_left;
   logic              select_valid;
@@ -42,7 +42,7 @@ module est_fir
   logic              pipe_busy;
 
   assign pipe_busy  = select_valid | product_valid | (tree_valid != '0) | f_valid;
-  assign fir_enable = ig_valid | ls_valid | (queue_count != 2'd0) | busy | (flush_left != 3'd0) | pipe_busy;
+  assign fir_enable = ig_valid | ls_valid | (queue_count != 3'd0) | busy | (flush_left != 3'd0) | pipe_busy;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -56,27 +56,27 @@ module est_fir
   // =====================================================================
 
   // Positions arrive every second cycle during the DMRS symbol and the
-  // engine takes four cycles for each, so up to three wait here.
+  // engine takes eight cycles for each, so up to four wait here.
   logic [129:0] queue [QUEUE];
   logic [129:0] head;
   logic         advance;
   logic         take_flush;
   logic         take_queue;
-  logic [1:0]   queue_tail;
+  logic [2:0]   queue_tail;
 
   assign head       = queue[0];
   assign take_flush = advance & (flush_left != 3'd0);
-  assign take_queue = advance & (flush_left == 3'd0) & (queue_count != 2'd0);
-  assign queue_tail = queue_count - {1'b0, take_queue};
+  assign take_queue = advance & (flush_left == 3'd0) & (queue_count != 3'd0);
+  assign queue_tail = queue_count - {2'b00, take_queue};
 
   always_ff @(posedge fir_clk) begin
     if (rst) begin
       queue_count <= '0;
     end else begin
-      queue_count <= queue_tail + {1'b0, ls_valid};
+      queue_count <= queue_tail + {2'b00, ls_valid};
     end
     for (int entry = 0; entry < QUEUE; entry++) begin
-      if (ls_valid && queue_tail == 2'(entry)) begin
+      if (ls_valid && queue_tail == 3'(entry)) begin
         queue[entry] <= {ls_last, ls_first, ls_data};
       end else if (take_queue && entry < QUEUE - 1) begin
         queue[entry] <= queue[(entry + 1) % QUEUE];
@@ -93,13 +93,13 @@ module est_fir
   // position the line shifts AHEAD more times with the edge value held in
   // tap 0. Outputs start once AHEAD positions lie ahead of the centre.
   logic [31:0] taps [4][FIR_TAPS];
-  logic [1:0]  port;
+  logic [2:0]  beat;
   logic [2:0]  warm;
   logic [2:0]  warm_next;
   logic        first_pending;
   logic        current_first;
 
-  assign advance   = ~busy | (port == 2'd3);
+  assign advance   = ~busy | (beat == 3'd7);
   assign warm_next = (warm == 3'(AHEAD)) ? warm : warm + 3'd1;
 
   always_ff @(posedge fir_clk) begin
@@ -116,28 +116,29 @@ module est_fir
     end
   end
 
+  // Beat b of a position is port b div 2, I on even beats and Q on odd
   always_ff @(posedge fir_clk) begin
     if (rst) begin
       busy          <= 1'b0;
-      port          <= '0;
+      beat          <= '0;
       warm          <= '0;
       flush_left    <= '0;
       first_pending <= 1'b0;
       current_first <= 1'b0;
     end else if (take_flush) begin
       busy          <= 1'b1;
-      port          <= '0;
+      beat          <= '0;
       flush_left    <= flush_left - 3'd1;
       current_first <= 1'b0;
     end else if (take_queue && head[128]) begin
       busy          <= 1'b0;
-      port          <= '0;
+      beat          <= '0;
       warm          <= '0;
       first_pending <= 1'b1;
       current_first <= 1'b0;
     end else if (take_queue) begin
       busy          <= warm_next == 3'(AHEAD);
-      port          <= '0;
+      beat          <= '0;
       warm          <= warm_next;
       flush_left    <= head[129] ? 3'(AHEAD) : 3'd0;
       first_pending <= first_pending & (warm_next != 3'(AHEAD));
@@ -145,16 +146,16 @@ module est_fir
     end else if (advance) begin
       busy <= 1'b0;
     end else begin
-      port <= port + 2'd1;
+      beat <= beat + 3'd1;
     end
   end
 
   // =====================================================================
-  // Port select
+  // Operand select
   // =====================================================================
 
-  logic [31:0] selected [FIR_TAPS];
-  logic [1:0]  select_port;
+  logic [15:0] selected [FIR_TAPS];
+  logic [2:0]  select_beat;
   logic        select_first;
 
   always_ff @(posedge fir_clk) begin
@@ -164,10 +165,10 @@ module est_fir
       select_valid <= busy;
     end
     if (busy) begin
-      select_port  <= port;
+      select_beat  <= beat;
       select_first <= current_first;
       for (int tap = 0; tap < FIR_TAPS; tap++) begin
-        selected[tap] <= taps[port][tap];
+        selected[tap] <= taps[beat[2:1]][tap][16*beat[0] +: 16];
       end
     end
   end
@@ -176,10 +177,17 @@ module est_fir
   // Products, tap k against h(FIR_TAPS - 1 - k)
   // =====================================================================
 
-  logic signed [27:0] product_i [FIR_TAPS];
-  logic signed [27:0] product_q [FIR_TAPS];
-  logic [1:0]         product_port;
-  logic               product_first;
+  // The coefficients are registered here because the product fills the
+  // cycle. They change only at a pass start, well before the first
+  // product of the pass.
+  logic [FIR_TAPS*12-1:0] coef;
+  logic signed [27:0]     product [FIR_TAPS];
+  logic [2:0]             product_beat;
+  logic                   product_first;
+
+  always_ff @(posedge fir_clk) begin
+    coef <= cfg_coef;
+  end
 
   always_ff @(posedge fir_clk) begin
     if (rst) begin
@@ -188,13 +196,10 @@ module est_fir
       product_valid <= select_valid;
     end
     if (select_valid) begin
-      product_port  <= select_port;
+      product_beat  <= select_beat;
       product_first <= select_first;
       for (int tap = 0; tap < FIR_TAPS; tap++) begin
-        logic signed [11:0] coef;
-        coef = cfg_coef[12*(FIR_TAPS - 1 - tap) +: 12];
-        product_i[tap] <= signed'(selected[tap][15:0]) * coef;
-        product_q[tap] <= signed'(selected[tap][31:16]) * coef;
+        product[tap] <= signed'(selected[tap]) * signed'(coef[12*(FIR_TAPS - 1 - tap) +: 12]);
       end
     end
   end
@@ -203,15 +208,12 @@ module est_fir
   // Adder tree, one pairwise level per stage
   // =====================================================================
 
-  logic signed [28:0] sum1_i [TERMS1];
-  logic signed [28:0] sum1_q [TERMS1];
-  logic signed [29:0] sum2_i [TERMS2];
-  logic signed [29:0] sum2_q [TERMS2];
-  logic [1:0]         tree_port [LEVELS];
+  logic signed [28:0] sum1 [TERMS1];
+  logic signed [29:0] sum2 [TERMS2];
+  logic [2:0]         tree_beat [LEVELS];
   logic [LEVELS-1:0]  tree_first;
-  logic signed [31:0] total_i;
-  logic signed [31:0] total_q;
-  logic [1:0]         total_port;
+  logic signed [31:0] total;
+  logic [2:0]         total_beat;
   logic               total_first;
   logic               total_valid;
 
@@ -221,10 +223,10 @@ module est_fir
     end else begin
       tree_valid <= {tree_valid[LEVELS-2:0], product_valid};
     end
-    tree_port[0]  <= product_port;
+    tree_beat[0]  <= product_beat;
     tree_first[0] <= product_first;
     for (int level = 1; level < LEVELS; level++) begin
-      tree_port[level]  <= tree_port[level - 1];
+      tree_beat[level]  <= tree_beat[level - 1];
       tree_first[level] <= tree_first[level - 1];
     end
   end
@@ -232,11 +234,9 @@ module est_fir
   always_ff @(posedge fir_clk) begin
     for (int term = 0; term < TERMS1; term++) begin
       if (2 * term + 1 < FIR_TAPS) begin
-        sum1_i[term] <= 29'(product_i[2*term]) + 29'(product_i[(2*term + 1) % FIR_TAPS]);
-        sum1_q[term] <= 29'(product_q[2*term]) + 29'(product_q[(2*term + 1) % FIR_TAPS]);
+        sum1[term] <= 29'(product[2*term]) + 29'(product[(2*term + 1) % FIR_TAPS]);
       end else begin
-        sum1_i[term] <= 29'(product_i[2*term]);
-        sum1_q[term] <= 29'(product_q[2*term]);
+        sum1[term] <= 29'(product[2*term]);
       end
     end
   end
@@ -244,53 +244,43 @@ module est_fir
   always_ff @(posedge fir_clk) begin
     for (int term = 0; term < TERMS2; term++) begin
       if (2 * term + 1 < TERMS1) begin
-        sum2_i[term] <= 30'(sum1_i[2*term]) + 30'(sum1_i[(2*term + 1) % TERMS1]);
-        sum2_q[term] <= 30'(sum1_q[2*term]) + 30'(sum1_q[(2*term + 1) % TERMS1]);
+        sum2[term] <= 30'(sum1[2*term]) + 30'(sum1[(2*term + 1) % TERMS1]);
       end else begin
-        sum2_i[term] <= 30'(sum1_i[2*term]);
-        sum2_q[term] <= 30'(sum1_q[2*term]);
+        sum2[term] <= 30'(sum1[2*term]);
       end
     end
   end
 
-  assign total_port  = tree_port[LEVELS-1];
+  assign total_beat  = tree_beat[LEVELS-1];
   assign total_first = tree_first[LEVELS-1];
   assign total_valid = tree_valid[LEVELS-1];
 
   generate
     if (LEVELS == 2) begin : g_total2
-      assign total_i = 32'(sum2_i[0]);
-      assign total_q = 32'(sum2_q[0]);
+      assign total = 32'(sum2[0]);
     end else begin : g_level3
-      logic signed [30:0] sum3_i [TERMS3];
-      logic signed [30:0] sum3_q [TERMS3];
+      logic signed [30:0] sum3 [TERMS3];
 
       always_ff @(posedge fir_clk) begin
         for (int term = 0; term < TERMS3; term++) begin
           if (2 * term + 1 < TERMS2) begin
-            sum3_i[term] <= 31'(sum2_i[2*term]) + 31'(sum2_i[(2*term + 1) % TERMS2]);
-            sum3_q[term] <= 31'(sum2_q[2*term]) + 31'(sum2_q[(2*term + 1) % TERMS2]);
+            sum3[term] <= 31'(sum2[2*term]) + 31'(sum2[(2*term + 1) % TERMS2]);
           end else begin
-            sum3_i[term] <= 31'(sum2_i[2*term]);
-            sum3_q[term] <= 31'(sum2_q[2*term]);
+            sum3[term] <= 31'(sum2[2*term]);
           end
         end
       end
 
       if (LEVELS == 3) begin : g_total3
-        assign total_i = 32'(sum3_i[0]);
-        assign total_q = 32'(sum3_q[0]);
+        assign total = 32'(sum3[0]);
       end else begin : g_level4
-        logic signed [31:0] sum4_i;
-        logic signed [31:0] sum4_q;
+        logic signed [31:0] sum4;
 
         always_ff @(posedge fir_clk) begin
-          sum4_i <= 32'(sum3_i[0]) + 32'(sum3_i[1]);
-          sum4_q <= 32'(sum3_q[0]) + 32'(sum3_q[1]);
+          sum4 <= 32'(sum3[0]) + 32'(sum3[1]);
         end
 
-        assign total_i = sum4_i;
-        assign total_q = sum4_q;
+        assign total = sum4;
       end
     end
   endgenerate
@@ -310,16 +300,22 @@ module est_fir
     return 16'(rounded);
   endfunction
 
+  // I waits one beat for the Q of the same port
+  logic [15:0] f_low;
+
   always_ff @(posedge fir_clk) begin
     if (rst) begin
       f_valid <= 1'b0;
     end else begin
-      f_valid <= total_valid;
+      f_valid <= total_valid & total_beat[0];
     end
-    if (total_valid) begin
-      f_port  <= total_port;
+    if (total_valid & ~total_beat[0]) begin
+      f_low <= round_sat(total);
+    end
+    if (total_valid & total_beat[0]) begin
+      f_port  <= total_beat[2:1];
       f_first <= total_first;
-      f_data  <= {round_sat(total_q), round_sat(total_i)};
+      f_data  <= {round_sat(total), f_low};
     end
   end
 
@@ -329,7 +325,7 @@ module est_fir
 
   always_ff @(posedge fir_clk) begin
     if (!rst) begin
-      assert (!(ls_valid && queue_tail == 2'(QUEUE)))
+      assert (!(ls_valid && queue_tail == 3'(QUEUE)))
         else $error("LS queue overflow");
     end
   end
