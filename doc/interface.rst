@@ -48,9 +48,9 @@ Port                   Dir   Width   Edge   Description
 ``apb_pready``         out   1       south  APB ready
 ``apb_pslverr``        out   1       south  APB error
 ``scan_en``            in    1       south  scan enable, 1 in shift mode
-``scan_in``            in    71      south  chain inputs: 0 to 5 top ``clk``, 6 top ``pclk``,
-                                            ``7 + 8p + i`` chain ``i`` of partition ``p``
-``scan_out``           out   71      south  chain outputs, numbered as ``scan_in``
+``scan_in``            in    109     south  chain inputs: 0 to 11 top ``clk``, 12 top ``pclk``,
+                                            ``13 + 12p + i`` chain ``i`` of partition ``p``
+``scan_out``           out   109     south  chain outputs, numbered as ``scan_in``
 =====================  ====  ======  =====  ==============================================================
 
 2 Partition ports
@@ -72,8 +72,8 @@ Port               Dir   Width  Edge   Description
 ``cfg_addr``       in    8      west   configuration word address (byte address / 4)
 ``cfg_wdata``      in    32     west   configuration write data
 ``scan_en``        in    1      west   scan enable
-``scan_in``        in    8      west   chain inputs
-``scan_out``       out   8      west   chain outputs
+``scan_in``        in    12     west   chain inputs
+``scan_out``       out   12     west   chain outputs
 ``soft_in_valid``  in    1      north  soft sample valid
 ``soft_in_sop``    in    1      north  start of soft pass
 ``soft_in_pass``   in    2      north  pass number

@@ -338,12 +338,12 @@ Unit               Function                                                     
 ``dmrs_gen``       Gold sequence with the 1,600-step advance as a fixed XOR map      900
 ``dmrs_descramble``  multiply the DMRS REs by the conjugate reference                  600
 ``occ_despread``   frequency cover despreading into LS estimates                     900
-``est_fir``        ``FIR_TAPS``-tap FIR over frequency and interpolation            8,000
+``est_fir``        ``FIR_TAPS``-tap FIR over frequency, taps shared by I and Q      8,000
 ``grid_delay``     grid delay line on one 256x128 SRAM                              1,500
 ``soft_skew``      soft-symbol skew buffers on two 256x128 SRAMs                    1,500
 ``corr``           two-lane correlator, 32 multipliers of 16 x 6 bits               8,000
 ``joint_solve``    forward and back substitution with the broadcast factors         3,000
-``est_bank``       combination and the ping-pong estimate banks on two 64x256 SRAMs  1,200
+``est_bank``       interpolation, the two 64x256 banks, combination at read         1,200
 ``part_egress``    east port registers, grid and estimate stream alignment           700
 ``part_cfg``       configuration registers and their per-pass copy                   500
 =================  ==============================================================  ======
@@ -396,6 +396,10 @@ length, therefore change neither the delay nor the port schedule of the SRAM.
 
 5.5 Estimate banks
 ------------------
+
+The banks hold the interpolated DMRS estimates ``I_l(k)`` (section 4.5). The
+combination with the data estimate (section 4.10) is applied to each beat as
+it leaves the bank, with the data estimate and flags sampled at ``T0 + 328``.
 
 Window ``w`` is written to bank ``b = N mod 2``, where ``N`` counts every window
 that the partition has processed since reset, across passes, so that the half
@@ -505,8 +509,9 @@ next pass on. The register map is in the interface description.
 =======================
 
 Every flop except the reset synchronizers is a scan flop, in chains of at most
-1,000 flops that never mix clocks. Each partition has 8 chains and the top 7,
-one of them in ``pclk``. Clock gates are ASAP7 ICG cells behind the
+1,000 flops that never mix clocks. Each partition has about 9,400 flops in 12
+chains, and the top about 9,700 ``clk`` flops in 12 chains and its ``pclk``
+flops in one more. Clock gates are ASAP7 ICG cells behind the
 ``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
 
 The gates and their enables are listed below. Every gate is also held open

@@ -7,6 +7,9 @@ Complex values are (I, Q) tuples of Python ints. Every function that
 defines a result bit-exactly uses integer arithmetic only.
 """
 
+import os
+import re
+
 # =====================================================================
 # Constants
 # =====================================================================
@@ -18,7 +21,11 @@ WINDOWS        = 137
 LS_POSITIONS   = 819
 SUBCARRIERS    = 3276
 GOLD_NC        = 1600
-FIR_TAPS       = 6
+
+# The tap count is the RTL package's, so that model and design never differ
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'rtl', 'dace_pkg.sv')
+with open(PACKAGE) as package:
+    FIR_TAPS = int(re.search(r'localparam int FIR_TAPS\s*=\s*(\d+);', package.read()).group(1))
 
 # Solve scaling shifts
 SOLVE_C_SHIFT  = 8

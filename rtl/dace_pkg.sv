@@ -5,7 +5,12 @@
 package dace_pkg;
 
   // FIR size, set from the first synthesis (4 to 10)
-  localparam int FIR_TAPS = 6;
+  localparam int FIR_TAPS = 4;
+
+  // Scan chains of at most 1,000 flops
+  localparam int PART_CHAINS = 12;
+  localparam int TOP_CHAINS  = 13;
+  localparam int SCAN_PORTS  = TOP_CHAINS + 8 * PART_CHAINS;
 
   // Stream geometry
   localparam int PASS_SAMPLES   = 22932;

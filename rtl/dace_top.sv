@@ -43,8 +43,8 @@ module dace_top (
 
   // South, scan
   input  logic         scan_en,
-  input  logic [70:0]  scan_in,
-  output logic [70:0]  scan_out
+  input  logic [dace_pkg::SCAN_PORTS-1:0] scan_in,
+  output logic [dace_pkg::SCAN_PORTS-1:0] scan_out
 );
 
   // ===================================================================
@@ -327,8 +327,8 @@ module dace_top (
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[14:7]),
-    .scan_out          (scan_out[14:7]),
+    .scan_in           (scan_in[24:13]),
+    .scan_out          (scan_out[24:13]),
     .soft_in_valid     (fanout_valid[0]),
     .soft_in_sop       (fanout_sop[0]),
     .soft_in_pass      (fanout_pass[1:0]),
@@ -357,8 +357,8 @@ module dace_top (
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[22:15]),
-    .scan_out          (scan_out[22:15]),
+    .scan_in           (scan_in[36:25]),
+    .scan_out          (scan_out[36:25]),
     .soft_in_valid     (fanout_valid[0]),
     .soft_in_sop       (fanout_sop[0]),
     .soft_in_pass      (fanout_pass[1:0]),
@@ -387,8 +387,8 @@ module dace_top (
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[30:23]),
-    .scan_out          (scan_out[30:23]),
+    .scan_in           (scan_in[48:37]),
+    .scan_out          (scan_out[48:37]),
     .soft_in_valid     (fanout_valid[0]),
     .soft_in_sop       (fanout_sop[0]),
     .soft_in_pass      (fanout_pass[1:0]),
@@ -417,8 +417,8 @@ module dace_top (
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[38:31]),
-    .scan_out          (scan_out[38:31]),
+    .scan_in           (scan_in[60:49]),
+    .scan_out          (scan_out[60:49]),
     .soft_in_valid     (fanout_valid[0]),
     .soft_in_sop       (fanout_sop[0]),
     .soft_in_pass      (fanout_pass[1:0]),
@@ -447,8 +447,8 @@ module dace_top (
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[46:39]),
-    .scan_out          (scan_out[46:39]),
+    .scan_in           (scan_in[72:61]),
+    .scan_out          (scan_out[72:61]),
     .soft_in_valid     (fanout_valid[1]),
     .soft_in_sop       (fanout_sop[1]),
     .soft_in_pass      (fanout_pass[3:2]),
@@ -477,8 +477,8 @@ module dace_top (
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[54:47]),
-    .scan_out          (scan_out[54:47]),
+    .scan_in           (scan_in[84:73]),
+    .scan_out          (scan_out[84:73]),
     .soft_in_valid     (fanout_valid[1]),
     .soft_in_sop       (fanout_sop[1]),
     .soft_in_pass      (fanout_pass[3:2]),
@@ -507,8 +507,8 @@ module dace_top (
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[62:55]),
-    .scan_out          (scan_out[62:55]),
+    .scan_in           (scan_in[96:85]),
+    .scan_out          (scan_out[96:85]),
     .soft_in_valid     (fanout_valid[1]),
     .soft_in_sop       (fanout_sop[1]),
     .soft_in_pass      (fanout_pass[3:2]),
@@ -537,8 +537,8 @@ module dace_top (
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[70:63]),
-    .scan_out          (scan_out[70:63]),
+    .scan_in           (scan_in[108:97]),
+    .scan_out          (scan_out[108:97]),
     .soft_in_valid     (fanout_valid[1]),
     .soft_in_sop       (fanout_sop[1]),
     .soft_in_pass      (fanout_pass[3:2]),
@@ -557,6 +557,6 @@ module dace_top (
   );
 
   // Top chains are stitched after synthesis
-  assign scan_out[6:0] = '0;
+  assign scan_out[dace_pkg::TOP_CHAINS-1:0] = '0;
 
 endmodule

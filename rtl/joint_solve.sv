@@ -695,9 +695,11 @@ module joint_solve (
   // Each layer's estimate is written as it finishes, the last one at
   // the same edge as js_ok
   always_ff @(posedge solve_clk) begin
-    if (estimate_done) begin
-      js_data[32*dest5 +: 16]      <= sat16(shifted_i5);
-      js_data[32*dest5 + 16 +: 16] <= sat16(shifted_q5);
+    for (int layer = 0; layer < 4; layer++) begin
+      if (estimate_done && dest5 == 2'(layer)) begin
+        js_data[32*layer +: 16]      <= sat16(shifted_i5);
+        js_data[32*layer + 16 +: 16] <= sat16(shifted_q5);
+      end
     end
   end
 

@@ -59,7 +59,27 @@ Unit                   Registers   Planned cells of the unit
 other units            1,514       6,300
 =====================  ==========  ==========================
 
-4 Not checked
+4 Second run, after the area changes
+===================================
+
+The FIR was changed to share its tap multipliers between I and Q, and the
+estimate bank to combine each beat as it is read (commit ``a137801``). The
+same sweep was then made again on that commit. The counts are listed below.
+
+==========  ===========  =========  =============  =============================
+FIR_TAPS    Cells        Registers  Area (um2)     Synthesis estimate at 1,111 ps
+==========  ===========  =========  =============  =============================
+4           46,901       9,364      13,972         met, 0 ps to spare
+6           48,415       9,747      14,232         met, 3 ps to spare
+8           50,415       10,064     14,509         met, 3 ps to spare
+10          52,409       10,479     14,822         met, 5 ps to spare
+==========  ===========  =========  =============  =============================
+
+Each pair of taps now adds about 1,000 cells. ``FIR_TAPS`` is set to 4, the
+count nearest the planned 28,000 cells, which the partition still exceeds by
+about 19,000.
+
+5 Not checked
 =============
 
 The areas and slacks are synthesis estimates before layout. The tap count

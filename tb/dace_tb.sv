@@ -103,8 +103,8 @@ module dace_tb;
   logic         apb_pslverr;
 
   logic         scan_en = 1'b0;
-  logic [70:0]  scan_in = '0;
-  logic [70:0]  scan_out;
+  logic [dace_pkg::SCAN_PORTS-1:0] scan_in = '0;
+  logic [dace_pkg::SCAN_PORTS-1:0] scan_out;
 
   dace_top dut (
     .clk               (clk),
