@@ -1,0 +1,109 @@
+# =====================================================================
+# dace_part.cfg.tcl   partition layout settings
+# =====================================================================
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+
+set die_area        {0.000 0.000 85.104 237.600}
+set core_area       {0.864 2.160 84.240 235.440}
+set site            asap7sc7p5t
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+set block_lefs      {}
+set block_libs_ss   {}
+
+# Instance pattern, master, lower-left corner and orientation. Every
+# macro faces its pins (left edge, M4) west toward the logic.
+set macro_places {
+  {{u_soft_ram0[./]u_macro$}   fakeram_256x128  44.320 151.440  R0}
+  {{u_soft_ram1[./]u_macro$}   fakeram_256x128  67.520 151.440  R0}
+  {{u_grid_ram[./]u_macro$}    fakeram_256x128  67.520  58.176  R0}
+  {{u_est_ram0[./]u_macro$}    fakeram7_64x256  11.260   2.160  R0}
+  {{u_est_ram1[./]u_macro$}    fakeram7_64x256  50.990   2.160  R0}
+}
+set macro_orient    R0
+
+# Rows are cut this far around each macro (x, y), and shorter pieces dropped
+set macro_halo      {2.160 1.080}
+set row_min_width   6.0
+
+# Narrow channels between macros, kept for wires to the pins that face
+# them; the rows there are dropped too, so repair cannot reach them
+set channel_blockages {
+  {61.040 151.440 67.520 235.440}
+  {44.510   2.160 50.990  48.960}
+}
+set channel_density 0
+set fences          {}
+
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# ---------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------
+
+# Edge, layer, span along the edge (um) and ports in order. West and
+# east spans run north to south, the north span west to east.
+set pin_edges {
+  {west   M4  180.0  60.0  {cfg_wr cfg_addr cfg_wdata clk rst_n
+                            grid_in_valid grid_in_sop grid_in_pass grid_in_data
+                            scan_en scan_in scan_out}}
+  {north  M5    2.0  58.0  {bcast_valid bcast_data
+                            soft_in_valid soft_in_sop soft_in_pass soft_in_data}}
+  {east   M6  120.0  30.0  {grid_out_valid grid_out_sop grid_out_pass grid_out_data
+                            est_out_valid est_out_sow est_out_window
+                            est_out_dmrs_only est_out_data}}
+}
+set pin_depth       0.240
+set pin_clearance   0.100
+
+# ---------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------
+
+set power_net       VDD
+set ground_net      VSS
+set pin_layers      {M6}
+
+# Layer, width, spacing, pitch and offset (um) of each strap pair
+set rail_width      0.018
+set straps {
+  {M5  0.120  0.072  5.400  1.000}
+  {M6  0.288  0.096  5.400  1.000}
+}
+set strap_options(M5) {}
+set strap_options(M6) {}
+
+# Lower layer, upper layer and cut pitch of each via connection
+set core_connects {
+  {M1  M2  {}}
+  {M2  M5  {}}
+  {M5  M6  {}}
+}
+
+# Name, cells, halo, straps and via connections of each macro grid
+set macro_grids {
+  {sram  {fakeram.*}  {0.5 0.5 0.5 0.5}  {}  {{M4 M5 {}}}}
+}
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+
+set sdc_variables   {MODE func SCAN_EN_FREE 1 PORT_DRIVERS 1}
+
+# Scan flops and clock gates are placed, so only the rest of the kit's
+# list stays barred
+set layout_dont_use [lsearch -all -inline -not -regexp $kit_dont_use {^(SDF|ICG)}]
+
+set place_density   0.60
+set place_seed      1
+set setup_margin    0
+set scan_chains     12
+set keep_flops      {}
+set utilization_limit 88
+set scan_stitch     $::env(FLOW_DIR)/scan_stitch.tcl
+set unstitched_ports {}

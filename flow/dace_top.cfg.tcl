@@ -1,0 +1,144 @@
+# =====================================================================
+# dace_top.cfg.tcl   top layout settings
+# =====================================================================
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+
+set die_area        {0.000 0.000 398.304 533.250}
+set core_area       {0.864 1.080 397.440 532.170}
+set site            asap7sc7p5t
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set block_lefs      [list $::env(PART_DIR)/abstract/dace_part.lef]
+set block_libs_ss   [list $::env(PART_DIR)/abstract/dace_part_SS.lib]
+
+# Partitions in two rows of four, carrier 0 north and carrier 1 south,
+# antennas west to east. Origins sit on 0.432 um in x and 0.192 um in
+# y, so the partitions' pins fall on the top's tracks.
+set macro_places {
+  {{^u_part0$}  dace_part   12.096 267.456  R0}
+  {{^u_part1$}  dace_part  107.136 267.456  R0}
+  {{^u_part2$}  dace_part  202.176 267.456  R0}
+  {{^u_part3$}  dace_part  297.216 267.456  R0}
+  {{^u_part4$}  dace_part   12.096  19.968  R0}
+  {{^u_part5$}  dace_part  107.136  19.968  R0}
+  {{^u_part6$}  dace_part  202.176  19.968  R0}
+  {{^u_part7$}  dace_part  297.216  19.968  R0}
+}
+set macro_orient    R0
+
+set macro_halo      {1.080 1.080}
+set row_min_width   6.0
+
+# Channels between partitions carry wires and repeaters. Their soft
+# blockages steer the placer's first spread only; a partial blockage
+# left the legalizer unable to keep the taps in their rows.
+set channel_blockages {
+  { 97.200  19.968 107.136 505.056}
+  {192.240  19.968 202.176 505.056}
+  {287.280  19.968 297.216 505.056}
+  { 12.096 257.568 382.320 267.456}
+}
+set channel_density 0
+
+# Fences kept the port registers in the west and east bands but tripled
+# the congestion there, so the placer is left free.
+set fences          {}
+
+set tap_cell        TAPCELL_ASAP7_75t_R
+set tap_distance    25
+
+# ---------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------
+
+# Each carrier's grid ports face its own row of partitions, and the
+# east ports are grouped by partition, north row first.
+set east_ports {}
+foreach part {0 1 2 3 4 5 6 7} {
+  lappend east_ports \
+    "grid_out_valid\[$part\]" "grid_out_sop\[$part\]" \
+    "grid_out_pass\[[expr {2 * $part + 1}]:[expr {2 * $part}]\]" \
+    "grid_out_data\[[expr {64 * $part + 63}]:[expr {64 * $part}]\]" \
+    "est_out_valid\[$part\]" "est_out_sow\[$part\]" \
+    "est_out_window\[[expr {8 * $part + 7}]:[expr {8 * $part}]\]" \
+    "est_out_dmrs_only\[$part\]" \
+    "est_out_data\[[expr {64 * $part + 63}]:[expr {64 * $part}]\]"
+}
+
+set pin_edges [list \
+  [list west   M4  500.0 272.0 {{grid_in_valid[0]} {grid_in_sop[0]} {grid_in_pass[1:0]}
+                                {grid_in_data[255:0]}}] \
+  [list west   M4  252.0  24.0 {{grid_in_valid[1]} {grid_in_sop[1]} {grid_in_pass[3:2]}
+                                {grid_in_data[511:256]}}] \
+  [list north  M5   20.0 190.0 {{soft_in_valid[0]} {soft_in_sop[0]} {soft_in_pass[1:0]}
+                                {soft_in_data[95:0]}}] \
+  [list north  M5  208.0 378.0 {{soft_in_valid[1]} {soft_in_sop[1]} {soft_in_pass[3:2]}
+                                {soft_in_data[191:96]}}] \
+  [list east   M4  528.0   5.0 $east_ports] \
+  [list south  M5   20.0 378.0 {scan_in apb_psel apb_penable apb_pwrite apb_paddr
+                                apb_pwdata pclk presetn clk rst_n scan_en
+                                apb_prdata apb_pready apb_pslverr scan_out}] \
+]
+set pin_depth       0.240
+set pin_clearance   0.100
+
+# ---------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------
+
+set power_net       VDD
+set ground_net      VSS
+set pin_layers      {M9}
+
+# M5 and M6 serve the bands, M8 and M9 the whole die
+set rail_width      0.018
+set straps {
+  {M5  0.120  0.072   5.400  1.000}
+  {M6  0.288  0.096   5.400  1.000}
+  {M8  1.600  3.800  10.800  3.892}
+  {M9  1.600  1.600  12.800  2.000}
+}
+set strap_options(M5) {}
+set strap_options(M6) {}
+set strap_options(M8) {}
+set strap_options(M9) {}
+
+# Stacked vias from M6 to M9 and between M8 and M9 keep the cut pitch
+# that the deck's via spacing asks for above M6.
+set core_connects {
+  {M1  M2  {}}
+  {M2  M5  {}}
+  {M5  M6  {}}
+  {M6  M9  {0.114 0.114}}
+  {M8  M9  {0.114 0.114}}
+}
+
+# Each partition's M6 supply pins meet the M9 straps that cross them.
+# The partition grid draws its own M8, which the core grid leaves out
+# over a macro grid. M8 runs in the gaps between the M6 pairs below it,
+# here and in the bands, so that no M8 strap of the other net blocks a
+# via stack from M6 to M9.
+set macro_grids {
+  {partition  {dace_part}  {0 0 0 0}
+   {{M8  1.600  3.800  10.800  6.052}}
+   {{M6 M9 {0.114 0.114}} {M8 M9 {0.114 0.114}}}}
+}
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+
+set sdc_variables   {MODE func SCAN_EN_FREE 1 PORT_DRIVERS 1}
+set layout_dont_use [lsearch -all -inline -not -regexp $kit_dont_use {^(SDF|ICG)}]
+
+set place_density   0.60
+set place_seed      1
+set setup_margin    0
+set scan_chains     13
+set keep_flops      {{^u_core_reset[./]} {^u_apb_reset[./]}}
+set scan_stitch     $::env(FLOW_DIR)/scan_stitch.tcl
+set unstitched_ports {scan_out*}
+set utilization_limit 88

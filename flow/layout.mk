@@ -1,0 +1,128 @@
+# =====================================================================
+# layout.mk   floorplan, power grid, scan swap and placement
+# =====================================================================
+
+LAYOUT_THREADS ?= 8
+ROUTER_TOOL    ?= openroad
+PICTURE_TOOL   ?= openroad
+
+.PHONY: floorplan-part pdn-part scan-part place-part abstract-part picture-part \
+        check-floorplan-part check-floorplan-selftest \
+        floorplan-top pdn-top scan-top place-top picture-top check-floorplan-top
+
+# The placed netlist is the one that equivalence proves in CI
+PART_LAST_NETLIST := $(PART_DIR)/5_dplace.v
+LAYOUT_CI_PART    := place-part
+
+LAYOUT_INPUTS = flow/layout.mk flow/$(1).cfg.tcl $(KIT_DIR)/kit.tcl
+
+# $(call layout_run,LEVEL,SCRIPT,LOG,NETLIST,SDC,CORNER)
+define layout_run
+	mkdir -p $(BUILD)/$(1)
+	LAYOUT_THREADS=$(LAYOUT_THREADS) KIT_TCL=$(KIT_DIR)/kit.tcl FLOW_DIR=flow \
+	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) NETLIST=$(4) SDC=$(5) CORNER=$(6) \
+	PART_DIR=$(PART_DIR) \
+	$(ROUTER_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit flow/$(2).tcl \
+	    > $(BUILD)/$(1)/$(3).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
+endef
+
+# $(call layout_picture,LEVEL,DEF,PNG)
+define layout_picture
+	mkdir -p $(dir $(3))
+	KIT_TCL=$(KIT_DIR)/kit.tcl FLOW_DIR=flow LEVEL=$(1) PART_DIR=$(PART_DIR) \
+	PICTURE_DEF=$(2) PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit flow/picture.tcl \
+	    > $(basename $(3)).log 2>&1 || { tail -30 $(basename $(3)).log; exit 1; }
+endef
+
+# =====================================================================
+# Partition
+# =====================================================================
+
+floorplan-part: $(PART_DIR)/1_floorplan.odb
+pdn-part:       $(PART_DIR)/2_pdn.odb
+scan-part:      $(PART_DIR)/3_scan.odb
+place-part:     $(PART_DIR)/5_dplace.odb
+
+$(PART_DIR)/floorplan.stamp: FORCE
+	$(call update_stamp,$(PART_DIR)/synth.v flow/floorplan.tcl $(call LAYOUT_INPUTS,dace_part),$(LAYOUT_THREADS))
+
+$(PART_DIR)/1_floorplan.odb: $(PART_DIR)/floorplan.stamp $(PART_DIR)/synth.v
+	$(call layout_run,dace_part,floorplan,1_floorplan,$(PART_DIR)/synth.v,)
+
+$(PART_DIR)/2_pdn.odb: $(PART_DIR)/1_floorplan.odb flow/pdn.tcl
+	$(call layout_run,dace_part,pdn,2_pdn,,)
+
+$(PART_DIR)/3_scan.odb: $(PART_DIR)/2_pdn.odb flow/scan_swap.tcl
+	$(call layout_run,dace_part,scan_swap,3_scan,,)
+
+$(PART_DIR)/place.stamp: FORCE
+	$(call update_stamp,constraints/dace_part.sdc flow/place.tcl $(wildcard flow/scan_stitch.tcl),)
+
+$(PART_DIR)/5_dplace.odb $(PART_DIR)/5_dplace.v &: $(PART_DIR)/3_scan.odb $(PART_DIR)/place.stamp
+	$(call layout_run,dace_part,place,4_place,,constraints/dace_part.sdc)
+
+check-floorplan-part: $(PART_DIR)/5_dplace.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level dace_part --kit $(KIT_DIR)/kit.tcl \
+	    $(PART_DIR)/5_dplace.def
+
+# The check must refuse its own failing case
+check-floorplan-selftest:
+	@status=0; python3 scripts/check_floorplan.py --level dace_part --kit $(KIT_DIR)/kit.tcl \
+	    tests/cases/floorplan_bad.def || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "floorplan_bad.def: exit $$status, where 1 was expected"; exit 1; fi
+	@echo "floorplan check fails on its failing case, as expected"
+
+picture-part: $(PART_DIR)/5_dplace.odb
+	$(call layout_picture,dace_part,$(PART_DIR)/5_dplace.def,$(PART_DIR)/pictures/dace_part.png)
+
+# =====================================================================
+# Partition views for the top
+# =====================================================================
+
+PART_CORNERS := SS TT FF
+PART_VIEWS   := $(PART_DIR)/abstract/dace_part.lef \
+                $(foreach corner,$(PART_CORNERS),$(PART_DIR)/abstract/dace_part_$(corner).lib)
+
+abstract-part: $(PART_VIEWS)
+
+$(PART_DIR)/abstract/dace_part.lef: $(PART_DIR)/5_dplace.odb flow/abstract.tcl
+	$(call layout_run,dace_part,abstract,abstract_lef,,)
+
+# One session a corner, so that no view takes another corner's delays
+$(PART_DIR)/abstract/dace_part_%.lib: $(PART_DIR)/abstract/dace_part.lef constraints/dace_part.sdc
+	$(call layout_run,dace_part,abstract,abstract_$*,,constraints/dace_part.sdc,$*)
+
+# =====================================================================
+# Top
+# =====================================================================
+
+floorplan-top: $(TOP_DIR)/1_floorplan.odb
+pdn-top:       $(TOP_DIR)/2_pdn.odb
+scan-top:      $(TOP_DIR)/3_scan.odb
+place-top:     $(TOP_DIR)/5_dplace.odb
+
+$(TOP_DIR)/floorplan.stamp: FORCE
+	$(call update_stamp,$(TOP_DIR)/synth.v $(PART_DIR)/abstract/dace_part.lef flow/floorplan.tcl $(call LAYOUT_INPUTS,dace_top),$(LAYOUT_THREADS))
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.v $(PART_VIEWS)
+	$(call layout_run,dace_top,floorplan,1_floorplan,$(TOP_DIR)/synth.v,)
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb flow/pdn.tcl
+	$(call layout_run,dace_top,pdn,2_pdn,,)
+
+$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/2_pdn.odb flow/scan_swap.tcl
+	$(call layout_run,dace_top,scan_swap,3_scan,,)
+
+$(TOP_DIR)/place.stamp: FORCE
+	$(call update_stamp,constraints/dace_top.sdc flow/place.tcl $(wildcard flow/scan_stitch.tcl),)
+
+$(TOP_DIR)/5_dplace.odb: $(TOP_DIR)/3_scan.odb $(TOP_DIR)/place.stamp
+	$(call layout_run,dace_top,place,4_place,,constraints/dace_top.sdc)
+
+check-floorplan-top: $(TOP_DIR)/5_dplace.odb scripts/check_floorplan.py
+	python3 scripts/check_floorplan.py --level dace_top --kit $(KIT_DIR)/kit.tcl \
+	    --lef $(PART_DIR)/abstract/dace_part.lef $(TOP_DIR)/5_dplace.def
+
+picture-top: $(TOP_DIR)/5_dplace.odb
+	$(call layout_picture,dace_top,$(TOP_DIR)/5_dplace.def,$(TOP_DIR)/pictures/dace_top.png)
