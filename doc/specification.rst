@@ -452,7 +452,7 @@ output register, beat 0 at edge ``E + 288``, where ``E`` is the edge at which
 6.3 Inverse timing and queue depth
 ----------------------------------
 
-A Gram matrix closes 4 cycles after the last soft sample of its window. The
+A Gram matrix closes 5 cycles after the last soft sample of its window. The
 factorization takes at most 100 cycles. A Gram that closes while the previous
 one is still being factored waits in the holding register, which happens
 only for the half window, 84 cycles after window 135.
@@ -473,7 +473,8 @@ whose slots come after the next ``sop`` when the gap is short.) The entry
 being sent counts as held until its last beat has left. When no entry matches, the
 partitions get no broadcast and keep the DMRS estimate, and ``STATUS.LATE``
 counts the event on a refinement pass. A new inverse that finds the queue full
-is dropped and counted in ``STATUS.DROPPED``.
+is dropped and counted in ``STATUS.DROPPED``. Both counters count an event
+one cycle after it.
 
 7 Latency budget
 ================

@@ -19,13 +19,51 @@ module gram_acc (
 );
 
   localparam int ACC_BITS  = 22;
-  localparam int TERM_BITS = 13;
+  localparam int TERM_BITS = 14;
+
+  // ===================================================================
+  // Input registers
+  // ===================================================================
+
+  logic        in_valid;
+  logic        in_sop;
+  logic [1:0]  in_pass_tag;
+  logic [95:0] in_data;
+  logic [14:0] in_pivot;
+  logic        in_pass;
+  logic        term_valid;
+  logic        gated_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= soft_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    in_sop      <= soft_sop;
+    in_pass_tag <= soft_pass;
+    in_data     <= soft_data;
+    in_pivot    <= pivot_min;
+  end
+
+  // ===================================================================
+  // Clock gate
+  // ===================================================================
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (soft_valid | in_valid | in_pass | term_valid | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // ===================================================================
   // Pass and window position
   // ===================================================================
 
-  logic       in_pass;
   logic [7:0] window;
   logic [7:0] offset;
   logic       start;
@@ -33,7 +71,7 @@ module gram_acc (
   logic       pass_last;
   logic       window_last;
 
-  assign start       = soft_valid & soft_sop & (soft_pass != 2'd0) & !in_pass;
+  assign start       = in_valid & in_sop & (in_pass_tag != 2'd0) & !in_pass;
   assign take        = start | in_pass;
   assign pass_last   = (window == 8'd136) & (offset == 8'd83);
   assign window_last = (offset == 8'd167) | pass_last;
@@ -60,59 +98,51 @@ module gram_acc (
   end
 
   // ===================================================================
-  // Clock gate
-  // ===================================================================
-
-  logic term_valid;
-  logic term_first;
-  logic term_last;
-  logic gated_clk;
-
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (soft_valid | in_pass | term_valid | rst),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
-
-  // ===================================================================
-  // Lane terms
+  // Terms of both lanes
   // ===================================================================
 
   logic signed [TERM_BITS-1:0] sym_i [2][4];
   logic signed [TERM_BITS-1:0] sym_q [2][4];
-  logic signed [TERM_BITS-1:0] term_comb [2][16];
-  logic signed [TERM_BITS-1:0] term [2][16];
+  logic signed [TERM_BITS-1:0] term_comb [16];
+  logic signed [TERM_BITS-1:0] term [16];
+  logic                        term_first;
+  logic                        term_last;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int layer = 0; layer < 4; layer++) begin
-        sym_i[lane][layer] = TERM_BITS'($signed(soft_data[48 * lane + 12 * layer +: 6]));
-        sym_q[lane][layer] = TERM_BITS'($signed(soft_data[48 * lane + 12 * layer + 6 +: 6]));
+        sym_i[lane][layer] = TERM_BITS'($signed(in_data[48 * lane + 12 * layer +: 6]));
+        sym_q[lane][layer] = TERM_BITS'($signed(in_data[48 * lane + 12 * layer + 6 +: 6]));
       end
     end
   end
 
-  // conj(x_a) x_b for every slot of the matrix
+  // conj(x_a) x_b for every slot of the matrix, summed over the lanes
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int a = 0; a < 4; a++) begin
-        term_comb[lane][a] = sym_i[lane][a] * sym_i[lane][a]
-                           + sym_q[lane][a] * sym_q[lane][a];
-      end
-      for (int a = 0; a < 4; a++) begin
-        for (int b = a + 1; b < 4; b++) begin
-          term_comb[lane][4 + 2 * pair_index(a, b)] = sym_i[lane][a] * sym_i[lane][b]
-                                                      + sym_q[lane][a] * sym_q[lane][b];
-          term_comb[lane][5 + 2 * pair_index(a, b)] = sym_i[lane][a] * sym_q[lane][b]
-                                                      - sym_q[lane][a] * sym_i[lane][b];
-        end
+    for (int a = 0; a < 4; a++) begin
+      term_comb[a] = sym_i[0][a] * sym_i[0][a]
+                   + sym_q[0][a] * sym_q[0][a]
+                   + sym_i[1][a] * sym_i[1][a]
+                   + sym_q[1][a] * sym_q[1][a];
+    end
+    for (int a = 0; a < 4; a++) begin
+      for (int b = a + 1; b < 4; b++) begin
+        term_comb[4 + 2 * pair_index(a, b)] = sym_i[0][a] * sym_i[0][b]
+                                            + sym_q[0][a] * sym_q[0][b]
+                                            + sym_i[1][a] * sym_i[1][b]
+                                            + sym_q[1][a] * sym_q[1][b];
+        term_comb[5 + 2 * pair_index(a, b)] = sym_i[0][a] * sym_q[0][b]
+                                            - sym_q[0][a] * sym_i[0][b]
+                                            + sym_i[1][a] * sym_q[1][b]
+                                            - sym_q[1][a] * sym_i[1][b];
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    term <= term_comb;
+    term       <= term_comb;
+    term_first <= (offset == 8'd0);
+    term_last  <= window_last;
   end
 
   always_ff @(posedge clk) begin
@@ -121,11 +151,6 @@ module gram_acc (
     end else begin
       term_valid <= take;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    term_first <= (offset == 8'd0);
-    term_last  <= window_last;
   end
 
   // ===================================================================
@@ -140,9 +165,7 @@ module gram_acc (
   always_ff @(posedge gated_clk) begin
     if (term_valid) begin
       for (int slot = 0; slot < 16; slot++) begin
-        acc[slot] <= (term_first ? ACC_BITS'(0) : acc[slot])
-                   + ACC_BITS'(term[0][slot])
-                   + ACC_BITS'(term[1][slot]);
+        acc[slot] <= (term_first ? ACC_BITS'(0) : acc[slot]) + ACC_BITS'(term[slot]);
       end
     end
   end
@@ -151,8 +174,8 @@ module gram_acc (
   always_ff @(posedge gated_clk) begin
     term_window <= window;
     if (start) begin
-      pass_tag  <= soft_pass;
-      pivot_tag <= pivot_min;
+      pass_tag  <= in_pass_tag;
+      pivot_tag <= in_pivot;
     end
     if (term_valid & term_last) begin
       gram_window    <= term_window;

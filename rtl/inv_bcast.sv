@@ -52,82 +52,116 @@ module inv_bcast (
     logic       take;
     logic       pass_last;
     logic       window_last;
+    logic       in_pass_next;
+    logic [7:0] window_next;
+    logic [7:0] offset_next;
+    logic [1:0] pass_now_next;
 
-    assign start       = grid_valid[c] & grid_sop[c] & !in_pass;
-    assign take        = start | in_pass;
-    assign pass_last   = (window == 8'd136) & (offset == 8'd83);
-    assign window_last = (offset == 8'd167) | pass_last;
+    assign start         = grid_valid[c] & grid_sop[c] & !in_pass;
+    assign take          = start | in_pass;
+    assign pass_last     = (window == 8'd136) & (offset == 8'd83);
+    assign window_last   = (offset == 8'd167) | pass_last;
+    assign pass_now_next = start ? grid_pass[2 * c +: 2] : pass_now;
+
+    always_comb begin
+      in_pass_next = in_pass;
+      window_next  = window;
+      offset_next  = offset;
+      if (take) begin
+        if (pass_last) begin
+          in_pass_next = 1'b0;
+          window_next  = '0;
+          offset_next  = '0;
+        end else if (window_last) begin
+          in_pass_next = 1'b1;
+          window_next  = window + 8'd1;
+          offset_next  = '0;
+        end else begin
+          in_pass_next = 1'b1;
+          offset_next  = offset + 8'd1;
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         in_pass <= 1'b0;
         window  <= '0;
         offset  <= '0;
-      end else if (take) begin
-        if (pass_last) begin
-          in_pass <= 1'b0;
-          window  <= '0;
-          offset  <= '0;
-        end else if (window_last) begin
-          in_pass <= 1'b1;
-          window  <= window + 8'd1;
-          offset  <= '0;
-        end else begin
-          in_pass <= 1'b1;
-          offset  <= offset + 8'd1;
-        end
+      end else begin
+        in_pass <= in_pass_next;
+        window  <= window_next;
+        offset  <= offset_next;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (start) begin
-        pass_now <= grid_pass[2 * c +: 2];
-      end
+      pass_now <= pass_now_next;
     end
 
     // Slots of the last two windows fall after the pass
     logic       after_active;
     logic [7:0] after_count;
     logic [1:0] after_pass;
+    logic       after_active_next;
+    logic [7:0] after_count_next;
+    logic [1:0] after_pass_next;
+
+    assign after_pass_next = (take & pass_last) ? pass_now : after_pass;
+
+    always_comb begin
+      after_active_next = after_active;
+      after_count_next  = after_count;
+      if (take & pass_last) begin
+        after_active_next = 1'b1;
+        after_count_next  = 8'd1;
+      end else if (after_active) begin
+        after_active_next = (after_count != SLOT_AFTER_136);
+        after_count_next  = after_count + 8'd1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         after_active <= 1'b0;
         after_count  <= '0;
-      end else if (take & pass_last) begin
-        after_active <= 1'b1;
-        after_count  <= 8'd1;
-      end else if (after_active) begin
-        after_active <= (after_count != SLOT_AFTER_136);
-        after_count  <= after_count + 8'd1;
+      end else begin
+        after_active <= after_active_next;
+        after_count  <= after_count_next;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (take & pass_last) begin
-        after_pass <= pass_now;
-      end
+      after_pass <= after_pass_next;
     end
 
+    // Slot compare, made on the next state and registered
     logic       slot;
     logic [1:0] slot_pass;
     logic [7:0] slot_window;
-    logic       slot_inside;
-    logic       slot_135;
-    logic       slot_136;
+    logic       slot_inside_next;
+    logic       slot_135_next;
+    logic       slot_136_next;
 
-    assign slot_inside = in_pass & (window != 8'd0) & (offset == SLOT_OFFSET);
-    assign slot_135    = after_active & (after_count == SLOT_AFTER_135);
-    assign slot_136    = after_active & (after_count == SLOT_AFTER_136);
-    assign slot        = slot_inside | slot_135 | slot_136;
+    assign slot_inside_next = in_pass_next & (window_next != 8'd0) & (offset_next == SLOT_OFFSET);
+    assign slot_135_next    = after_active_next & (after_count_next == SLOT_AFTER_135);
+    assign slot_136_next    = after_active_next & (after_count_next == SLOT_AFTER_136);
 
-    always_comb begin
-      if (slot_inside) begin
-        slot_pass   = pass_now;
-        slot_window = window - 8'd1;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        slot <= 1'b0;
       end else begin
-        slot_pass   = after_pass;
-        slot_window = slot_135 ? 8'd135 : 8'd136;
+        slot <= slot_inside_next | slot_135_next | slot_136_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (slot_inside_next) begin
+        slot_pass   <= pass_now_next;
+        slot_window <= window_next - 8'd1;
+      end else begin
+        slot_pass   <= after_pass_next;
+        slot_window <= slot_135_next ? 8'd135 : 8'd136;
       end
     end
 
@@ -186,28 +220,39 @@ module inv_bcast (
     logic             found;
     logic [1:0]       head;
     logic             match;
+    logic [DEPTH-1:0] same_pass;
+    logic [DEPTH-1:0] same_window;
+    logic [DEPTH-1:0] older;
+
+    always_comb begin
+      for (int i = 0; i < DEPTH; i++) begin
+        same_pass[i]   = (entry_pass[i] == slot_pass);
+        same_window[i] = (entry_window[i] == slot_window);
+        older[i]       = (entry_window[i] < slot_window);
+      end
+    end
 
     always_comb begin
       logic [1:0] index;
       logic       live;
-      logic       stale;
       drop_mask = '0;
       found     = 1'b0;
       head      = '0;
+      match     = 1'b0;
       for (int k = 0; k < DEPTH; k++) begin
         index = read_index + 2'(k);
         live  = entry_valid[index];
-        if (live & (slot_window == 8'd0) & (entry_pass[index] != slot_pass)) begin
+        if (live & (slot_window == 8'd0) & !same_pass[index]) begin
           drop_mask[index] = 1'b1;
           live             = 1'b0;
         end
-        stale = (entry_pass[index] == slot_pass) & (entry_window[index] < slot_window);
         if (live & !found) begin
-          if (stale) begin
+          if (same_pass[index] & older[index]) begin
             drop_mask[index] = 1'b1;
           end else begin
             found = 1'b1;
             head  = 2'(k);
+            match = same_pass[index] & same_window[index];
           end
         end
       end
@@ -216,9 +261,6 @@ module inv_bcast (
     logic [1:0] head_index;
 
     assign head_index = read_index + head;
-    assign match      = found
-                      & (entry_pass[head_index] == slot_pass)
-                      & (entry_window[head_index] == slot_window);
     assign late[c]    = slot & !match & (slot_pass != 2'd0);
 
     // =================================================================
@@ -314,9 +356,9 @@ module inv_bcast (
 
     // A slot never meets a broadcast in flight, because slots are at
     // least 84 cycles apart
-    assert property (@(posedge clk) disable iff (rst) slot |-> (phase == 3'd0));
-    assert property (@(posedge clk) disable iff (rst) pop |-> (send_index == read_index));
-    assert property (@(posedge clk) disable iff (rst) $onehot0({slot_inside, slot_135, slot_136}));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) slot |-> (phase == 3'd0));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> (send_index == read_index));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({slot_inside_next, slot_135_next, slot_136_next}));
 
   end
 
@@ -324,11 +366,25 @@ module inv_bcast (
   // Status counters
   // ===================================================================
 
+  // Each carrier's events are registered before the shared counters, so
+  // the counts lag the events by one cycle.
+  logic [1:0]  late_event;
+  logic [1:0]  dropped_event;
   logic [16:0] late_sum;
   logic [16:0] dropped_sum;
 
-  assign late_sum    = 17'(status_late) + 17'(late[0]) + 17'(late[1]);
-  assign dropped_sum = 17'(status_dropped) + 17'(dropped[0]) + 17'(dropped[1]);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      late_event    <= '0;
+      dropped_event <= '0;
+    end else begin
+      late_event    <= late;
+      dropped_event <= dropped;
+    end
+  end
+
+  assign late_sum    = 17'(status_late) + 17'(late_event[0]) + 17'(late_event[1]);
+  assign dropped_sum = 17'(status_dropped) + 17'(dropped_event[0]) + 17'(dropped_event[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
