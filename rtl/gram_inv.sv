@@ -24,7 +24,7 @@ module gram_inv (
   localparam int ACC_BITS  = 38;
   localparam int D_BITS    = 25;
 
-  localparam logic [6:0] STEP_DONE = 7'd75;
+  localparam logic [6:0] STEP_DONE = 7'd81;
 
   // Micro-operation kinds
   localparam logic [1:0] KIND_DOT   = 2'd0;
@@ -140,6 +140,49 @@ module gram_inv (
 
   // Fields: valid, kind, W entry, L entry, column, first, last, target, target entry
   logic [18:0] micro;
+
+  // Lower entries are numbered 10, 20, 30, 21, 31, 32 as in the broadcast.
+  // The table is decoded one step ahead of issue, so an entry at step t
+  // reads its operands at step t + 1. The schedule assumes seven cycles
+  // from issue to a readable result and ten from a pivot's write-back to
+  // its reciprocal.
+  always_comb begin
+    case (step)
+      // Column 0
+      7'd8:    micro = op_l_factor(KIND_L_RE, 3'd0, 2'd0);
+      7'd9:    micro = op_l_factor(KIND_L_IM, 3'd0, 2'd0);
+      7'd10:   micro = op_l_factor(KIND_L_RE, 3'd1, 2'd0);
+      7'd11:   micro = op_l_factor(KIND_L_IM, 3'd1, 2'd0);
+      7'd12:   micro = op_l_factor(KIND_L_RE, 3'd2, 2'd0);
+      7'd13:   micro = op_l_factor(KIND_L_IM, 3'd2, 2'd0);
+      // Column 1
+      7'd16:   micro = op_sum(KIND_DOT,   3'd0, 3'd0, 2'd1, 1'b1, DEST_PIVOT, 3'd0);
+      7'd17:   micro = op_sum(KIND_DOT,   3'd1, 3'd0, 2'd1, 1'b1, DEST_W_RE,  3'd3);
+      7'd18:   micro = op_sum(KIND_CROSS, 3'd1, 3'd0, 2'd1, 1'b1, DEST_W_IM,  3'd3);
+      7'd19:   micro = op_sum(KIND_DOT,   3'd2, 3'd0, 2'd1, 1'b1, DEST_W_RE,  3'd4);
+      7'd20:   micro = op_sum(KIND_CROSS, 3'd2, 3'd0, 2'd1, 1'b1, DEST_W_IM,  3'd4);
+      7'd32:   micro = op_l_factor(KIND_L_RE, 3'd3, 2'd1);
+      7'd33:   micro = op_l_factor(KIND_L_IM, 3'd3, 2'd1);
+      7'd34:   micro = op_l_factor(KIND_L_RE, 3'd4, 2'd1);
+      7'd35:   micro = op_l_factor(KIND_L_IM, 3'd4, 2'd1);
+      // Column 2
+      7'd39:   micro = op_sum(KIND_DOT,   3'd1, 3'd1, 2'd2, 1'b1, DEST_NONE,  3'd0);
+      7'd40:   micro = op_sum(KIND_DOT,   3'd3, 3'd3, 2'd2, 1'b0, DEST_PIVOT, 3'd0);
+      7'd41:   micro = op_sum(KIND_DOT,   3'd2, 3'd1, 2'd2, 1'b1, DEST_NONE,  3'd0);
+      7'd42:   micro = op_sum(KIND_DOT,   3'd4, 3'd3, 2'd2, 1'b0, DEST_W_RE,  3'd5);
+      7'd43:   micro = op_sum(KIND_CROSS, 3'd2, 3'd1, 2'd2, 1'b1, DEST_NONE,  3'd0);
+      7'd44:   micro = op_sum(KIND_CROSS, 3'd4, 3'd3, 2'd2, 1'b0, DEST_W_IM,  3'd5);
+      7'd56:   micro = op_l_factor(KIND_L_RE, 3'd5, 2'd2);
+      7'd57:   micro = op_l_factor(KIND_L_IM, 3'd5, 2'd2);
+      // Column 3
+      7'd62:   micro = op_sum(KIND_DOT,   3'd2, 3'd2, 2'd3, 1'b1, DEST_NONE,  3'd0);
+      7'd63:   micro = op_sum(KIND_DOT,   3'd4, 3'd4, 2'd3, 1'b0, DEST_NONE,  3'd0);
+      7'd64:   micro = op_sum(KIND_DOT,   3'd5, 3'd5, 2'd3, 1'b0, DEST_PIVOT, 3'd0);
+      default: micro = '0;
+    endcase
+  end
+
+  // Issue register
   logic        op_valid;
   logic [1:0]  op_kind;
   logic [2:0]  op_w;
@@ -150,54 +193,24 @@ module gram_inv (
   logic [2:0]  op_dest;
   logic [2:0]  op_dest_entry;
 
-  // Lower entries are numbered 10, 20, 30, 21, 31, 32 as in the broadcast.
-  // The schedule assumes six cycles from issue to a readable result and
-  // ten from a pivot's write-back to its reciprocal.
-  always_comb begin
-    case (step)
-      // Column 0
-      7'd9:    micro = op_l_factor(KIND_L_RE, 3'd0, 2'd0);
-      7'd10:   micro = op_l_factor(KIND_L_IM, 3'd0, 2'd0);
-      7'd11:   micro = op_l_factor(KIND_L_RE, 3'd1, 2'd0);
-      7'd12:   micro = op_l_factor(KIND_L_IM, 3'd1, 2'd0);
-      7'd13:   micro = op_l_factor(KIND_L_RE, 3'd2, 2'd0);
-      7'd14:   micro = op_l_factor(KIND_L_IM, 3'd2, 2'd0);
-      // Column 1
-      7'd16:   micro = op_sum(KIND_DOT,   3'd0, 3'd0, 2'd1, 1'b1, DEST_PIVOT, 3'd0);
-      7'd17:   micro = op_sum(KIND_DOT,   3'd1, 3'd0, 2'd1, 1'b1, DEST_W_RE,  3'd3);
-      7'd18:   micro = op_sum(KIND_CROSS, 3'd1, 3'd0, 2'd1, 1'b1, DEST_W_IM,  3'd3);
-      7'd19:   micro = op_sum(KIND_DOT,   3'd2, 3'd0, 2'd1, 1'b1, DEST_W_RE,  3'd4);
-      7'd20:   micro = op_sum(KIND_CROSS, 3'd2, 3'd0, 2'd1, 1'b1, DEST_W_IM,  3'd4);
-      7'd31:   micro = op_l_factor(KIND_L_RE, 3'd3, 2'd1);
-      7'd32:   micro = op_l_factor(KIND_L_IM, 3'd3, 2'd1);
-      7'd33:   micro = op_l_factor(KIND_L_RE, 3'd4, 2'd1);
-      7'd34:   micro = op_l_factor(KIND_L_IM, 3'd4, 2'd1);
-      // Column 2
-      7'd37:   micro = op_sum(KIND_DOT,   3'd1, 3'd1, 2'd2, 1'b1, DEST_NONE,  3'd0);
-      7'd38:   micro = op_sum(KIND_DOT,   3'd3, 3'd3, 2'd2, 1'b0, DEST_PIVOT, 3'd0);
-      7'd39:   micro = op_sum(KIND_DOT,   3'd2, 3'd1, 2'd2, 1'b1, DEST_NONE,  3'd0);
-      7'd40:   micro = op_sum(KIND_DOT,   3'd4, 3'd3, 2'd2, 1'b0, DEST_W_RE,  3'd5);
-      7'd41:   micro = op_sum(KIND_CROSS, 3'd2, 3'd1, 2'd2, 1'b1, DEST_NONE,  3'd0);
-      7'd42:   micro = op_sum(KIND_CROSS, 3'd4, 3'd3, 2'd2, 1'b0, DEST_W_IM,  3'd5);
-      7'd53:   micro = op_l_factor(KIND_L_RE, 3'd5, 2'd2);
-      7'd54:   micro = op_l_factor(KIND_L_IM, 3'd5, 2'd2);
-      // Column 3
-      7'd58:   micro = op_sum(KIND_DOT,   3'd2, 3'd2, 2'd3, 1'b1, DEST_NONE,  3'd0);
-      7'd59:   micro = op_sum(KIND_DOT,   3'd4, 3'd4, 2'd3, 1'b0, DEST_NONE,  3'd0);
-      7'd60:   micro = op_sum(KIND_DOT,   3'd5, 3'd5, 2'd3, 1'b0, DEST_PIVOT, 3'd0);
-      default: micro = '0;
-    endcase
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_valid <= 1'b0;
+    end else begin
+      op_valid <= busy & micro[18];
+    end
   end
 
-  assign op_valid      = busy & micro[18];
-  assign op_kind       = micro[17:16];
-  assign op_w          = micro[15:13];
-  assign op_l          = micro[12:10];
-  assign op_col        = micro[9:8];
-  assign op_first      = micro[7];
-  assign op_last       = micro[6];
-  assign op_dest       = micro[5:3];
-  assign op_dest_entry = micro[2:0];
+  always_ff @(posedge gated_clk) begin
+    op_kind       <= micro[17:16];
+    op_w          <= micro[15:13];
+    op_l          <= micro[12:10];
+    op_col        <= micro[9:8];
+    op_first      <= micro[7];
+    op_last       <= micro[6];
+    op_dest       <= micro[5:3];
+    op_dest_entry <= micro[2:0];
+  end
 
   // ===================================================================
   // Working registers
@@ -235,15 +248,6 @@ module gram_inv (
   // Multiply-accumulate pipeline
   // ===================================================================
 
-  logic signed [OP_BITS-1:0] m0a;
-  logic signed [OP_BITS-1:0] m0b;
-  logic signed [OP_BITS-1:0] m1a;
-  logic signed [OP_BITS-1:0] m1b;
-  logic signed [OP_BITS-1:0] m0a_comb;
-  logic signed [OP_BITS-1:0] m0b_comb;
-  logic signed [OP_BITS-1:0] m1a_comb;
-  logic signed [OP_BITS-1:0] m1b_comb;
-
   // Operand selection
   logic signed [W_BITS-1:0] w_re_op;
   logic signed [W_BITS-1:0] w_im_op;
@@ -267,127 +271,146 @@ module gram_inv (
     end
   end
 
-  always_comb begin
-    case (op_kind)
-      KIND_DOT: begin
-        m0a_comb = OP_BITS'(w_re_op);
-        m0b_comb = OP_BITS'(l_re_op);
-        m1a_comb = OP_BITS'(w_im_op);
-        m1b_comb = OP_BITS'(l_im_op);
-      end
-      KIND_CROSS: begin
-        m0a_comb = OP_BITS'(w_im_op);
-        m0b_comb = OP_BITS'(l_re_op);
-        m1a_comb = -OP_BITS'(w_re_op);
-        m1b_comb = OP_BITS'(l_im_op);
-      end
-      KIND_L_RE: begin
-        m0a_comb = OP_BITS'(w_re_op);
-        m0b_comb = OP_BITS'({1'b0, recip[op_col]});
-        m1a_comb = '0;
-        m1b_comb = '0;
-      end
-      default: begin
-        m0a_comb = OP_BITS'(w_im_op);
-        m0b_comb = OP_BITS'({1'b0, recip[op_col]});
-        m1a_comb = '0;
-        m1b_comb = '0;
-      end
-    endcase
+  // Operand registers. The minus sign of the cross term is applied in the
+  // sum stage, and an L factor takes the first product alone.
+  logic signed [W_BITS-1:0]  m0a;
+  logic signed [OP_BITS-1:0] m0b;
+  logic signed [W_BITS-1:0]  m1a;
+  logic signed [OP_BITS-1:0] m1b;
+
+  always_ff @(posedge gated_clk) begin
+    m0a <= op_kind[0] ? w_im_op : w_re_op;
+    m0b <= op_kind[1] ? OP_BITS'({1'b0, recip[op_col]}) : l_re_op;
+    m1a <= op_kind[0] ? w_re_op : w_im_op;
+    m1b <= l_im_op;
   end
 
-  // Control of each stage: valid, factor kind, first, last, target, entry, column
-  logic [4:0]  stage_valid;
-  logic [3:0]  stage_factor;
+  // Control of each stage: valid, factor, cross, first, target, entry, column
+  logic [5:0]  stage_valid;
+  logic [2:0]  stage_factor;
+  logic [2:0]  stage_cross;
   logic [3:0]  stage_first;
-  logic [2:0]  stage_dest [5];
-  logic [2:0]  stage_entry [5];
+  logic [2:0]  stage_dest [6];
+  logic [2:0]  stage_entry [6];
   logic [1:0]  stage_col [5];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:0], op_valid};
+      stage_valid <= {stage_valid[4:0], op_valid};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    stage_factor <= {stage_factor[2:0], op_kind[1]};
+    stage_factor <= {stage_factor[1:0], op_kind[1]};
+    stage_cross  <= {stage_cross[1:0], op_kind == KIND_CROSS};
     stage_first  <= {stage_first[2:0], op_first};
     stage_dest[0]  <= op_last ? op_dest : DEST_NONE;
     stage_entry[0] <= op_dest_entry;
     stage_col[0]   <= op_col;
-    for (int stage = 1; stage < 5; stage++) begin
+    for (int stage = 1; stage < 6; stage++) begin
       stage_dest[stage]  <= stage_dest[stage - 1];
       stage_entry[stage] <= stage_entry[stage - 1];
-      stage_col[stage]   <= stage_col[stage - 1];
+    end
+    for (int stage = 1; stage < 5; stage++) begin
+      stage_col[stage] <= stage_col[stage - 1];
     end
   end
 
-  // Each 18 x 18 product is split into two 18 x 9 halves over two stages
-  logic signed [27:0]         pp0_low;
-  logic signed [26:0]         pp0_high;
-  logic signed [27:0]         pp1_low;
-  logic signed [26:0]         pp1_high;
-  logic signed [35:0]         product0;
-  logic signed [35:0]         product1;
-  logic signed [36:0]         product_sum;
+  // Each 17 x 18 product is formed from four pieces of up to 9 x 9 bits,
+  // the low halves unsigned and the high halves signed.
+  logic        [17:0]         piece0_ll;
+  logic signed [17:0]         piece0_lh;
+  logic signed [16:0]         piece0_hl;
+  logic signed [16:0]         piece0_hh;
+  logic        [17:0]         piece1_ll;
+  logic signed [17:0]         piece1_lh;
+  logic signed [16:0]         piece1_hl;
+  logic signed [16:0]         piece1_hh;
+  logic signed [34:0]         product0;
+  logic signed [34:0]         product1;
+  logic signed [35:0]         product_sum;
   logic signed [ACC_BITS-1:0] acc;
-  logic signed [ACC_BITS-1:0] round_const;
-
-  assign round_const = stage_factor[3] ? (ACC_BITS'(1) <<< expo[stage_col[3]]) : ACC_BITS'(8192);
+  logic        [15:0]         round_const;
 
   always_ff @(posedge gated_clk) begin
-    m0a         <= m0a_comb;
-    m0b         <= m0b_comb;
-    m1a         <= m1a_comb;
-    m1b         <= m1b_comb;
-    pp0_low     <= m0a * $signed({1'b0, m0b[8:0]});
-    pp0_high    <= m0a * $signed(m0b[17:9]);
-    pp1_low     <= m1a * $signed({1'b0, m1b[8:0]});
-    pp1_high    <= m1a * $signed(m1b[17:9]);
-    product0    <= (36'(pp0_high) <<< 9) + 36'(pp0_low);
-    product1    <= (36'(pp1_high) <<< 9) + 36'(pp1_low);
-    product_sum <= 37'(product0) + 37'(product1);
+    piece0_ll <= m0a[8:0] * m0b[8:0];
+    piece0_lh <= $signed({1'b0, m0a[8:0]}) * $signed(m0b[17:9]);
+    piece0_hl <= $signed(m0a[16:9]) * $signed({1'b0, m0b[8:0]});
+    piece0_hh <= $signed(m0a[16:9]) * $signed(m0b[17:9]);
+    piece1_ll <= m1a[8:0] * m1b[8:0];
+    piece1_lh <= $signed({1'b0, m1a[8:0]}) * $signed(m1b[17:9]);
+    piece1_hl <= $signed(m1a[16:9]) * $signed({1'b0, m1b[8:0]});
+    piece1_hh <= $signed(m1a[16:9]) * $signed(m1b[17:9]);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    product0 <= $signed({piece0_hh, piece0_ll}) + ((35'(piece0_hl) + 35'(piece0_lh)) <<< 9);
+    product1 <= $signed({piece1_hh, piece1_ll}) + ((35'(piece1_hl) + 35'(piece1_lh)) <<< 9);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_factor[2]) begin
+      product_sum <= 36'(product0);
+    end else if (stage_cross[2]) begin
+      product_sum <= 36'(product0) - 36'(product1);
+    end else begin
+      product_sum <= 36'(product0) + 36'(product1);
+    end
+    round_const <= stage_factor[2] ? (16'd1 << expo[stage_col[2]]) : 16'd8192;
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (stage_valid[3]) begin
-      acc <= (stage_first[3] ? round_const : acc) + ACC_BITS'(product_sum);
+      acc <= (stage_first[3] ? ACC_BITS'($signed({1'b0, round_const})) : acc) + ACC_BITS'(product_sum);
     end
   end
 
   // ===================================================================
-  // Write-back
+  // Column update and rounding
   // ===================================================================
 
   logic signed [ACC_BITS-15:0] acc_round14;
   logic signed [ACC_BITS-1:0]  acc_factor;
-  logic [2:0]                  wb_dest;
-  logic [2:0]                  wb_entry;
-  logic [1:0]                  wb_col;
+  logic signed [W_BITS-1:0]    w_old;
+  logic signed [W_BITS-1:0]    w_new;
+  logic signed [D_BITS-1:0]    result;
 
-  assign wb_dest     = stage_valid[4] ? stage_dest[4] : DEST_NONE;
-  assign wb_entry    = stage_entry[4];
-  assign wb_col      = stage_col[4];
   assign acc_round14 = acc[ACC_BITS-1:14];
-  assign acc_factor  = acc >>> ({1'b0, expo[wb_col]} + 5'd1);
-
-  logic signed [W_BITS-1:0] w_old;
-  logic signed [W_BITS-1:0] w_new;
+  assign acc_factor  = acc >>> ({1'b0, expo[stage_col[4]]} + 5'd1);
 
   always_comb begin
     w_old = '0;
     for (int p = 0; p < 6; p++) begin
-      if (wb_entry == 3'(p)) begin
-        w_old = (wb_dest == DEST_W_IM) ? w_im[p] : w_re[p];
+      if (stage_entry[4] == 3'(p)) begin
+        w_old = (stage_dest[4] == DEST_W_IM) ? w_im[p] : w_re[p];
       end
     end
   end
 
   assign w_new = sat_w(27'(w_old) - 27'(acc_round14));
 
-  logic norm_go;
-  logic pivot_write;
+  always_ff @(posedge gated_clk) begin
+    case (stage_dest[4])
+      DEST_PIVOT: result <= D_BITS'(a_diag[stage_col[4]]) - D_BITS'(acc_round14);
+      DEST_W_RE:  result <= D_BITS'(w_new);
+      DEST_W_IM:  result <= D_BITS'(w_new);
+      default:    result <= D_BITS'(sat_l(acc_factor));
+    endcase
+  end
 
+  // ===================================================================
+  // Write-back
+  // ===================================================================
+
+  logic [2:0] wb_dest;
+  logic [2:0] wb_entry;
+  logic       norm_go;
+  logic       pivot_write;
+
+  assign wb_dest     = stage_valid[5] ? stage_dest[5] : DEST_NONE;
+  assign wb_entry    = stage_entry[5];
   assign pivot_write = (wb_dest == DEST_PIVOT);
 
   always_ff @(posedge clk) begin
@@ -413,14 +436,25 @@ module gram_inv (
       end
       pivot <= D_BITS'(norm_part[0]);
     end else begin
-      case (wb_dest)
-        DEST_PIVOT: pivot <= D_BITS'(a_diag[wb_col]) - D_BITS'(acc_round14);
-        DEST_W_RE:  w_re[wb_entry] <= w_new;
-        DEST_W_IM:  w_im[wb_entry] <= w_new;
-        DEST_L_RE:  l_re[wb_entry] <= sat_l(acc_factor);
-        DEST_L_IM:  l_im[wb_entry] <= sat_l(acc_factor);
-        default:    ;
-      endcase
+      if (pivot_write) begin
+        pivot <= result;
+      end
+      for (int p = 0; p < 6; p++) begin
+        if (wb_entry == 3'(p)) begin
+          if (wb_dest == DEST_W_RE) begin
+            w_re[p] <= W_BITS'(result);
+          end
+          if (wb_dest == DEST_W_IM) begin
+            w_im[p] <= W_BITS'(result);
+          end
+          if (wb_dest == DEST_L_RE) begin
+            l_re[p] <= L_BITS'(result);
+          end
+          if (wb_dest == DEST_L_IM) begin
+            l_im[p] <= L_BITS'(result);
+          end
+        end
+      end
     end
   end
 
@@ -498,8 +532,12 @@ module gram_inv (
     end else if (div_count != 4'd0) begin
       div_count <= div_count - 4'd1;
       if (div_count == 4'd1) begin
-        div_col             <= div_col + 2'd1;
-        pivot_done[div_col] <= 1'b1;
+        div_col <= div_col + 2'd1;
+        for (int j = 0; j < 4; j++) begin
+          if (div_col == 2'(j)) begin
+            pivot_done[j] <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -515,10 +553,12 @@ module gram_inv (
     end else if (div_count != 4'd0) begin
       div_rem <= rem_next[15:0];
       div_quo <= {div_quo[11:0], digit};
-      if (div_count == 4'd1) begin
-        recip[div_col]    <= div_ok ? {div_quo, digit} : 16'd0;
-        expo[div_col]     <= div_ok ? div_e : 4'd0;
-        pivot_ok[div_col] <= div_ok;
+      for (int j = 0; j < 4; j++) begin
+        if (div_count == 4'd1 && div_col == 2'(j)) begin
+          recip[j]    <= div_ok ? {div_quo, digit} : 16'd0;
+          expo[j]     <= div_ok ? div_e : 4'd0;
+          pivot_ok[j] <= div_ok;
+        end
       end
     end
   end
@@ -551,17 +591,17 @@ module gram_inv (
   // ===================================================================
 
   // A Gram matrix keeps every normalized part within 2^15 (Cauchy-Schwarz)
-  assert property (@(posedge clk) disable iff (rst) start |-> norm_fits);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) start |-> norm_fits);
 
   // Every reciprocal is ready before its column is scaled
-  assert property (@(posedge clk) disable iff (rst) op_valid & op_kind[1] |-> pivot_done[op_col]);
-  assert property (@(posedge clk) disable iff (rst) inv_valid |-> (pivot_done == 4'hf));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) op_valid & op_kind[1] |-> pivot_done[op_col]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) inv_valid |-> (pivot_done == 4'hf));
 
   // The remainder of a passing pivot stays below the divisor
-  assert property (@(posedge clk) disable iff (rst) (div_count != 4'd0) & div_ok |-> (rem_next < 18'(div_d)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (div_count != 4'd0) & div_ok |-> (rem_next < 18'(div_d)));
 
   // A pivot that passes stays below 2^15
-  assert property (@(posedge clk) disable iff (rst) norm_go & pivot_pass |-> (pivot < 32768));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) norm_go & pivot_pass |-> (pivot < 32768));
 
   // ===================================================================
   // Micro-operation words
