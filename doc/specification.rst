@@ -165,7 +165,11 @@ configuration, which lives in the core domain, keeps its values. An access
 that was crossing into the core when the APB reset began either takes effect
 in full or not at all; it takes effect when the core had sampled the request
 before the reset began. The access itself is abandoned and gets no response.
-While the APB domain is in reset ``apb_pready`` is low.
+The APB reset has the two synchronizer flops only. With ``P`` the first
+rising edge of ``pclk`` after ``presetn`` falls, the APB slave is in reset
+from edge ``P`` and ``apb_pready`` is low from that edge. With ``Kp`` the first
+rising edge at which the synchronizer's first stage samples ``presetn`` high,
+the slave takes accesses again from edge ``Kp + 2``.
 
 4 Signal processing
 ===================

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# =====================================================================
+# run_ci.sh   continuous-integration checks with a pass count
+# =====================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# One check: a name and a command; its log goes to build/ci/NAME.log
+check() {
+  local name=$1
+  shift
+  mkdir -p build/ci
+  local start=$SECONDS
+  if "$@" >"build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s)"
+    tail -n 25 "build/ci/$name.log"
+  fi
+}
+
+# Model and own checks
+check model        python3 model/test_model.py
+check slvt_fails   make slvt-selftest
+check floor_fails  make check-floorplan-selftest
+
+# Function: lock, design and bench at both levels
+check part_bench   signoff run signoff/dace_part.toml --only lock,design,bench -j 4 --out build/ci/signoff_part_bench
+check top_bench    signoff run signoff/dace_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top_bench
+
+# Flow through global placement of the partition, then equivalence
+check part_flow    make ci-flow
+check part_equiv   make equiv-part
+check floorplan    make check-floorplan-part
+
+# Constraints and taps before routing; the top's netlist needs the
+# partition's views from the placed partition
+check top_synth    make abstract-part synth-top
+check part_early   signoff run signoff/dace_part.toml --early build/dace_part/5_dplace.def --out build/ci/signoff_part_early
+check top_early    signoff run signoff/dace_top.toml --early build/dace_top/synth.v --out build/ci/signoff_top_early
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
