@@ -22,13 +22,32 @@ floorplan follows this flow: the logic fills the west part of the outline,
 and the five SRAMs stand in a column along the east edge with their pins
 (left edge, M4) facing it.
 
-The outline is 85.104 um by 237.600 um. The width is 197 steps of 0.432 um,
-the least common multiple of the site width (0.054 um) and the M1, M3 and M5
-track pitches (0.036 and 0.048 um), and the height is 880 rows of 0.27 um.
-The core is inset by 0.864 um (16 sites) on the west and east and by 2.160 um
-(8 rows) on the south and north, which leaves 83.376 um by 233.280 um
-(19,450 um2). The south inset is a multiple of the M4 pitch, so the SRAMs
-that stand on the core's south edge have their M4 pins on tracks.
+The outline is sized for 54 % utilization, counted as the placed cells
+(scan flops and repair buffers included), the taps and the five SRAMs over
+the core. A placement of the 47,223-cell netlist in a first outline near
+that size gave the areas listed below, from which the core area follows.
+
+==========================================  ==========
+Item                                        Area (um2)
+==========================================  ==========
+Cells after the scan swap and repair        7,936
+Taps                                        98
+SRAMs                                       7,326
+Total                                       15,360
+Core at 54 %                                28,444
+==========================================  ==========
+
+A core three times as tall as it is wide would be 97.4 um by 292.1 um. The
+die width is a whole number of 0.432 um steps, the least common multiple of
+the site width (0.054 um) and the M1, M3 and M5 track pitches (0.036 and
+0.048 um), and the die height a whole number of 0.27 um rows. The core is
+inset by 0.864 um (16 sites) on the west and east and by 2.160 um (8 rows) on
+the south and north. The die is 229 steps wide (98.928 um), which leaves a
+core width of 97.200 um. The core height that the area then needs, 292.63 um,
+rounds up to 1,084 rows (292.680 um), so the die is 1,100 rows (297.000 um)
+tall. The core is 28,448 um2, and the die is 3.00 times as tall as it is
+wide. The south inset is a multiple of the M4 pitch, so the SRAMs that stand
+on the core's south edge have their M4 pins on tracks.
 
 1.2 Macros
 ----------
@@ -39,22 +58,23 @@ and are placed as listed below. All face R0, so their pins face west.
 =====================================  ================  ===============  ==================  ======
 Instance                               Master            Size (um)        Lower left (um)     Orient
 =====================================  ================  ===============  ==================  ======
-``u_soft_skew/u_soft_ram0/u_macro``    fakeram_256x128   16.72 x 84.00    44.320, 151.440     R0
-``u_soft_skew/u_soft_ram1/u_macro``    fakeram_256x128   16.72 x 84.00    67.520, 151.440     R0
-``u_grid_delay/u_grid_ram/u_macro``    fakeram_256x128   16.72 x 84.00    67.520, 58.176      R0
-``u_est_bank/u_est_ram0/u_macro``      fakeram7_64x256   33.25 x 46.80    11.260, 2.160       R0
-``u_est_bank/u_est_ram1/u_macro``      fakeram7_64x256   33.25 x 46.80    50.990, 2.160       R0
+``u_soft_skew/u_soft_ram0/u_macro``    fakeram_256x128   16.72 x 84.00    58.144, 210.816     R0
+``u_soft_skew/u_soft_ram1/u_macro``    fakeram_256x128   16.72 x 84.00    81.344, 210.816     R0
+``u_grid_delay/u_grid_ram/u_macro``    fakeram_256x128   16.72 x 84.00    81.344, 106.512     R0
+``u_est_bank/u_est_ram0/u_macro``      fakeram7_64x256   33.25 x 46.80    25.084, 2.160       R0
+``u_est_bank/u_est_ram1/u_macro``      fakeram7_64x256   33.25 x 46.80    64.814, 2.160       R0
 =====================================  ================  ===============  ==================  ======
 
 The skew buffers hold the north-east corner beside the correlator, the grid
 delay line holds the middle of the east edge and the estimate banks stand side
-by side on the south edge, each flush with the core's east edge. Along the
-east edge the column adds up to the core height: 46.800 (banks), 9.216,
-84.000 (grid delay line), 9.264 and 84.000 (skew buffers) make 233.280 um.
-The grid delay line's origin is a multiple of 0.048 um, so its pins too sit
-on M4 tracks. The two banks with their channel need 72.98 um, so the west
-bank reaches into the west half of the partition. The macros cover
-7,325.6 um2, 37.7 % of the core.
+by side on the south edge, each pair flush with the core's east edge. Along
+the east edge the column adds up to the core height: 46.800 (banks), 57.552,
+84.000 (grid delay line), 20.304, 84.000 (skew buffers) and 0.024 make
+292.680 um. Every SRAM origin is a multiple of 0.048 um in y, which puts
+its pins on M4 tracks. The grid delay line is centred on the core's middle
+to within that step, and the skew buffers stand as high as it allows. The
+two banks with their channel need 72.98 um of the 97.2 um core width. The
+macros cover 7,325.6 um2, 25.8 % of the core.
 
 1.3 Keep-outs
 -------------
@@ -63,7 +83,7 @@ Rows are cut 2.160 um from a macro's west and east edges and 1.080 um from its
 south and north edges. The west margin keeps the M4 pins reachable and leaves
 room for the hold buffers that the SRAM inputs need. Row pieces shorter than
 6 um are dropped, so the two 6.480 um channels between the paired macros
-(x 61.040 to 67.520 at the skew buffers, x 44.510 to 50.990 at the banks)
+(x 74.864 to 81.344 at the skew buffers, x 58.334 to 64.814 at the banks)
 hold no cells. They carry the wires of the eastern macro's pins, which leave
 on M4 and climb to M5 and M6 over the western macro. Each channel also
 carries a soft placement blockage.
@@ -80,12 +100,12 @@ listed below.
 ======  =====  ==================  ==========================================================  =====
 Edge    Layer  Span (um)           Ports, first to last                                        Pins
 ======  =====  ==================  ==========================================================  =====
-west    M4     y 180.0 to 60.0     ``cfg_wr cfg_addr cfg_wdata clk rst_n grid_in_valid``       128
+west    M4     y 225.0 to 75.0     ``cfg_wr cfg_addr cfg_wdata clk rst_n grid_in_valid``       136
                                    ``grid_in_sop grid_in_pass grid_in_data scan_en``
                                    ``scan_in scan_out``
-north   M5     x 2.0 to 58.0       ``bcast_valid bcast_data soft_in_valid soft_in_sop``        181
+north   M5     x 4.0 to 56.0       ``bcast_valid bcast_data soft_in_valid soft_in_sop``        181
                                    ``soft_in_pass soft_in_data``
-east    M6     y 120.0 to 30.0     ``grid_out_valid grid_out_sop grid_out_pass``               143
+east    M6     y 115.0 to 35.0     ``grid_out_valid grid_out_sop grid_out_pass``               143
                                    ``grid_out_data est_out_valid est_out_sow est_out_window``
                                    ``est_out_dmrs_only est_out_data``
 ======  =====  ==================  ==========================================================  =====
@@ -94,31 +114,29 @@ The east pins therefore run north to south in the order in which the
 detector reads them: the delayed grid first, then the estimates. They stand
 beside the egress, which the placer puts between the grid delay line and the
 estimate banks, and are reached over the SRAMs on M6. The broadcast pins
-(x 2 to 27 um) lie over the joint solve and the soft-symbol pins (x 27 to
-58 um) over the skew buffers' logic. ``clk`` stands at y = 141.2 um on the
-west edge.
+(x 4 to 27 um) lie over the joint solve and the soft-symbol pins (x 27 to
+56 um) over the skew buffers' logic. ``clk`` stands at y = 179.4 um on the
+west edge, and the 24 scan pins at the south end of the west span.
 
 1.5 Utilization
 ---------------
 
-The partition was planned for 28,000 cells at 54 % utilization. The first
-synthesis gave about twice that, as the following table shows, and the
-outline was kept: a trial of the placed partition through the clock tree,
-hold repair and routing ended with no routing violation (Partition density
-trial, section 2).
+The partition is placed at the planned 54 % utilization, as the following
+table shows. The first outline (85.104 um by 237.600 um) held it at 85 %
+(Partition outline at 54 % utilization, section 1).
 
 =======================================  ==========  ============
 Figure                                   Plan        Placed
 =======================================  ==========  ============
-Cells of the netlist                     28,000      53,600
-Registers (all scan after the swap)      ..          10,313
-Cell area with taps (um2)                ..          9,271
-Utilization, cells and macros (%)        54          85.3
-Density in the rows left free (%)        ..          87
+Cells of the netlist                     28,000      47,223
+Registers (all scan after the swap)      ..          9,364
+Cell area with taps (um2)                ..          8,020
+Utilization, cells and macros (%)        54          53.9
+Density in the rows left free (%)        ..          40
 =======================================  ==========  ============
 
-The check of the placed partition allows 88 %. A larger netlist needs a
-larger outline, and with it a larger top.
+The check of the placed partition allows 57 %, which leaves room for the
+repair of a later netlist but not for a return to the dense outline.
 
 2 Top
 =====
@@ -136,24 +154,40 @@ sizes are listed below.
 ===============================  ==========  ===================================================
 Item                             Size (um)   Holds
 ===============================  ==========  ===================================================
-Die                              398.304 x   ..
-                                 533.250
-West band                        12.096      grid port registers
-East band                        15.984      output registers
-North band                       28.194      soft registers, Gram and inverse units, broadcast
+Die                              495.072 x   ..
+                                 659.880
+West band                        25.920      grid port registers
+East band                        43.632      output registers
+North band                       36.096      soft registers, Gram and inverse units, broadcast
 South band                       19.968      APB, configuration, reset synchronizers
 Channel between columns          9.936       wires and repeaters
-Channel between rows             9.888       wires and repeaters
+Channel between rows             9.816       wires and repeaters
 ===============================  ==========  ===================================================
 
 The partitions' origins stand on multiples of 0.432 um in x and 0.192 um in y.
 The second figure is the least common multiple of the M4 and M6 pitches (0.048
 and 0.064 um), so the partitions' west and east pins fall on the top's
-tracks, and the first does the same for their north pins on M5. The
-columns are 95.040 um apart (220 steps of 0.432 um), which leaves the 9.936 um
-channels. The rows stand at y = 19.968 um and y = 267.456 um, which leaves
-9.888 um between them. The core is inset by 0.864 um and 1.080 um, so that
-the supply rails stay inside the die.
+tracks, and the first does the same for their north pins on M5. The columns
+are 108.864 um apart (252 steps of 0.432 um), which leaves 9.936 um channels.
+The rows stand at y = 19.968 um and y = 326.784 um (104 and 1,702 steps of
+0.192 um), which leaves 9.816 um between them, the widest gap below 10 um on
+that grid. The array of partitions is therefore 425.520 um wide and
+603.816 um tall.
+
+The die is sized from the north band and the shape. The north band holds the
+soft port and the Gram, inverse and broadcast units of both carriers, which
+have 7,870 of the top's 9,806 registers and most of its logic, about 7,000 um2
+of the 9,100 um2 of placed cells. At 36.096 um the band offers 17,870 um2, so
+these units fill about 40 % of it. With the south band kept at 19.968 um, the
+die is 659.880 um (2,444 rows) tall. Three quarters of that, 494.9 um, rounds
+to 1,146 steps of 0.432 um (495.072 um), so the die is 1.333 times as tall as
+it is wide. The 69.552 um that the array leaves across the die go to the west
+band (60 steps) and the east band (101 steps). The east band takes the larger
+share because it holds 1,144 output registers against the west band's 520, and
+because the placer puts carrier 1's Gram, inverse and broadcast units there,
+beside the channel that leads to the south row's north pins (Top outline and
+shorter Gram paths, section 2). The core is inset by 0.864 um and 1.080 um, so
+that the supply rails stay inside the die.
 
 Rows are cut 1.080 um around each partition. The channels carry soft
 placement blockages and keep their rows, so that repair can place repeaters
@@ -172,19 +206,20 @@ listed below.
 Resource                       Layers                 Tracks   Traffic
 =============================  =====================  =======  ============================
 Channel between columns        M3, M5, M7             638      143 outputs of the western
-                                                               and 128 inputs of the
+                                                               and 136 inputs of the
                                                                eastern partition, each row
-Channel between rows           M2, M4, M6             616      repeaters of the above
-North band                     M2, M4, M6             1,700    soft symbols, broadcast, the
+Channel between rows           M2, M4, M6             612      repeaters of the above
+North band                     M2, M4, M6             2,250    soft symbols, broadcast, the
                                                                north row's grid and outputs
-M7 over one partition          M7                     1,330    181 north pins of the
+M7 over one partition          M7                     1,545    181 north pins of the
                                                                partition below it
 =============================  =====================  =======  ============================
 
 The outputs of the three western columns (858 signals) and the west inputs of
-the three eastern ones (768) must cross the die from west to east in the bands
-and the channel between the rows, which is where the top's congestion lies
-(Top placement, section 2).
+the three eastern ones (816) must cross the die from west to east in the bands
+and the channel between the rows. The top's congestion lies at the east end
+of that channel, where carrier 1's broadcast and soft symbols join this
+traffic (Top outline and shorter Gram paths, section 2).
 
 2.3 Pins
 --------
@@ -195,13 +230,13 @@ given.
 ======  =====  ==================  =====================================================  =====
 Edge    Layer  Span (um)           Ports, first to last                                   Pins
 ======  =====  ==================  =====================================================  =====
-west    M4     y 500.0 to 272.0    carrier 0: ``grid_in_valid[0]``, ``grid_in_sop[0]``,   260
+west    M4     y 615.0 to 335.0    carrier 0: ``grid_in_valid[0]``, ``grid_in_sop[0]``,   260
                                    ``grid_in_pass[1:0]``, ``grid_in_data[255:0]``
-west    M4     y 252.0 to 24.0     carrier 1, likewise                                    260
-north   M5     x 20.0 to 190.0     ``soft_in_*`` bits of carrier 0                        100
-north   M5     x 208.0 to 378.0    ``soft_in_*`` bits of carrier 1                        100
-east    M4     y 528.0 to 5.0      partitions 0 to 7, each as the partition's east edge   1,144
-south   M5     x 20.0 to 378.0     ``scan_in``, APB inputs, ``pclk presetn clk rst_n``,   228
+west    M4     y 308.0 to 28.0     carrier 1, likewise                                    260
+north   M5     x 30.0 to 230.0     ``soft_in_*`` bits of carrier 0                        100
+north   M5     x 246.0 to 446.0    ``soft_in_*`` bits of carrier 1                        100
+east    M4     y 650.0 to 10.0     partitions 0 to 7, each as the partition's east edge   1,144
+south   M5     x 30.0 to 465.0     ``scan_in``, APB inputs, ``pclk presetn clk rst_n``,   304
                                    ``scan_en``, APB outputs, ``scan_out``
 ======  =====  ==================  =====================================================  =====
 
@@ -258,11 +293,11 @@ extraction rules (8.4e-3 and 8.9e-3).
 4 Clock structure
 =================
 
-``clk`` enters the top on the south edge at x = 209.2 um, beside ``pclk``,
+``clk`` enters the top on the south edge at x = 256.8 um, beside ``pclk``,
 ``rst_n`` and ``scan_en``. Its loads are the registers of the four bands and
 the ``clk`` pins of the eight partitions, which stand on each partition's west
-edge 141.2 um above its origin, at y = 161.2 um in the south row and y =
-408.7 um in the north row. The tree therefore rises from the south band
+edge 179.4 um above its origin, at y = 199.4 um in the south row and y =
+506.2 um in the north row. The tree therefore rises from the south band
 through the west band and the three channels between the columns, and
 reaches the two partition taps of a column at the same distance from the
 south edge as the other columns' taps. The tree builder places it after
@@ -292,5 +327,5 @@ growth below the limit of 1,000 flops, as the following table shows.
 Level      Scan flops     Chains                  Flops per chain
 =========  =============  ======================  ==================
 Partition  9,364          12                      about 780
-Top        about 9,760    12 in clk, 1 in pclk    about 800 in clk
+Top        about 9,800    12 in clk, 1 in pclk    about 810 in clk
 =========  =============  ======================  ==================

@@ -6,8 +6,8 @@
 # Floorplan
 # ---------------------------------------------------------------------
 
-set die_area        {0.000 0.000 85.104 237.600}
-set core_area       {0.864 2.160 84.240 235.440}
+set die_area        {0.000 0.000 98.928 297.000}
+set core_area       {0.864 2.160 98.064 294.840}
 set site            asap7sc7p5t
 set signal_layers   M2-M6
 set clock_layers    M4-M6
@@ -17,11 +17,11 @@ set block_libs_ss   {}
 # Instance pattern, master, lower-left corner and orientation. Every
 # macro faces its pins (left edge, M4) west toward the logic.
 set macro_places {
-  {{u_soft_ram0[./]u_macro$}   fakeram_256x128  44.320 151.440  R0}
-  {{u_soft_ram1[./]u_macro$}   fakeram_256x128  67.520 151.440  R0}
-  {{u_grid_ram[./]u_macro$}    fakeram_256x128  67.520  58.176  R0}
-  {{u_est_ram0[./]u_macro$}    fakeram7_64x256  11.260   2.160  R0}
-  {{u_est_ram1[./]u_macro$}    fakeram7_64x256  50.990   2.160  R0}
+  {{u_soft_ram0[./]u_macro$}   fakeram_256x128  58.144 210.816  R0}
+  {{u_soft_ram1[./]u_macro$}   fakeram_256x128  81.344 210.816  R0}
+  {{u_grid_ram[./]u_macro$}    fakeram_256x128  81.344 106.512  R0}
+  {{u_est_ram0[./]u_macro$}    fakeram7_64x256  25.084   2.160  R0}
+  {{u_est_ram1[./]u_macro$}    fakeram7_64x256  64.814   2.160  R0}
 }
 set macro_orient    R0
 
@@ -32,8 +32,8 @@ set row_min_width   6.0
 # Narrow channels between macros, kept for wires to the pins that face
 # them; the rows there are dropped too, so repair cannot reach them
 set channel_blockages {
-  {61.040 151.440 67.520 235.440}
-  {44.510   2.160 50.990  48.960}
+  {74.864 210.816 81.344 294.840}
+  {58.334   2.160 64.814  48.960}
 }
 set channel_density 0
 set fences          {}
@@ -48,12 +48,12 @@ set tap_distance    25
 # Edge, layer, span along the edge (um) and ports in order. West and
 # east spans run north to south, the north span west to east.
 set pin_edges {
-  {west   M4  180.0  60.0  {cfg_wr cfg_addr cfg_wdata clk rst_n
+  {west   M4  225.0  75.0  {cfg_wr cfg_addr cfg_wdata clk rst_n
                             grid_in_valid grid_in_sop grid_in_pass grid_in_data
                             scan_en scan_in scan_out}}
-  {north  M5    2.0  58.0  {bcast_valid bcast_data
+  {north  M5    4.0  56.0  {bcast_valid bcast_data
                             soft_in_valid soft_in_sop soft_in_pass soft_in_data}}
-  {east   M6  120.0  30.0  {grid_out_valid grid_out_sop grid_out_pass grid_out_data
+  {east   M6  115.0  35.0  {grid_out_valid grid_out_sop grid_out_pass grid_out_data
                             est_out_valid est_out_sow est_out_window
                             est_out_dmrs_only est_out_data}}
 }
@@ -104,6 +104,6 @@ set place_seed      1
 set setup_margin    0
 set scan_chains     12
 set keep_flops      {}
-set utilization_limit 88
+set utilization_limit 57
 set scan_stitch     $::env(FLOW_DIR)/scan_stitch.tcl
 set unstitched_ports {}

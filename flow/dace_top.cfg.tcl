@@ -6,8 +6,8 @@
 # Floorplan
 # ---------------------------------------------------------------------
 
-set die_area        {0.000 0.000 398.304 533.250}
-set core_area       {0.864 1.080 397.440 532.170}
+set die_area        {0.000 0.000 495.072 659.880}
+set core_area       {0.864 1.080 494.208 658.800}
 set site            asap7sc7p5t
 set signal_layers   M2-M7
 set clock_layers    M4-M7
@@ -18,14 +18,14 @@ set block_libs_ss   [list $::env(PART_DIR)/abstract/dace_part_SS.lib]
 # antennas west to east. Origins sit on 0.432 um in x and 0.192 um in
 # y, so the partitions' pins fall on the top's tracks.
 set macro_places {
-  {{^u_part0$}  dace_part   12.096 267.456  R0}
-  {{^u_part1$}  dace_part  107.136 267.456  R0}
-  {{^u_part2$}  dace_part  202.176 267.456  R0}
-  {{^u_part3$}  dace_part  297.216 267.456  R0}
-  {{^u_part4$}  dace_part   12.096  19.968  R0}
-  {{^u_part5$}  dace_part  107.136  19.968  R0}
-  {{^u_part6$}  dace_part  202.176  19.968  R0}
-  {{^u_part7$}  dace_part  297.216  19.968  R0}
+  {{^u_part0$}  dace_part   25.920 326.784  R0}
+  {{^u_part1$}  dace_part  134.784 326.784  R0}
+  {{^u_part2$}  dace_part  243.648 326.784  R0}
+  {{^u_part3$}  dace_part  352.512 326.784  R0}
+  {{^u_part4$}  dace_part   25.920  19.968  R0}
+  {{^u_part5$}  dace_part  134.784  19.968  R0}
+  {{^u_part6$}  dace_part  243.648  19.968  R0}
+  {{^u_part7$}  dace_part  352.512  19.968  R0}
 }
 set macro_orient    R0
 
@@ -36,10 +36,10 @@ set row_min_width   6.0
 # blockages steer the placer's first spread only; a partial blockage
 # left the legalizer unable to keep the taps in their rows.
 set channel_blockages {
-  { 97.200  19.968 107.136 505.056}
-  {192.240  19.968 202.176 505.056}
-  {287.280  19.968 297.216 505.056}
-  { 12.096 257.568 382.320 267.456}
+  {124.848  19.968 134.784 623.784}
+  {233.712  19.968 243.648 623.784}
+  {342.576  19.968 352.512 623.784}
+  { 25.920 316.968 451.440 326.784}
 }
 set channel_density 0
 
@@ -69,16 +69,16 @@ foreach part {0 1 2 3 4 5 6 7} {
 }
 
 set pin_edges [list \
-  [list west   M4  500.0 272.0 {{grid_in_valid[0]} {grid_in_sop[0]} {grid_in_pass[1:0]}
+  [list west   M4  615.0 335.0 {{grid_in_valid[0]} {grid_in_sop[0]} {grid_in_pass[1:0]}
                                 {grid_in_data[255:0]}}] \
-  [list west   M4  252.0  24.0 {{grid_in_valid[1]} {grid_in_sop[1]} {grid_in_pass[3:2]}
+  [list west   M4  308.0  28.0 {{grid_in_valid[1]} {grid_in_sop[1]} {grid_in_pass[3:2]}
                                 {grid_in_data[511:256]}}] \
-  [list north  M5   20.0 190.0 {{soft_in_valid[0]} {soft_in_sop[0]} {soft_in_pass[1:0]}
+  [list north  M5   30.0 230.0 {{soft_in_valid[0]} {soft_in_sop[0]} {soft_in_pass[1:0]}
                                 {soft_in_data[95:0]}}] \
-  [list north  M5  208.0 378.0 {{soft_in_valid[1]} {soft_in_sop[1]} {soft_in_pass[3:2]}
+  [list north  M5  246.0 446.0 {{soft_in_valid[1]} {soft_in_sop[1]} {soft_in_pass[3:2]}
                                 {soft_in_data[191:96]}}] \
-  [list east   M4  528.0   5.0 $east_ports] \
-  [list south  M5   20.0 378.0 {scan_in apb_psel apb_penable apb_pwrite apb_paddr
+  [list east   M4  650.0  10.0 $east_ports] \
+  [list south  M5   30.0 465.0 {scan_in apb_psel apb_penable apb_pwrite apb_paddr
                                 apb_pwdata pclk presetn clk rst_n scan_en
                                 apb_prdata apb_pready apb_pslverr scan_out}] \
 ]

@@ -43,6 +43,10 @@ proc save_views {} {
   gui::set_display_controls "Instances/StdCells/*" visible true
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   save_image -width $width ${base}_density.png
+
+  # Small copy for the documents. Cells are too small to be drawn at
+  # this width, so the copy shows the density map.
+  save_image -width 300 ${base}_small.png
 }
 
 gui::show save_views false

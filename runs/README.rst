@@ -11,23 +11,39 @@ are at the SS corner with the scan flops, clock gates, 5 % derates and the
 locked uncertainty, on estimated wires after detailed placement and with
 ``scan_en`` held low, unless a note says otherwise. Hold is read on ideal
 clocks before the tree and only shows that no path is far off. The target
-is a worst setup slack no worse than -56 ps at both levels.
+is a worst setup slack no worse than -56 ps at both levels. Utilization
+counts cells, taps and macros (the partitions, at the top) over the core,
+and DRC is the detailed router's violation count where a run was routed.
 
-=====  =======  ======================  ========  =========  ========  ==================  =========  =========================
-Run    Level    Stage reached           WNS (ps)  TNS (ns)   Hold      Global route        Util. (%)  Note
-=====  =======  ======================  ========  =========  ========  ==================  =========  =========================
-p1     part     detailed placement      0         0          -9.5      no overflow         85.5       ``scan_en`` timed
-p2     part     trial: routed           -3.8      ..         +10.0     0 violations        87         Partition density trial
-p3     part     detailed placement      0         0          -9.3      no overflow         85.3       worst +38.5
-t1     top      detailed placement      -372.5    -33.3      -7.2      15 tracks over      81         ``scan_en`` timed
-t2     top      global placement        ..        ..         ..        ..                  ..         fences in all bands
-t3     top      detailed placement      -1106.4   -497.2     -7.2      21 % of die > 100   82         fences west, east
-t4     top      detailed placement      ..        ..         ..        ..                  ..         partial channels
-t5     top      detailed placement      -874.2    -93.6      -7.2      3.8 % of die > 100  82         Top placement
-t6     top      detailed placement      -1533.5   -125.7     -7.2      8.9 % of die > 100  82         broadcast fence
-=====  =======  ======================  ========  =========  ========  ==================  =========  =========================
+===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
+Run  Level  Stage reached       WNS (ps)  TNS (ns)  Hold (ps)  Global route        DRC  Die (um)       Util. (%)  Note
+===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
+p1   part   detailed placement  0         0         -9.5       no overflow         ..   85.1 x 237.6   85.5       ``scan_en`` timed
+p2   part   trial: routed       -3.8      ..        +10.0      0 violations        0    85.1 x 237.6   87         Partition density trial
+p3   part   detailed placement  0         0         -9.3       no overflow         ..   85.1 x 237.6   85.3       worst +38.5
+t1   top    detailed placement  -372.5    -33.3     -7.2       15 tracks over      ..   398.3 x 533.3  81         ``scan_en`` timed
+t2   top    global placement    ..        ..        ..         ..                  ..   398.3 x 533.3  ..         fences in all bands
+t3   top    detailed placement  -1106.4   -497.2    -7.2       21 % of die > 100   ..   398.3 x 533.3  82         fences west, east
+t4   top    detailed placement  ..        ..        ..         ..                  ..   398.3 x 533.3  ..         partial channels
+t5   top    detailed placement  -874.2    -93.6     -7.2       3.8 % of die > 100  ..   398.3 x 533.3  82         Top placement
+t6   top    detailed placement  -1533.5   -125.7    -7.2       8.9 % of die > 100  ..   398.3 x 533.3  82         broadcast fence
+p4   part   detailed placement  0         0         -5.5       no overflow         ..   98.9 x 295.7   54.4       trial outline, worst +35.8
+p5   part   detailed placement  0         0         -6.4       no overflow         ..   98.9 x 297.0   53.9       Partition outline, +31.1
+t7   top    detailed placement  -548.1    -51.5     -6.9       554 over, 1.6 %     ..   495.1 x 659.9  75.5       Top outline, before
+t8   top    detailed placement  -380.9    -4.1      -4.2       4,471 over, 1.7 %   ..   495.1 x 659.9  75.5       Top outline, two units
+t9   top    detailed placement  -1374.2   -224.5    -5.5       0 over, 2.6 %       ..   495.1 x 659.9  75.6       east band blocked
+t10  top    detailed placement  -164.7    -12.8     -3.2       5,092 over, 1.6 %   ..   495.1 x 659.9  75.5       all three units shorter
+===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
-check, with taps outside their rows. All partition runs used the netlist of
-53,600 cells, and all top runs that of 41,851 cells with the partition views
-of the run before.
+check, with taps outside their rows. Runs p1 to p3 used the partition netlist
+of 53,600 cells, and runs t1 to t6 the top netlist of 41,851 cells with the
+partition views of the run before.
+
+Runs p4 to t7 were made on the working tree after ``5e9f1dc``, whose layout
+settings they changed, with the partition netlist of 47,223 cells and, at the
+top, 42,124 cells and the views of run p5. Runs t8 and t9 were made on the
+working tree after ``8fc57c6``, with the top netlist of 41,302 cells, and run
+t10 on the working tree after ``e2a9895``, with 42,436 cells. For the
+top, the global route column gives the router's overflow in tracks and the
+share of the die above what detailed routing can fill.

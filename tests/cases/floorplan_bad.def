@@ -9,123 +9,123 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN dace_part ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 85104 237600 ) ;
+DIEAREA ( 0 0 ) ( 98928 297000 ) ;
 COMPONENTS 6 ;
-    - u_soft_skew.u_soft_ram0.u_macro fakeram_256x128 + FIXED ( 44320 151440 ) N ;
-    - u_soft_skew.u_soft_ram1.u_macro fakeram_256x128 + FIXED ( 67520 151440 ) FS ;
-    - u_grid_delay.u_grid_ram.u_macro fakeram_256x128 + FIXED ( 67520 58176 ) N ;
-    - u_est_bank.u_est_ram0.u_macro fakeram7_64x256 + FIXED ( 11260 2160 ) N ;
-    - u_est_bank.u_est_ram1.u_macro fakeram7_64x256 + FIXED ( 50990 2160 ) N ;
-    - u_part_egress.valid_q DFFHQNx1_ASAP7_75t_R + PLACED ( 66448 100170 ) N ;
+    - u_soft_skew.u_soft_ram0.u_macro fakeram_256x128 + FIXED ( 58144 210816 ) N ;
+    - u_soft_skew.u_soft_ram1.u_macro fakeram_256x128 + FIXED ( 81344 210816 ) FS ;
+    - u_grid_delay.u_grid_ram.u_macro fakeram_256x128 + FIXED ( 81344 106512 ) N ;
+    - u_est_bank.u_est_ram0.u_macro fakeram7_64x256 + FIXED ( 25084 2160 ) N ;
+    - u_est_bank.u_est_ram1.u_macro fakeram7_64x256 + FIXED ( 64814 2160 ) N ;
+    - u_part_egress.valid_q DFFHQNx1_ASAP7_75t_R + PLACED ( 80028 150120 ) N ;
 END COMPONENTS
 PINS 27 ;
     - cfg_wr + NET cfg_wr + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 180000 ) N ;
+        + FIXED ( 120 225000 ) N ;
     - cfg_addr[0] + NET cfg_addr[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 175200 ) N ;
+        + FIXED ( 120 220200 ) N ;
     - cfg_wdata[0] + NET cfg_wdata[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 170400 ) N ;
+        + FIXED ( 120 215400 ) N ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 165600 ) N ;
+        + FIXED ( 120 210600 ) N ;
     - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 160800 ) N ;
+        + FIXED ( 120 205800 ) N ;
     - grid_in_valid + NET grid_in_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 156000 ) N ;
+        + FIXED ( 120 201000 ) N ;
     - grid_in_sop + NET grid_in_sop + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 151200 ) N ;
+        + FIXED ( 120 196200 ) N ;
     - grid_in_pass[0] + NET grid_in_pass[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 146400 ) N ;
+        + FIXED ( 120 191400 ) N ;
     - grid_in_data[0] + NET grid_in_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 141600 ) N ;
+        + FIXED ( 120 186600 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 136800 ) N ;
+        + FIXED ( 120 181800 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 132000 ) N ;
+        + FIXED ( 120 177000 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 127200 ) N ;
+        + FIXED ( 120 172200 ) N ;
     - bcast_valid + NET bcast_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 2016 237480 ) N ;
+        + FIXED ( 4032 296880 ) N ;
     - bcast_data[0] + NET bcast_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 4416 237480 ) N ;
+        + FIXED ( 6432 296880 ) N ;
     - soft_in_valid + NET soft_in_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 6816 237480 ) N ;
+        + FIXED ( 8832 296880 ) N ;
     - soft_in_sop + NET soft_in_sop + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 9216 237480 ) N ;
+        + FIXED ( 11232 296880 ) N ;
     - soft_in_pass[0] + NET soft_in_pass[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 11616 237480 ) N ;
+        + FIXED ( 13632 296880 ) N ;
     - soft_in_data[0] + NET soft_in_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -120 ) ( 12 120 )
-        + FIXED ( 14016 237480 ) N ;
+        + FIXED ( 16032 296880 ) N ;
     - grid_out_valid + NET grid_out_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 84984 120016 ) N ;
+        + FIXED ( 98808 114960 ) N ;
     - grid_out_sop + NET grid_out_sop + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 84984 116816 ) N ;
+        + FIXED ( 98808 111760 ) N ;
     - grid_out_pass[0] + NET grid_out_pass[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 84984 113616 ) N ;
+        + FIXED ( 98808 108560 ) N ;
     - grid_out_data[0] + NET grid_out_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 84984 110416 ) N ;
+        + FIXED ( 98808 105360 ) N ;
     - est_out_valid + NET est_out_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 120 100000 ) N ;
+        + FIXED ( 120 145000 ) N ;
     - est_out_sow + NET est_out_sow + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 84984 104016 ) N ;
+        + FIXED ( 98808 98960 ) N ;
     - est_out_window[0] + NET est_out_window[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 84984 100816 ) N ;
+        + FIXED ( 98808 95760 ) N ;
     - est_out_dmrs_only + NET est_out_dmrs_only + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 84984 97616 ) N ;
+        + FIXED ( 98808 92560 ) N ;
     - est_out_data[0] + NET est_out_data[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M6 ( -120 -12 ) ( 120 12 )
-        + FIXED ( 84984 94416 ) N ;
+        + FIXED ( 98808 89360 ) N ;
 END PINS
 END DESIGN
