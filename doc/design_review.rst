@@ -15,29 +15,29 @@ findings below are fixed in the specification. Each names the testbench run
 (``+test=NAME`` of the top-level testbench), assertion or flow run that covers
 it.
 
-====  ================================================  ========  ==========================================================  ====================================
-ID    Failing case                                      Severity  Fix                                                         Covered by
-====  ================================================  ========  ==========================================================  ====================================
-R1    top logic left core reset two cycles before the   high      every ``clk`` flop of both levels leaves reset on edge      ``core_reset`` (sop on ``K + 3``
-      partitions, so the first RE pair was lost and                ``K + 4`` (specification 3.2)                                 ignored, on ``K + 4`` accepted,
-      the latency of that pass broke                                                                                           latency 352 on the next pass)
-R2    one Gram and one inverse per carrier could not    high      one-entry Gram holding register, queue of inverses with     ``soft_leads`` (leads 8, 157, 158,
-      serve a 500-cycle soft lead, and the half                    their slot, two correlator results                          500 across the half window and the
-      window's inverse collided with window 135's                                                                              pass boundary)
-R3    clock gates keyed to the grid pass dropped pass   high      soft path enabled by the soft stream, the FIR gate closes   ``workload`` (lead 500, pass 2's
-      1's early soft symbols and cut the FIR's last                only when its pipeline is empty                             last window checked)
-      estimate
-R4    the 28-bit correlator accumulator wrapped within  medium    each lane's term rounded by 3 bits before the sum          ``corner_data`` (full-scale rank-1
-      one window                                                                                                               window, bit-exact)
-R5    configuration kept in both clock domains          medium    one copy in the core domain, every access crosses with an  ``apb_reset``, ``cfg``,
-      diverged after a reset of one domain                         error answer (interface 4)                                  ``core_reset``
-R6    skew-buffer writes met reads on the single port   medium    96-bit holding register per lane, writes on a free-running  ``soft_leads`` (leads 8 and 9)
-      for half of the allowed leads                                parity
-R7    estimate bank write and east transfer were        low       12 write cycles, 48 beats beside the window's first four    every run checks each beat's window
-      under-budgeted                                               symbols (interface 3.2)                                     and position
-R8    four top scan chains could not hold about 5,000   low       13 top chains, one of them in ``pclk``, and 12 in each      chain count and length in the
-      top flops                                                    partition, sized from the synthesized flop counts           floorplan and scan check
-====  ================================================  ========  ==========================================================  ====================================
+==  ================================================  ========  ==========================================================  ===================================
+ID  Failing case                                      Severity  Fix                                                         Covered by
+==  ================================================  ========  ==========================================================  ===================================
+R1  top logic left core reset two cycles before the   high      every ``clk`` flop of both levels leaves reset on edge      ``core_reset`` (sop on ``K + 3``
+    partitions, so the first RE pair was lost and               ``K + 4`` (specification 3.2)                               ignored, on ``K + 4`` accepted,
+    the latency of that pass broke                                                                                          latency 352 on the next pass)
+R2  one Gram and one inverse per carrier could not    high      one-entry Gram holding register, queue of inverses with     ``soft_leads`` (leads 8, 157, 158,
+    serve a 500-cycle soft lead, and the half                   their slot, two correlator results                          500 across the half window and the
+    window's inverse collided with window 135's                                                                             pass boundary)
+R3  clock gates keyed to the grid pass dropped pass   high      soft path enabled by the soft stream, the FIR gate closes   ``workload`` (lead 500, pass 2's
+    1's early soft symbols and cut the FIR's last               only when its pipeline is empty                             last window checked)
+    estimate
+R4  the 28-bit correlator accumulator wrapped within  medium    each lane's term rounded by 3 bits before the sum           ``corner_data`` (full-scale rank-1
+    one window                                                                                                              window, bit-exact)
+R5  configuration kept in both clock domains          medium    one copy in the core domain, every access crosses with an   ``apb_reset``, ``cfg``,
+    diverged after a reset of one domain                        error answer (interface 4)                                  ``core_reset``
+R6  skew-buffer writes met reads on the single port   medium    96-bit holding register per lane, writes on a free-running  ``soft_leads`` (leads 8 and 9)
+    for half of the allowed leads                               parity
+R7  estimate bank write and east transfer were        low       12 write cycles, 48 beats beside the window's first four    every run checks each beat's window
+    under-budgeted                                              symbols (interface 3.2)                                     and position
+R8  four top scan chains could not hold about 5,000   low       13 top chains, one of them in ``pclk``, and 12 in each      chain count and length in the
+    top flops                                                   partition, sized from the synthesized flop counts           floorplan and scan check
+==  ================================================  ========  ==========================================================  ===================================
 
 2 Findings of the second review
 ===============================
@@ -45,25 +45,25 @@ R8    four top scan chains could not hold about 5,000   low       13 top chains,
 A second reading of the plan found the cases below. Each was checked against
 the specification as written and settled there.
 
-====  ================================================  ========  ==========================================================  ====================================
-ID    Failing case                                      Severity  Fix                                                         Covered by
-====  ================================================  ========  ==========================================================  ====================================
-S1    with a soft lead of about 446 cycles or more,     high      four queue entries per carrier, derived in specification   ``soft_leads`` (leads 420 and 500
-      four inverses wait for their slots at the half               6.3                                                         across the half window and the
-      window, one more than a three-entry queue holds                                                                          boundary between passes 1 and 2)
-S2    clock gates driven by valid blocked the           high      every gate held open while the core reset is asserted,    ``core_reset``; random-start gate
-      synchronous reset, and the last inversions of                and the soft path kept clocked until its pipeline is       simulations; ``workload`` (pass 2's
-      pass 2 stopped when soft valid fell                          empty (specification 9)                                    last windows refined)
-S3    a core reset in mid-pass left the stream          high      start of pass and pass number on both streams, and both    ``core_reset``
-      counters shifted for every later slot                        streams ignored until their next start of pass
-                                                                   (specification 2.2)
-S4    an odd gap between passes made grid delay-line    medium    the delay line counts cycles, not samples, on a free-      ``corner_data`` (gaps of 1, 2 and
-      reads and writes meet on the single port                     running parity (specification 5.4)                         151 cycles)
-S5    a singular Gram matrix had no defined result,     medium    minimum pivot, zero reciprocal and a per-layer flag in the  ``corner_data`` (two-layer slot);
-      so an absent layer got a false zero channel                  broadcast; the flagged layer keeps its DMRS estimate       model test of the two-layer case
-S6    the FIR had no rule at the band edges and mixed   medium    positions beyond either end of a pass repeat the edge       ``corner_data`` (flat channel);
-      passes when the next one followed at once                    estimate, and the FIR restarts at every pass               model test of the edge gain
-====  ================================================  ========  ==========================================================  ====================================
+==  ===============================================  ========  ==========================================================================================  ===================================
+ID  Failing case                                     Severity  Fix                                                                                         Covered by
+==  ===============================================  ========  ==========================================================================================  ===================================
+S1  with a soft lead of about 446 cycles or more,    high      four queue entries per carrier, derived in specification ``soft_leads`` (leads 420 and 500
+    four inverses wait for their slots at the half             6.3                                                                                         across the half window and the
+    window, one more than a three-entry queue holds                                                                                                        boundary between passes 1 and 2)
+S2  clock gates driven by valid blocked the          high      every gate held open while the core reset is asserted, ``core_reset``; random-start gate
+    synchronous reset, and the last inversions of              and the soft path kept clocked until its pipeline is                                        simulations; ``workload`` (pass 2's
+    pass 2 stopped when soft valid fell                        empty (specification 9)                                                                     last windows refined)
+S3  a core reset in mid-pass left the stream         high      start of pass and pass number on both streams, and both ``core_reset``
+    counters shifted for every later slot                      streams ignored until their next start of pass
+                                                               (specification 2.2)
+S4  an odd gap between passes made grid delay-line   medium    the delay line counts cycles, not samples, on a free- ``corner_data`` (gaps of 1, 2 and
+    reads and writes meet on the single port                   running parity (specification 5.4)                                                          151 cycles)
+S5  a singular Gram matrix had no defined result,    medium    minimum pivot, zero reciprocal and a per-layer flag in the                                  ``corner_data`` (two-layer slot);
+    so an absent layer got a false zero channel                broadcast; the flagged layer keeps its DMRS estimate                                        model test of the two-layer case
+S6  the FIR had no rule at the band edges and mixed  medium    positions beyond either end of a pass repeat the edge                                       ``corner_data`` (flat channel);
+    passes when the next one followed at once                  estimate, and the FIR restarts at every pass                                                model test of the edge gain
+==  ===============================================  ========  ==========================================================================================  ===================================
 
 3 Changes to the plan
 =====================
@@ -71,15 +71,15 @@ S6    the FIR had no rule at the band edges and mixed   medium    positions beyo
 The changes below were made while the specification was written, and were
 checked against the same cases.
 
-====  ================================================  ==========================================================  ====================================
-ID    Change                                            Reason and check                                            Covered by
-====  ================================================  ==========================================================  ====================================
-C1    the broadcast carries the inverse in factored     the factors need about half the multiplications of the      ``workload``, ``vectors``;
-      form (L and the reciprocals of D), and each                  explicit inverse, so the inverter fits 100 cycles; the       inverter cycle count in its unit
-      partition solves by substitution                             partition's solve takes 20 complex products; the         test
-                                                                   beats and the latency budget (specification 7) hold
-C2    estimates are interpolated between LS positions   the detector gets a distinct value on every subcarrier      ``workload``, ``vectors``
-      (specification 4.5)                                          at the same bank size and beat count
-C3    the grid delay line counts cycles and the egress  covers S4 without a second holding register, and the       ``corner_data``
-      rebuilds the stream's control                                SRAM word holds four REs exactly
-====  ================================================  ==========================================================  ====================================
+==  ================================================  ====================================================================  ================================
+ID  Change                                            Reason and check                                                      Covered by
+==  ================================================  ====================================================================  ================================
+C1  the broadcast carries the inverse in factored     the factors need about half the multiplications of the                ``workload``, ``vectors``;
+    form (L and the reciprocals of D), and each       explicit inverse, so the inverter fits 100 cycles; the                inverter cycle count in its unit
+    partition solves by substitution                  partition's solve takes 20 complex products; the                      test
+                                                      beats and the latency budget (specification 7) hold
+C2  estimates are interpolated between LS positions   the detector gets a distinct value on every subcarrier                ``workload``, ``vectors``
+    (specification 4.5)                               at the same bank size and beat count
+C3  the grid delay line counts cycles and the egress  covers S4 without a second holding register, and the ``corner_data``
+    rebuilds the stream's control                     SRAM word holds four REs exactly
+==  ================================================  ====================================================================  ================================

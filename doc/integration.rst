@@ -10,22 +10,23 @@ Integration notes
 ================
 
 Antigorite-DACE is delivered as one top, ``dace_top``, with eight copies of the
-hardened partition ``dace_part`` inside it. The views of both levels are built
-by ``make handoff`` from a clean checkout into ``build/handoff/``. They are
-listed in the following table.
+hardened partition ``dace_part`` inside it. The views of both levels are
+listed in the following table. They come from the routed layouts, which the
+first full pass to GDS builds; until then only the partition's LEF and
+Liberty views of its placed layout exist (``build/dace_part/abstract/``).
 
-==============  =================================================  ===========
-View            File                                               Levels
-==============  =================================================  ===========
-GDS             ``LEVEL.gds`` (partitions merged into the top)    both
-LEF             ``LEVEL.lef``                                      both
+==============  ====================================================  ======
+View            File                                                  Levels
+==============  ====================================================  ======
+GDS             ``LEVEL.gds`` (partitions merged into the top) both
+LEF             ``LEVEL.lef``                                         both
 Liberty         ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``  both
-netlist         ``LEVEL.v`` (scan stitched)                        both
-parasitics      ``LEVEL.spef``                                     both
-constraints     ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``            both
-library set-up  ``flow/kit_setup.tcl``                             both
-pin orders      the pin tables of the floorplan description        both
-==============  =================================================  ===========
+netlist         ``LEVEL.v`` (scan stitched)                           both
+parasitics      ``LEVEL.spef``                                        both
+constraints     ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``               both
+library set-up  ``flow/kit_setup.tcl``                                both
+pin orders      the pin tables of the floorplan description           both
+==============  ====================================================  ======
 
 2 Clocks and resets
 ===================

@@ -49,17 +49,17 @@ A pass is 22,932 consecutive cycles, numbered by the sample index ``n`` from
 pass is cut into windows of 2 PRBs by 14 symbols, sent symbol by symbol. The
 window, symbol and RE pair of sample ``n`` are given in the following table.
 
-============================  ======================  ==========================
-Quantity                      Windows 0 to 135        Window 136 (half window)
-============================  ======================  ==========================
-window ``w``                  ``n div 168``           ``136`` for ``n >= 22,848``
-offset ``u`` in the window    ``n - 168 w``           ``n - 22,848``
-cycles a symbol               12                      6
-symbol ``l``                  ``u div 12``            ``u div 6``
-RE pair ``j``                 ``u mod 12``            ``u mod 6``
-subcarrier of lane 0, ``k0``  ``24 w + 2 j``          ``24 w + 2 j``
-subcarrier of lane 1          ``k0 + 1``              ``k0 + 1``
-============================  ======================  ==========================
+============================  ================  ===========================
+Quantity                      Windows 0 to 135  Window 136 (half window)
+============================  ================  ===========================
+window ``w``                  ``n div 168``     ``136`` for ``n >= 22,848``
+offset ``u`` in the window    ``n - 168 w``     ``n - 22,848``
+cycles a symbol               12                6
+symbol ``l``                  ``u div 12``      ``u div 6``
+RE pair ``j``                 ``u mod 12``      ``u mod 6``
+subcarrier of lane 0, ``k0``  ``24 w + 2 j``    ``24 w + 2 j``
+subcarrier of lane 1          ``k0 + 1``        ``k0 + 1``
+============================  ================  ===========================
 
 A full window takes 168 cycles and the half window 84. The three passes and
 one latency take 3 x 22,932 + 352 = 69,148 cycles of the slot's 69,300
@@ -93,15 +93,15 @@ Every quantity is a two's-complement integer. A complex value has its real
 part (I) in the low half of its field and the imaginary part (Q) in the high
 half. The following operators are used below.
 
-=================  ========================================================
-Operator           Meaning
-=================  ========================================================
-``rnd(x, s)``      ``floor((x + 2^(s-1)) / 2^s)`` for ``s >= 1``; ``x`` for ``s = 0``
-``asr(x, s)``      ``floor(x / 2^s)``
-``sat(x, b)``      ``x`` clamped to ``[-2^(b-1), 2^(b-1) - 1]``
-``bitlen(x)``      number of bits of ``x >= 0`` (``bitlen(0) = 0``)
-``conj(z)``        complex conjugate
-=================  ========================================================
+=============  ==================================================================
+Operator       Meaning
+=============  ==================================================================
+``rnd(x, s)``  ``floor((x + 2^(s-1)) / 2^s)`` for ``s >= 1``; ``x`` for ``s = 0``
+``asr(x, s)``  ``floor(x / 2^s)``
+``sat(x, b)``  ``x`` clamped to ``[-2^(b-1), 2^(b-1) - 1]``
+``bitlen(x)``  number of bits of ``x >= 0`` (``bitlen(0) = 0``)
+``conj(z)``    complex conjugate
+=============  ==================================================================
 
 A complex operator applies to I and Q alike. Grid REs are 16-bit complex.
 Soft symbols are 6-bit complex (I in bits 5:0, Q in bits 11:6).
@@ -114,16 +114,16 @@ Soft symbols are 6-bit complex (I in bits 5:0, Q in bits 11:6).
 
 The block has two clocks and two modes, listed in the following table.
 
-==========  ==========  ==========================================================
-Item        Name        Value
-==========  ==========  ==========================================================
-Core clock  ``clk``     1.111 ns (900 MHz) in ``func``, 10.0 ns in ``shift``
-APB clock   ``pclk``    6.666 ns (150 MHz) in ``func``, 10.0 ns in ``shift``, asynchronous to ``clk``
-Core reset  ``rst_n``   active low, asserted asynchronously, released through a synchronizer
-APB reset   ``presetn`` active low, as above, in the ``pclk`` domain
-Functional  ``func``    ``scan_en`` = 0
-Scan shift  ``shift``   ``scan_en`` = 1, both clocks at 100 MHz
-==========  ==========  ==========================================================
+==========  ===========  ===============================================================================
+Item        Name         Value
+==========  ===========  ===============================================================================
+Core clock  ``clk``      1.111 ns (900 MHz) in ``func``, 10.0 ns in ``shift``
+APB clock   ``pclk``     6.666 ns (150 MHz) in ``func``, 10.0 ns in ``shift``, asynchronous to ``clk``
+Core reset  ``rst_n``    active low, asserted asynchronously, released through a synchronizer
+APB reset   ``presetn``  active low, as above, in the ``pclk`` domain
+Functional  ``func``     ``scan_en`` = 0
+Scan shift  ``shift``    ``scan_en`` = 1, both clocks at 100 MHz
+==========  ===========  ===============================================================================
 
 Partitions have ``clk`` only. The APB slave and its crossing into ``clk`` stay
 at the top. Only the reset synchronizers hold flops with an asynchronous reset.
@@ -234,14 +234,14 @@ following table, with ``q = k div 4`` and ``f = k mod 4`` for an odd tap count.
 An even tap count centres ``F_p[q]`` half a position early, so it uses
 ``q = (k + 2) div 4`` and ``f = (k + 2) mod 4``.
 
-=====  ========================================
+=====  =================================
 ``f``  ``I_p(k)``
-=====  ========================================
+=====  =================================
 0      ``rnd(3 F_p[q-1] + 5 F_p[q], 3)``
 1      ``rnd(1 F_p[q-1] + 7 F_p[q], 3)``
 2      ``rnd(7 F_p[q] + 1 F_p[q+1], 3)``
 3      ``rnd(5 F_p[q] + 3 F_p[q+1], 3)``
-=====  ========================================
+=====  =================================
 
 4.6 Correlation
 ---------------
@@ -335,22 +335,22 @@ The estimate of layer ``l`` on subcarrier ``k`` is
 The partition pipeline is listed below in data-flow order. Cell figures are
 planning estimates that the first synthesis replaces (runs/).
 
-=================  ==============================================================  ======
-Unit               Function                                                        Cells
-=================  ==============================================================  ======
-``part_ingress``   west port registers, pass, window, symbol and pair counters      1,200
-``dmrs_gen``       Gold sequence with the 1,600-step advance as a fixed XOR map      900
-``dmrs_descramble``  multiply the DMRS REs by the conjugate reference                  600
-``occ_despread``   frequency cover despreading into LS estimates                     900
-``est_fir``        ``FIR_TAPS``-tap FIR over frequency, taps shared by I and Q      8,000
-``grid_delay``     grid delay line on one 256x128 SRAM                              1,500
-``soft_skew``      soft-symbol skew buffers on two 256x128 SRAMs                    1,500
-``corr``           two-lane correlator, 32 multipliers of 16 x 6 bits               8,000
-``joint_solve``    forward and back substitution with the broadcast factors         3,000
-``est_bank``       interpolation, the two 64x256 banks, combination at read         1,200
-``part_egress``    east port registers, grid and estimate stream alignment           700
-``part_cfg``       configuration registers and their per-pass copy                   500
-=================  ==============================================================  ======
+===================  ============================================================  =====
+Unit                 Function                                                      Cells
+===================  ============================================================  =====
+``part_ingress``     west port registers, pass, window, symbol and pair counters   1,200
+``dmrs_gen``         Gold sequence with the 1,600-step advance as a fixed XOR map  900
+``dmrs_descramble``  multiply the DMRS REs by the conjugate reference              600
+``occ_despread``     frequency cover despreading into LS estimates                 900
+``est_fir``          ``FIR_TAPS``-tap FIR over frequency, taps shared by I and Q   8,000
+``grid_delay``       grid delay line on one 256x128 SRAM                           1,500
+``soft_skew``        soft-symbol skew buffers on two 256x128 SRAMs                 1,500
+``corr``             two-lane correlator, 32 multipliers of 16 x 6 bits            8,000
+``joint_solve``      forward and back substitution with the broadcast factors      3,000
+``est_bank``         interpolation, the two 64x256 banks, combination at read      1,200
+``part_egress``      east port registers, grid and estimate stream alignment       700
+``part_cfg``         configuration registers and their per-pass copy               500
+===================  ============================================================  =====
 
 5.2 Schedule
 ------------
@@ -360,15 +360,15 @@ edge at which the partition's ingress register takes the first sample of
 window ``w``. This keeps the latency identical in every pass, window and
 partition. The fixed points are listed below.
 
-=====================================================  ================
-Event                                                  Cycle
-=====================================================  ================
-first sample of window ``w`` taken by the ingress      ``T0``
-broadcast beats 0 to 3 taken at the partition's pins   ``T0 + 288`` to ``T0 + 291``
-data estimate sampled by the estimate bank              ``T0 + 328``
-estimate words of window ``w`` written (12 cycles)     ``T0 + 330`` to ``T0 + 341``
-first grid and estimate beat taken by the egress       ``T0 + 350``
-=====================================================  ================
+====================================================  ============================
+Event                                                 Cycle
+====================================================  ============================
+first sample of window ``w`` taken by the ingress     ``T0``
+broadcast beats 0 to 3 taken at the partition's pins  ``T0 + 288`` to ``T0 + 291``
+data estimate sampled by the estimate bank            ``T0 + 328``
+estimate words of window ``w`` written (12 cycles)    ``T0 + 330`` to ``T0 + 341``
+first grid and estimate beat taken by the egress      ``T0 + 350``
+====================================================  ============================
 
 The grid leaves the egress exactly 350 cycles after the ingress took it, and
 the top adds one register on each side, so the latency from the west ports
@@ -427,20 +427,20 @@ never meet on one port.
 
 The top's own logic is listed below.
 
-=================  ===================================================================  ======
-Unit               Function                                                             Cells
-=================  ===================================================================  ======
-``grid_port``      west port registers for eight partitions                             1,500
-``out_port``       east port registers for eight partitions                             3,000
-``soft_port``      north port registers and fan-out of soft symbols to each carrier      800
-``gram_acc`` (x2)  Gram accumulation of one carrier, two lanes a cycle                   2,500
-``gram_inv`` (x2)  normalization, LDL and reciprocal of one carrier, one Gram holding    3,200
+=================  ==================================================================  =====
+Unit               Function                                                            Cells
+=================  ==================================================================  =====
+``grid_port``      west port registers for eight partitions                            1,500
+``out_port``       east port registers for eight partitions                            3,000
+``soft_port``      north port registers and fan-out of soft symbols to each carrier    800
+``gram_acc`` (x2)  Gram accumulation of one carrier, two lanes a cycle                 2,500
+``gram_inv`` (x2)  normalization, LDL and reciprocal of one carrier, one Gram holding  3,200
                    register
-``inv_bcast``      queue of four factored inverses per carrier and the broadcast         3,000
-``apb_regs``       APB slave in ``pclk``, holding no configuration                          500
-``cfg_cdc``        request and acknowledge crossing of every access                          400
-``cfg_bus``        core-domain register file and configuration bus to the partitions        400
-=================  ===================================================================  ======
+``inv_bcast``      queue of four factored inverses per carrier and the broadcast       3,000
+``apb_regs``       APB slave in ``pclk``, holding no configuration                     500
+``cfg_cdc``        request and acknowledge crossing of every access                    400
+``cfg_bus``        core-domain register file and configuration bus to the partitions   400
+=================  ==================================================================  =====
 
 6.2 Port registers
 ------------------
@@ -478,7 +478,7 @@ being sent counts as held until its last beat has left. When no entry matches, t
 partitions get no broadcast and keep the DMRS estimate, and ``STATUS.LATE``
 counts the event on a refinement pass. A new inverse that finds the queue full
 is dropped and counted in ``STATUS.DROPPED``. Both counters count an event
-one cycle after it.
+two cycles after it.
 
 7 Latency budget
 ================
@@ -487,19 +487,19 @@ The budget below covers the refinement path, which is the longest. Cycles
 count from the edge at which the top's west register takes the first RE of
 window ``w``.
 
-======================================================  ======  =======
-Step                                                    Cycles  Ends at
-======================================================  ======  =======
-top west register, partition ingress                    1       1
-window streamed                                         168     169
-correlator close (adder drain)                          4       173
-inverse, queued for its slot                            111     284
-broadcast (register, M7 flight, register, four beats)   8       292
-joint solve                                             35      327
-estimate bank write (12 words)                          13      340
-bank read, egress                                       11      351
-top east register                                       1       352
-======================================================  ======  =======
+=====================================================  ======  =======
+Step                                                   Cycles  Ends at
+=====================================================  ======  =======
+top west register, partition ingress                   1       1
+window streamed                                        168     169
+correlator close (adder drain)                         4       173
+inverse, queued for its slot                           111     284
+broadcast (register, M7 flight, register, four beats)  8       292
+joint solve                                            35      327
+estimate bank write (12 words)                         13      340
+bank read, egress                                      11      351
+top east register                                      1       352
+=====================================================  ======  =======
 
 8 Configuration
 ===============
@@ -522,15 +522,35 @@ flops in one more. Clock gates are ASAP7 ICG cells behind the
 The gates and their enables are listed below. Every gate is also held open
 while the core reset is asserted.
 
-==================================  ==========================================================
-Gated logic                         Enable
-==================================  ==========================================================
-soft path (north registers, skew    soft ``valid`` or a pass in progress, and until the holding
-buffer writes, Gram, inverse)       registers, Gram units and inverters are empty
-correlator, skew-buffer reads       grid refinement pass in progress, and the adder drain
-                                    (each with its own gate)
-joint solve                         from the broadcast slot until its results are loaded
-FIR                                 grid pass in progress, and until its pipeline is empty
-inverse queue entries (one gate     a write to that entry
+================================  ===========================================================
+Gated logic                       Enable
+================================  ===========================================================
+soft path (north registers, skew  soft ``valid`` or a pass in progress, and until the holding
+buffer writes, Gram, inverse)     registers, Gram units and inverters are empty
+correlator, skew-buffer reads     grid refinement pass in progress, and the adder drain
+                                  (each with its own gate)
+joint solve                       from the broadcast slot until its results are loaded
+FIR                               grid pass in progress, and until its pipeline is empty
+inverse queue entries (one gate   a write to that entry
 each)
-==================================  ==========================================================
+================================  ===========================================================
+
+10 Sizes
+========
+
+The planned sizes were 28,000 cells for each partition and 18,000 for the
+top's own logic. The measured sizes at synthesis are listed below; they come
+from the runs named in the table.
+
+========================  ============  ===========  ============================================
+Level                     Cells         Registers    Run
+========================  ============  ===========  ============================================
+``dace_part``, four taps  46,901        9,364        second tap-count sweep (runs, FIR tap count)
+``dace_top``, own logic   about 42,400  about 9,900  top synthesis of run t10 (runs, layout runs)
+========================  ============  ===========  ============================================
+
+Every ASAP7 flop has only an inverted output, so each register brings an
+inverter, and the registers are far above the plan in the estimate bank, the
+FIR, the joint solve and the inverse queue. The partition holds five SRAMs of
+7,326 um2 in all, so at 54% utilization it needs a core of about 28,400 um2
+(floorplan description, section 2).

@@ -60,7 +60,7 @@ other units            1,514       6,300
 =====================  ==========  ==========================
 
 4 Second run, after the area changes
-===================================
+====================================
 
 The FIR was changed to share its tap multipliers between I and Q, and the
 estimate bank to combine each beat as it is read (commit ``a137801``). The
