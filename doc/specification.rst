@@ -456,7 +456,7 @@ output register, beat 0 at edge ``E + 288``, where ``E`` is the edge at which
 6.3 Inverse timing and queue depth
 ----------------------------------
 
-A Gram matrix closes 5 cycles after the last soft sample of its window. The
+A Gram matrix closes 6 cycles after the last soft sample of its window. The
 factorization takes at most 100 cycles. A Gram that closes while the previous
 one is still being factored waits in the holding register, which happens
 only for the half window, 84 cycles after window 135.
@@ -515,7 +515,7 @@ next pass on. The register map is in the interface description.
 
 Every flop except the reset synchronizers is a scan flop, in chains of at most
 1,000 flops that never mix clocks. Each partition has about 9,400 flops in 12
-chains, and the top about 9,700 ``clk`` flops in 12 chains and its ``pclk``
+chains, and the top about 10,700 ``clk`` flops in 12 chains and its ``pclk``
 flops in one more. Clock gates are ASAP7 ICG cells behind the
 ``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
 

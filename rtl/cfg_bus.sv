@@ -151,18 +151,41 @@ module cfg_bus
   // Configuration bus
   // Address and data load on a write only, because their source is held
   // in the APB clock domain and is stable only around an access.
+  logic        bus_wr;
+  logic [7:0]  bus_addr;
+  logic [31:0] bus_wdata;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_wr <= 1'b0;
+      bus_wr <= 1'b0;
     end else begin
-      cfg_wr <= write_enable;
+      bus_wr <= write_enable;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_enable) begin
-      cfg_addr  <= word;
-      cfg_wdata <= access_wdata;
+      bus_addr  <= word;
+      bus_wdata <= access_wdata;
+    end
+  end
+
+  // Repeater stage
+  // The bus crosses the core to the north row of partitions, so a second
+  // register stage is placed midway. Every partition still sees a write on
+  // the same cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_wr <= 1'b0;
+    end else begin
+      cfg_wr <= bus_wr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bus_wr) begin
+      cfg_addr  <= bus_addr;
+      cfg_wdata <= bus_wdata;
     end
   end
 

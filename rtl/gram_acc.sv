@@ -20,6 +20,7 @@ module gram_acc (
 
   localparam int ACC_BITS  = 22;
   localparam int TERM_BITS = 14;
+  localparam int LANE_BITS = 13;
 
   // ===================================================================
   // Input registers
@@ -31,6 +32,7 @@ module gram_acc (
   logic [95:0] in_data;
   logic [14:0] in_pivot;
   logic        in_pass;
+  logic        lane_valid;
   logic        term_valid;
   logic        gated_clk;
 
@@ -55,7 +57,7 @@ module gram_acc (
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (soft_valid | in_valid | in_pass | term_valid | rst),
+    .enable      (soft_valid | in_valid | in_pass | lane_valid | term_valid | rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
@@ -98,58 +100,80 @@ module gram_acc (
   end
 
   // ===================================================================
-  // Terms of both lanes
+  // Products of each lane
   // ===================================================================
 
-  logic signed [TERM_BITS-1:0] sym_i [2][4];
-  logic signed [TERM_BITS-1:0] sym_q [2][4];
-  logic signed [TERM_BITS-1:0] term_comb [16];
-  logic signed [TERM_BITS-1:0] term [16];
-  logic                        term_first;
-  logic                        term_last;
+  logic signed [LANE_BITS-1:0] sym_i [2][4];
+  logic signed [LANE_BITS-1:0] sym_q [2][4];
+  logic signed [LANE_BITS-1:0] lane_comb [2][16];
+  logic signed [LANE_BITS-1:0] lane_term [2][16];
+  logic                        lane_first;
+  logic                        lane_last;
+  logic        [7:0]           lane_window;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       for (int layer = 0; layer < 4; layer++) begin
-        sym_i[lane][layer] = TERM_BITS'($signed(in_data[48 * lane + 12 * layer +: 6]));
-        sym_q[lane][layer] = TERM_BITS'($signed(in_data[48 * lane + 12 * layer + 6 +: 6]));
+        sym_i[lane][layer] = LANE_BITS'($signed(in_data[48 * lane + 12 * layer +: 6]));
+        sym_q[lane][layer] = LANE_BITS'($signed(in_data[48 * lane + 12 * layer + 6 +: 6]));
       end
     end
   end
 
-  // conj(x_a) x_b for every slot of the matrix, summed over the lanes
+  // conj(x_a) x_b for every slot of the matrix
   always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      term_comb[a] = sym_i[0][a] * sym_i[0][a]
-                   + sym_q[0][a] * sym_q[0][a]
-                   + sym_i[1][a] * sym_i[1][a]
-                   + sym_q[1][a] * sym_q[1][a];
-    end
-    for (int a = 0; a < 4; a++) begin
-      for (int b = a + 1; b < 4; b++) begin
-        term_comb[4 + 2 * pair_index(a, b)] = sym_i[0][a] * sym_i[0][b]
-                                            + sym_q[0][a] * sym_q[0][b]
-                                            + sym_i[1][a] * sym_i[1][b]
-                                            + sym_q[1][a] * sym_q[1][b];
-        term_comb[5 + 2 * pair_index(a, b)] = sym_i[0][a] * sym_q[0][b]
-                                            - sym_q[0][a] * sym_i[0][b]
-                                            + sym_i[1][a] * sym_q[1][b]
-                                            - sym_q[1][a] * sym_i[1][b];
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int a = 0; a < 4; a++) begin
+        lane_comb[lane][a] = sym_i[lane][a] * sym_i[lane][a]
+                           + sym_q[lane][a] * sym_q[lane][a];
+      end
+      for (int a = 0; a < 4; a++) begin
+        for (int b = a + 1; b < 4; b++) begin
+          lane_comb[lane][4 + 2 * pair_index(a, b)] = sym_i[lane][a] * sym_i[lane][b]
+                                                    + sym_q[lane][a] * sym_q[lane][b];
+          lane_comb[lane][5 + 2 * pair_index(a, b)] = sym_i[lane][a] * sym_q[lane][b]
+                                                    - sym_q[lane][a] * sym_i[lane][b];
+        end
       end
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    term       <= term_comb;
-    term_first <= (offset == 8'd0);
-    term_last  <= window_last;
+    lane_term   <= lane_comb;
+    lane_first  <= (offset == 8'd0);
+    lane_last   <= window_last;
+    lane_window <= window;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= take;
+    end
+  end
+
+  // ===================================================================
+  // Lane sum
+  // ===================================================================
+
+  logic signed [TERM_BITS-1:0] term [16];
+  logic                        term_first;
+  logic                        term_last;
+
+  always_ff @(posedge gated_clk) begin
+    for (int slot = 0; slot < 16; slot++) begin
+      term[slot] <= TERM_BITS'(lane_term[0][slot]) + TERM_BITS'(lane_term[1][slot]);
+    end
+    term_first <= lane_first;
+    term_last  <= lane_last;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       term_valid <= 1'b0;
     end else begin
-      term_valid <= take;
+      term_valid <= lane_valid;
     end
   end
 
@@ -158,7 +182,6 @@ module gram_acc (
   // ===================================================================
 
   logic signed [ACC_BITS-1:0] acc [16];
-  logic        [7:0]          term_window;
   logic        [1:0]          pass_tag;
   logic        [14:0]         pivot_tag;
 
@@ -171,14 +194,16 @@ module gram_acc (
   end
 
   // Tags of the window in flight
+  // The output tags load one cycle ahead of gram_valid and hold until the
+  // next close. A new pass can start before the last lane sum is done, so
+  // pass_tag may already hold the next pass when gram_valid rises.
   always_ff @(posedge gated_clk) begin
-    term_window <= window;
     if (start) begin
       pass_tag  <= in_pass_tag;
       pivot_tag <= in_pivot;
     end
-    if (term_valid & term_last) begin
-      gram_window    <= term_window;
+    if (lane_valid & lane_last) begin
+      gram_window    <= lane_window;
       gram_pass      <= pass_tag;
       gram_pivot_min <= pivot_tag;
     end

@@ -366,25 +366,32 @@ module inv_bcast (
   // Status counters
   // ===================================================================
 
-  // Each carrier's events are registered before the shared counters, so
-  // the counts lag the events by one cycle.
+  // Each carrier's events pass two registers on their way to the shared
+  // counters, because the counters are placed far from the slot logic. The
+  // counts lag the events by two cycles.
   logic [1:0]  late_event;
   logic [1:0]  dropped_event;
+  logic [1:0]  late_pending;
+  logic [1:0]  dropped_pending;
   logic [16:0] late_sum;
   logic [16:0] dropped_sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      late_event    <= '0;
-      dropped_event <= '0;
+      late_event      <= '0;
+      dropped_event   <= '0;
+      late_pending    <= '0;
+      dropped_pending <= '0;
     end else begin
-      late_event    <= late;
-      dropped_event <= dropped;
+      late_event      <= late;
+      dropped_event   <= dropped;
+      late_pending    <= late_event;
+      dropped_pending <= dropped_event;
     end
   end
 
-  assign late_sum    = 17'(status_late) + 17'(late_event[0]) + 17'(late_event[1]);
-  assign dropped_sum = 17'(status_dropped) + 17'(dropped_event[0]) + 17'(dropped_event[1]);
+  assign late_sum    = 17'(status_late) + 17'(late_pending[0]) + 17'(late_pending[1]);
+  assign dropped_sum = 17'(status_dropped) + 17'(dropped_pending[0]) + 17'(dropped_pending[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
