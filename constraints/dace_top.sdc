@@ -127,13 +127,18 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Scan
 # =====================================================================
 
-# Chain 6 shifts in pclk, every other chain in clk
+# Chain 12 shifts in pclk, every other chain in clk: 0 to 11 are the
+# top's own, 13 onwards the partitions' 12 each
 set core_scan_budget [expr {0.2 * $clk_period}]
 set apb_scan_budget  [expr {0.2 * $pclk_period}]
+set apb_chain        12
+set scan_chains      [expr {13 + 8 * 12}]
 
-set core_chains {0 1 2 3 4 5}
-for {set chain 7} {$chain < 71} {incr chain} {
-    lappend core_chains $chain
+set core_chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain != $apb_chain} {
+        lappend core_chains $chain
+    }
 }
 set core_scan_in  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
@@ -143,10 +148,10 @@ set_input_delay  {*}$core_outside -min 0                 $core_scan_in
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0                 $core_scan_out
 
-set_input_delay  {*}$apb_outside -max $apb_scan_budget [get_ports {scan_in[6]}]
-set_input_delay  {*}$apb_outside -min 0                [get_ports {scan_in[6]}]
-set_output_delay {*}$apb_outside -max $apb_scan_budget [get_ports {scan_out[6]}]
-set_output_delay {*}$apb_outside -min 0                [get_ports {scan_out[6]}]
+set_input_delay  {*}$apb_outside -max $apb_scan_budget [get_ports "scan_in\[$apb_chain\]"]
+set_input_delay  {*}$apb_outside -min 0                [get_ports "scan_in\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -max $apb_scan_budget [get_ports "scan_out\[$apb_chain\]"]
+set_output_delay {*}$apb_outside -min 0                [get_ports "scan_out\[$apb_chain\]"]
 
 # scan_en is held by case analysis in both modes and timed only where it
 # is left free. It counts from clk, so its paths into pclk flops fall

@@ -327,5 +327,5 @@ growth below the limit of 1,000 flops, as the following table shows.
 Level      Scan flops     Chains                  Flops per chain
 =========  =============  ======================  ==================
 Partition  9,364          12                      about 780
-Top        about 9,800    12 in clk, 1 in pclk    about 810 in clk
+Top        about 10,700   12 in clk, 1 in pclk    about 890 in clk
 =========  =============  ======================  ==================

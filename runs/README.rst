@@ -33,6 +33,7 @@ t7   top    detailed placement  -548.1    -51.5     -6.9       554 over, 1.6 %  
 t8   top    detailed placement  -380.9    -4.1      -4.2       4,471 over, 1.7 %   ..   495.1 x 659.9  75.5       Top outline, two units
 t9   top    detailed placement  -1374.2   -224.5    -5.5       0 over, 2.6 %       ..   495.1 x 659.9  75.6       east band blocked
 t10  top    detailed placement  -164.7    -12.8     -3.2       5,092 over, 1.6 %   ..   495.1 x 659.9  75.5       all three units shorter
+t11  top    detailed placement  -188.4    -1.0      -4.3       1,297 over, 1.8 %   ..   495.1 x 659.9  75.5       lane sum, bus stage
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -47,3 +48,12 @@ working tree after ``8fc57c6``, with the top netlist of 41,302 cells, and run
 t10 on the working tree after ``e2a9895``, with 42,436 cells. For the
 top, the global route column gives the router's overflow in tracks and the
 share of the die above what detailed routing can fill.
+
+Run t11 was made on commit ``dd6831a``'s RTL (the lane-sum stage in the Gram
+accumulator, the registered configuration bus and the status events), with
+the top netlist of 43,748 cells and 10,689 registers. On global-route
+parasitics it reads -74.5 ps and -0.48 ns. Its worst paths now run from the
+configuration bus into the north-east partition's pins, from the east
+output registers to their ports, and from the soft valid port to a clock
+gate's enable, so the next step is placement of those registers near their
+pins rather than more RTL stages.
