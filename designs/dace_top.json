@@ -75,7 +75,10 @@
       "+test=cfg",
       "+test=soft_leads",
       "+test=corner_data",
-      "+test=status"
+      "+test=status",
+      "+test=pivots",
+      "+test=solve_schedule",
+      "+test=tail_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -179,6 +179,7 @@ package dace_ref_pkg;
     longint      l_im [4][4];
     longint      recip [4];
     int          expo [4];
+    longint      pivot_d [4];
     int          shift;
 
     function new();
@@ -322,6 +323,7 @@ package dace_ref_pkg;
         for (int k = 0; k < j; k++)
           acc += w_re[j][k] * l_re[j][k] + w_im[j][k] * l_im[j][k];
         d     = a_re[j][j] - rnd(acc, 14);
+        pivot_d[j] = d;
         // A zero pivot is flagged even at a zero minimum
         ok[j] = (d >= longint'(pivot)) && (d > 0);
         if (ok[j]) begin

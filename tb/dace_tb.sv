@@ -16,7 +16,7 @@ module dace_tb;
   localparam int     APB_WAIT       = 64;
   localparam int     MAX_REPORTS    = 40;
   localparam int     MAX_ERRORS     = 2000;
-  localparam longint WATCHDOG       = 100_000;
+  localparam longint WATCHDOG       = 120_000;
 
   // Core reset timing, in clk edges
   localparam int     RESET_DELAY    = 2;
@@ -327,6 +327,210 @@ module dace_tb;
     for (int n = 0; n < PASS_SAMPLES; n++)
       for (int g = 0; g < 2; g++)
         b.soft_samples[n][48*g + 24 +: 24] = '0;
+  endfunction
+
+  // =================================================================
+  // Crafted soft windows
+  // =================================================================
+
+  int unsigned craft_state = 32'h2468_ACE1;
+
+  function automatic int craft(int amplitude);
+    if (amplitude <= 0) return 0;
+    return int'(draw(craft_state) % 32'(2 * amplitude + 1)) - amplitude;
+  endfunction
+
+  function automatic int slot_count(int w);
+    return 2 * window_length(w);
+  endfunction
+
+  // Slot t of a window is sample t / 2, lane t % 2
+  function automatic void put_symbol(bench_pass b, int w, int slot, int layer, int re, int im);
+    int n = window_start(w) + slot / 2;
+    int g = slot % 2;
+    b.soft_samples[n][48*g + 12*layer +: 12] = {6'(clamp(im, -32, 31)), 6'(clamp(re, -32, 31))};
+  endfunction
+
+  function automatic void clear_window(bench_pass b, int w);
+    for (int n = window_start(w); n < window_start(w) + window_length(w); n++)
+      b.soft_samples[n] = '0;
+  endfunction
+
+  function automatic void clear_layer(bench_pass b, int w, int layer);
+    for (int n = window_start(w); n < window_start(w) + window_length(w); n++)
+      for (int g = 0; g < 2; g++)
+        b.soft_samples[n][48*g + 12*layer +: 12] = '0;
+  endfunction
+
+  // Exact energy of one layer in its own slots, largest squares first
+  function automatic bit put_energy(bench_pass b, int w, int layer, int first, int count,
+                                    longint energy);
+    int slot = first;
+    int part [2];
+    int k = 0;
+    while (energy > 0) begin
+      int m = 32;
+      while (m * m > energy) m--;
+      if (slot >= first + count) return 0;
+      part[k] = (m == 32 || draw(craft_state) % 2 == 0) ? -m : m;
+      energy -= m * m;
+      k++;
+      if (k == 2 || energy == 0) begin
+        put_symbol(b, w, slot, layer, part[0], (k == 2) ? part[1] : 0);
+        slot++;
+        k = 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Layers 1 to 3 as complex multiples of layer 0 plus a small difference
+  function automatic void put_correlated(bench_pass b, int w, int count, int variant,
+                                         int amplitude, int spread);
+    int mult_re [5][4] = '{'{1,  1, -1,  0}, '{1, -2,  3,  0}, '{1, 9, -9, 0},
+                           '{1,  1, -1, -2}, '{1, -1,  0,  0}};
+    int mult_im [5][4] = '{'{0,  0,  0,  1}, '{0,  0,  0, -2}, '{0, 0,  0, 9},
+                           '{0,  1,  1, -1}, '{0,  0,  1, -1}};
+    for (int slot = 0; slot < count; slot++) begin
+      int x_re = craft(amplitude);
+      int x_im = craft(amplitude);
+      for (int l = 0; l < 4; l++) begin
+        int re = mult_re[variant][l] * x_re - mult_im[variant][l] * x_im;
+        int im = mult_re[variant][l] * x_im + mult_im[variant][l] * x_re;
+        if (l > 0) begin
+          re += craft(spread);
+          im += craft(spread);
+        end
+        put_symbol(b, w, slot, l, re, im);
+      end
+    end
+  endfunction
+
+  function automatic bit pivots_are(bench_pass b, int w, longint target [4]);
+    b.make_gram(w);
+    b.factor();
+    if (b.shift != 0) return 0;
+    for (int l = 0; l < 4; l++)
+      if (b.pivot_d[l] != target[l]) return 0;
+    return 1;
+  endfunction
+
+  // Uncorrelated layers, so every pivot equals its own Gram diagonal
+  function automatic void shape_disjoint(bench_pass b, int w, longint target [4]);
+    int share = slot_count(w) / 4;
+    clear_window(b, w);
+    for (int l = 0; l < 4; l++)
+      if (!put_energy(b, w, l, share * l, share, target[l]))
+        fail($sformatf("test=%s bench plan: pivot %0d of window %0d does not fit", test_name, target[l], w));
+    if (!pivots_are(b, w, target))
+      fail($sformatf("test=%s bench plan: window %0d misses its pivots", test_name, w));
+  endfunction
+
+  // Correlated layers, then each pivot in turn raised to its target with
+  // energy in slots that no other layer uses, which moves no other entry of
+  // the Gram matrix. Smaller starts are tried until the pivots fit.
+  function automatic void shape_pivots(bench_pass b, int w, int variant, longint target [4]);
+    int amplitudes [4] = '{15, 9, 3, 10};
+    int total   = slot_count(w);
+    int reserve = total / 8;
+    int base    = total - 4 * reserve;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      int active    = (base >> attempt) < 4 ? 4 : base >> attempt;
+      int amplitude = amplitudes[variant] >> (attempt > 5 ? attempt - 5 : 0);
+      bit fits      = 1;
+      clear_window(b, w);
+      put_correlated(b, w, active, variant, amplitude < 1 ? 1 : amplitude, attempt >= 9 ? 0 : 1);
+      for (int l = 0; l < 4 && fits; l++) begin
+        b.make_gram(w);
+        b.factor();
+        if (b.shift != 0 || b.pivot_d[l] > target[l]) fits = 0;
+        else fits = put_energy(b, w, l, base + reserve * l, reserve, target[l] - b.pivot_d[l]);
+      end
+      if (fits && pivots_are(b, w, target)) return;
+    end
+    shape_disjoint(b, w, target);
+  endfunction
+
+  // Grid REs proportional to the soft symbol of their slot, so the data
+  // estimate of every uncorrelated layer is near its gain and stays clear of
+  // both rounding to zero and saturation, whatever the pivot
+  function automatic void match_grid(bench_pass b, int w);
+    int peak [4] = '{0, 0, 0, 0};
+    for (int slot = 0; slot < slot_count(w); slot++)
+      for (int l = 0; l < 4; l++) begin
+        int n = window_start(w) + slot / 2;
+        int g = slot % 2;
+        int m = soft_re(b.soft_samples[n], g, l) < 0 ? -soft_re(b.soft_samples[n], g, l) : soft_re(b.soft_samples[n], g, l);
+        int q = soft_im(b.soft_samples[n], g, l) < 0 ? -soft_im(b.soft_samples[n], g, l) : soft_im(b.soft_samples[n], g, l);
+        if (m > peak[l]) peak[l] = m;
+        if (q > peak[l]) peak[l] = q;
+      end
+    for (int slot = 0; slot < slot_count(w); slot++) begin
+      int n = window_start(w) + slot / 2;
+      int g = slot % 2;
+      for (int l = 0; l < 4; l++)
+        if (b.soft_samples[n][48*g + 12*l +: 12] != '0)
+          for (int a = 0; a < 4; a++) begin
+            int gain = 1200 - 250 * a;
+            if (gain * peak[l] > 32767) gain = 32767 / peak[l];
+            b.grid[a][n][32*g +: 32] = pack16(gain * soft_re(b.soft_samples[n], g, l),
+                                              gain * soft_im(b.soft_samples[n], g, l));
+          end
+    end
+  endfunction
+
+  // Every fourth window: pivots at the minimum and one or two either side, with
+  // and without correlated layers; pivots of every bit length; strongly
+  // correlated layers, some at full scale
+  function automatic void shape_pivot_pass(bench_pass b, int unsigned minimum);
+    int offsets [8] = '{-1, 0, 1, -2, 2, 0, -1, 1};
+    b.pivot = minimum;
+    for (int w = 0; w < WINDOWS; w++) begin
+      longint target [4];
+      int     round = w / 4;
+      case (w % 4)
+        0, 1: begin
+          for (int l = 0; l < 4; l++) begin
+            target[l] = longint'(minimum) + offsets[(3 * round + l + (w % 4)) % 8];
+            if (target[l] < 0) target[l] = 0;
+          end
+          if (w % 4 == 0) begin
+            shape_disjoint(b, w, target);
+            match_grid(b, w);
+          end else shape_pivots(b, w, round % 4, target);
+        end
+        2: begin
+          for (int l = 0; l < 4; l++) begin
+            int e = (4 * round + l) % 15 + 1;
+            case (round % 3)
+              0: target[l] = longint'(1) << (e - 1);
+              1: target[l] = (longint'(1) << e) - 1;
+              default: target[l] = (longint'(1) << (e - 1)) + draw(craft_state) % (32'(1) << (e - 1));
+            endcase
+          end
+          shape_disjoint(b, w, target);
+          match_grid(b, w);
+        end
+        default: begin
+          int variant = round % 5;
+          clear_window(b, w);
+          put_correlated(b, w, slot_count(w), variant, variant == 4 ? 31 : (variant == 2 ? 3 : 9), 2);
+        end
+      endcase
+    end
+  endfunction
+
+  // Windows with absent layers between windows with all four
+  function automatic void shape_absent_layers(bench_pass b, int c);
+    for (int w = 0; w < WINDOWS; w++)
+      case ((w + c) % 3)
+        1: clear_layer(b, w, 3);
+        2: begin
+          clear_layer(b, w, 0);
+          clear_layer(b, w, 2);
+        end
+        default: ;
+      endcase
   endfunction
 
   // =================================================================
@@ -685,6 +889,8 @@ module dace_tb;
 
   longint  apb_raised_edge = 0;
   realtime apb_raised_at   = 0.0;
+  longint  apb_setup_edge  = 0;
+  longint  apb_done_edge   = 0;
 
   // Samples the slave 50 ps before each rising edge
   task automatic apb_transfer(bit write, logic [11:0] addr, logic [31:0] wdata,
@@ -697,6 +903,7 @@ module dace_tb;
     apb_penable     = 1'b0;
     apb_raised_edge = cyc;
     apb_raised_at   = $realtime;
+    apb_setup_edge  = pcyc + 1;
     apb_pwrite      = write;
     apb_paddr       = addr;
     apb_pwdata      = wdata;
@@ -709,6 +916,7 @@ module dace_tb;
         done  = 1;
         rdata = apb_prdata;
         err   = apb_pslverr;
+        apb_done_edge = pcyc + 1;
       end
       @(negedge pclk);
     end
@@ -1127,6 +1335,8 @@ module dace_tb;
     end
     $display("abandoned writes: %0d took effect, %0d did not", applied, abandoned);
     check_all_registers();
+    apb_reset_edges();
+    check_all_registers();
 
     // A refinement pass on the configuration read back
     t0 = cyc + 420;
@@ -1314,7 +1524,7 @@ module dace_tb;
   // ---------------------------------------------------------------
 
   task automatic test_soft_leads();
-    longint    t0 = cyc + 520;
+    longint    t0 = cyc + 900;
     longint    t1 = t0 + 29;
     bench_pass b;
     int        leads0 [3] = '{500, 157, 8};
@@ -1322,20 +1532,32 @@ module dace_tb;
     int        passes1 [3] = '{1, 2, 1};
     longint    gaps1 [3] = '{0, 150, 263};
     longint    start;
+    longint    soft_end;
     figures_latency = 1;
 
+    // Soft samples with valid and no sop outside a pass are ignored, so each
+    // soft pass is preceded by some, with a refinement pass number
+    void'(add_segment(1, 0, cyc + 40, 300, 1, 0, 1, 0, null));
     for (int k = 0; k < 3; k++) begin
+      if (k > 0)
+        void'(add_segment(1, 0, soft_end, int'(t0 + k * PASS_SAMPLES - leads0[k] - soft_end),
+                          k == 1 ? 3 : 2, 0, 1, 0, null));
       b = new_pass(0, 1);
       plan_pass(0, b, k + 1, t0 + k * PASS_SAMPLES, leads0[k]);
+      soft_end = t0 + k * PASS_SAMPLES - leads0[k] + PASS_SAMPLES;
     end
 
     // A soft sop of pass 0 is ignored, so the real soft pass starts right behind it
+    void'(add_segment(1, 1, t1 - leads1[0] - 360, 300, 2, 0, 1, 0, null));
     void'(add_segment(1, 1, t1 - leads1[0] - 60, 60, 0, 1, 1, 0, null));
     start = t1;
     for (int k = 0; k < 3; k++) begin
       start += gaps1[k];
+      if (k > 0 && start - leads1[k] > soft_end)
+        void'(add_segment(1, 1, soft_end, int'(start - leads1[k] - soft_end), passes1[k], 0, 1, 0, null));
       b = new_pass(1, 1);
       plan_pass(1, b, passes1[k], start, leads1[k]);
+      soft_end = start - leads1[k] + PASS_SAMPLES;
       start += PASS_SAMPLES;
     end
     wait_idle();
@@ -1433,6 +1655,184 @@ module dace_tb;
     apb_check(12'h060);
   endtask
 
+  // ---------------------------------------------------------------
+  // APB reset at every edge of a read, then an access from Kp + 2
+  // ---------------------------------------------------------------
+
+  task automatic apb_reset_edges();
+    logic [31:0] rdata;
+    bit          err, done;
+    longint      response;
+
+    apb_transfer(0, 12'h000, '0, rdata, err, done);
+    response = apb_done_edge - apb_setup_edge;
+    $display("APB read answered %0d pclk edges after its setup edge", response);
+
+    for (int j = 0; j <= response; j++) begin
+      longint p_edge = NEVER;
+      longint kp     = NEVER;
+      fork
+        apb_transfer(0, 12'h000, '0, rdata, err, done);
+        begin
+          @(posedge apb_psel);
+          p_edge = apb_setup_edge + j;
+          if (j > 0) begin
+            wait (pcyc >= p_edge - 1);
+            @(negedge pclk);
+          end
+          #0.4;
+          if (pcyc != p_edge - 1)
+            fail($sformatf("test=%s bench plan: presetn falls after pclk edge %0d, not %0d",
+                           test_name, pcyc, p_edge - 1));
+          presetn = 1'b0;
+          repeat (3) begin
+            @(posedge pclk);
+            #0.1;
+            if (apb_pready !== 1'b0)
+              fail($sformatf("test=%s pclk=%0d P=%0d setup=%0d apb_pready expected=0 got=%b",
+                             test_name, pcyc, p_edge, apb_setup_edge, apb_pready));
+            @(negedge pclk);
+            #0.1;
+            if (apb_pready !== 1'b0)
+              fail($sformatf("test=%s pclk=%0d P=%0d setup=%0d apb_pready expected=0 got=%b",
+                             test_name, pcyc, p_edge, apb_setup_edge, apb_pready));
+          end
+          presetn = 1'b1;
+          kp      = pcyc + 1;
+        end
+      join
+
+      // First access with its setup phase at Kp + 2
+      wait (pcyc >= kp + 1);
+      if (j == response) begin
+        apb_write(12'h010, 32'h0000_7E5A);
+        if (apb_setup_edge != kp + 2)
+          fail($sformatf("test=%s bench plan: write set up at pclk %0d, not Kp + 2 = %0d",
+                         test_name, apb_setup_edge, kp + 2));
+        apb_check(12'h010);
+      end else begin
+        apb_transfer(0, 12'h000, '0, rdata, err, done);
+        if (apb_setup_edge != kp + 2)
+          fail($sformatf("test=%s bench plan: read set up at pclk %0d, not Kp + 2 = %0d",
+                         test_name, apb_setup_edge, kp + 2));
+        if (!done || err || rdata !== ID_VALUE)
+          fail($sformatf("test=%s Kp=%0d read of ID set up at Kp + 2: expected done=1 pslverr=0 prdata=0x%08h got done=%0d pslverr=%0d prdata=0x%08h",
+                         test_name, kp, ID_VALUE, done, err, rdata));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Pivots near INV_PIVOT_MIN and correlated layers
+  // ---------------------------------------------------------------
+
+  task automatic test_pivots();
+    localparam int LEAD    = 300;
+    localparam int STAGGER = 700;
+    int unsigned minima [2][4] = '{'{64, 21845, 10922, 1}, '{72, 200, 1, 21845}};
+    bench_pass   passes [2][4];
+    longint      first_sop;
+    figures_latency = 1;
+
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < 4; k++) begin
+        passes[c][k] = new_pass(c, 1);
+        shape_pivot_pass(passes[c][k], minima[c][k]);
+      end
+    // A small amplitude keeps the data estimate of a pivot of 1 out of saturation
+    apb_write(12'h054, 32'd11);
+    first_sop = cyc + 400;
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < 4; k++)
+        plan_pass(c, passes[c][k], k % 2 + 1, first_sop + c * STAGGER + k * PASS_SAMPLES + LEAD, LEAD);
+
+    // INV_PIVOT_MIN is taken at each soft sop, so it is written between them
+    for (int k = 0; k < 4; k++)
+      for (int c = 0; c < 2; c++) begin
+        longint sop = first_sop + c * STAGGER + k * PASS_SAMPLES;
+        if (k > 0 || c > 0) wait_edge(sop - STAGGER + 4);
+        apb_write(12'h058, minima[c][k]);
+        if (cyc + 2 >= sop)
+          fail($sformatf("test=%s bench plan: INV_PIVOT_MIN written at edge %0d, soft sop at %0d",
+                         test_name, cyc, sop));
+      end
+    wait_idle();
+    for (int c = 0; c < 2; c++)
+      for (int k = 0; k < 4; k++)
+        if (passes[c][k].soft_pivot != minima[c][k] || !passes[c][k].bcast)
+          fail($sformatf("test=%s bench plan: carrier %0d pass %0d took minimum %0d, not %0d",
+                         test_name, c, k, passes[c][k].soft_pivot, minima[c][k]));
+    apb_check(12'h060);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Joint solve followed by windows without one
+  // ---------------------------------------------------------------
+
+  task automatic test_solve_schedule();
+    int        passes0 [4] = '{2, 0, 1, 2};
+    bit        soft0   [4] = '{1, 0, 1, 0};
+    int        passes1 [4] = '{1, 2, 1, 0};
+    bit        soft1   [4] = '{1, 1, 0, 0};
+    longint    t0 = cyc + 520;
+    bench_pass b;
+    figures_latency = 1;
+
+    // Back to back on both carriers, carrier 1 thirteen cycles behind
+    for (int k = 0; k < 4; k++) begin
+      b = new_pass(0, soft0[k]);
+      if (soft0[k]) shape_absent_layers(b, 0);
+      plan_pass(0, b, passes0[k], t0 + k * PASS_SAMPLES, soft0[k] ? 480 : -1);
+      b = new_pass(1, soft1[k]);
+      if (soft1[k]) shape_absent_layers(b, 1);
+      plan_pass(1, b, passes1[k], t0 + 13 + k * PASS_SAMPLES, soft1[k] ? 40 : -1);
+    end
+    wait_idle();
+    apb_check(12'h060);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Core reset in the FIR's tail after a pass
+  // ---------------------------------------------------------------
+
+  task automatic test_tail_reset();
+    // Cycles from the end of the pass to the edge A + 2 of the reset
+    int        tail0 [2] = '{1, 3};
+    int        tail1 [2] = '{6, 14};
+    int        kinds0 [3] = '{0, 2, 1};
+    int        kinds1 [3] = '{1, 0, 2};
+    int        leads0 [3] = '{300, 200, 100};
+    int        leads1 [3] = '{300, 200, 450};
+    longint    start = cyc + 480;
+    bench_pass b;
+    figures_latency = 1;
+
+    for (int round = 0; round < 3; round++) begin
+      int     ahead = (round < 2) ? tail1[round] - tail0[round] : 7;
+      longint reset_at;
+
+      b = new_pass(0, kinds0[round] != 0);
+      plan_pass(0, b, kinds0[round], start, leads0[round]);
+      b = new_pass(1, kinds1[round] != 0);
+      plan_pass(1, b, kinds1[round], start - ahead, leads1[round]);
+      if (round == 2) break;
+
+      reset_at = start + PASS_SAMPLES + tail0[round] - RESET_DELAY;
+      wait_edge(reset_at - 2);
+      core_reset_assert();
+      if (reset_first != reset_at)
+        fail($sformatf("test=%s bench plan: reset at edge %0d, not %0d", test_name, reset_first, reset_at));
+      $display("core reset %0d and %0d cycles after the end of the passes on carriers 0 and 1",
+               reset_first + RESET_DELAY - start - PASS_SAMPLES,
+               reset_first + RESET_DELAY - start + ahead - PASS_SAMPLES);
+      repeat (2) @(negedge clk);
+      core_reset_release();
+      start = reset_end + 480;
+    end
+    wait_idle();
+    apb_check(12'h060);
+  endtask
+
   initial begin
     grid_in_valid = '0;
     grid_in_sop   = '0;
@@ -1464,6 +1864,9 @@ module dace_tb;
       "soft_leads":  test_soft_leads();
       "corner_data": test_corner_data();
       "status":      test_status();
+      "pivots":      test_pivots();
+      "solve_schedule": test_solve_schedule();
+      "tail_reset":  test_tail_reset();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
