@@ -101,6 +101,15 @@ set layout_dont_use [lsearch -all -inline -not -regexp $kit_dont_use {^(SDF|ICG)
 
 set place_density   0.60
 set place_seed      1
+
+# Registers of these ports and partition pins are placed at the pins
+set port_register_ports {}
+set port_register_pins  {}
+set port_register_depth 2.0
+set port_register_limit 4
+
+# Registers of units that serve a group of ports, placed at its middle
+set unit_anchors {}
 set setup_margin    0
 set scan_chains     12
 set keep_flops      {}

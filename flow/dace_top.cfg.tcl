@@ -136,6 +136,20 @@ set layout_dont_use [lsearch -all -inline -not -regexp $kit_dont_use {^(SDF|ICG)
 
 set place_density   0.60
 set place_seed      1
+
+# Registers of these ports and partition pins are placed at the pins
+set port_register_ports {grid_in_* soft_in_* grid_out_* est_out_*}
+set port_register_pins  {u_part*/cfg_*}
+set port_register_depth 2.0
+set port_register_limit 4
+
+# Registers of units that serve a group of ports, placed at its middle
+set unit_anchors {
+  {^u_cfg_bus[./](?!g_part)}     {apb_*}
+  {^u_cfg_cdc[./]}               {apb_*}
+  {^u_apb_regs[./]}              {apb_*}
+  {^u_inv_bcast[./]status_}      {apb_*}
+}
 set setup_margin    0
 set scan_chains     13
 set keep_flops      {{^u_core_reset[./]} {^u_apb_reset[./]}}

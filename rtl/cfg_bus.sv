@@ -20,10 +20,10 @@ module cfg_bus
   input  logic [15:0] status_late,
   input  logic [15:0] status_dropped,
 
-  // Partition configuration bus
-  output logic        cfg_wr,
-  output logic [7:0]  cfg_addr,
-  output logic [31:0] cfg_wdata,
+  // Partition configuration bus, one copy for each partition
+  output logic [7:0]   cfg_wr,
+  output logic [63:0]  cfg_addr,
+  output logic [255:0] cfg_wdata,
 
   // Top settings
   output logic [14:0] pivot_min
@@ -170,22 +170,24 @@ module cfg_bus
     end
   end
 
-  // Repeater stage
-  // The bus crosses the core to the north row of partitions, so a second
-  // register stage is placed midway. Every partition still sees a write on
-  // the same cycle.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cfg_wr <= 1'b0;
-    end else begin
-      cfg_wr <= bus_wr;
+  // Partition stage
+  // Each partition has its own copy of the last stage, which is placed at
+  // its pins, so that the bus crosses the core in a cycle of its own.
+  // Every partition still sees a write on the same cycle.
+  for (genvar p = 0; p < 8; p++) begin : g_part
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cfg_wr[p] <= 1'b0;
+      end else begin
+        cfg_wr[p] <= bus_wr;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (bus_wr) begin
-      cfg_addr  <= bus_addr;
-      cfg_wdata <= bus_wdata;
+    // The copies follow the first stage on every cycle, because an
+    // enable would be one more net across the core.
+    always_ff @(posedge clk) begin
+      cfg_addr[8 * p +: 8]    <= bus_addr;
+      cfg_wdata[32 * p +: 32] <= bus_wdata;
     end
   end
 

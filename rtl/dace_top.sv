@@ -53,13 +53,15 @@ module dace_top (
 
   logic core_rst_n;
   logic rst_stage;
-  logic rst;
+  logic [9:0] rst;
   logic apb_rst_n;
   logic prst;
 
   // The partitions take the synchronized core reset and register it
   // twice, so the top registers it twice too and both levels leave
-  // reset on the same edge.
+  // reset on the same edge. Each unit of the top has its own copy of the
+  // second stage, placed among its registers, so that no reset path
+  // crosses the core in one cycle.
   reset_sync u_core_reset (
     .clk       (clk),
     .rst_in_n  (rst_n),
@@ -68,7 +70,7 @@ module dace_top (
 
   always_ff @(posedge clk) begin
     rst_stage <= !core_rst_n;
-    rst       <= rst_stage;
+    rst       <= {10{rst_stage}};
   end
 
   reset_sync u_apb_reset (
@@ -109,7 +111,7 @@ module dace_top (
 
   grid_port u_grid_port (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (rst[0]),
     .in_valid (grid_in_valid),
     .in_sop   (grid_in_sop),
     .in_pass  (grid_in_pass),
@@ -122,7 +124,7 @@ module dace_top (
 
   soft_port u_soft_port (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst[1]),
     .scan_en      (scan_en),
     .in_valid     (soft_in_valid),
     .in_sop       (soft_in_sop),
@@ -140,7 +142,7 @@ module dace_top (
 
   out_port u_out_port (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (rst[2]),
     .grid_valid        (part_grid_valid),
     .grid_sop          (part_grid_sop),
     .grid_pass         (part_grid_pass),
@@ -180,9 +182,9 @@ module dace_top (
   logic        access_error;
   logic [31:0] access_rdata;
 
-  logic        cfg_wr;
-  logic [7:0]  cfg_addr;
-  logic [31:0] cfg_wdata;
+  logic [7:0]   cfg_wr;
+  logic [63:0]  cfg_addr;
+  logic [255:0] cfg_wdata;
   logic [14:0] pivot_min;
   logic [15:0] status_late;
   logic [15:0] status_dropped;
@@ -218,7 +220,7 @@ module dace_top (
     .response_error (response_error),
     .response_rdata (response_rdata),
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst[3]),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -229,7 +231,7 @@ module dace_top (
 
   cfg_bus u_cfg_bus (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst[4]),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -263,7 +265,7 @@ module dace_top (
   for (genvar c = 0; c < 2; c++) begin : g_carrier
     gram_acc u_gram_acc (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (rst[5 + c]),
       .scan_en        (scan_en),
       .soft_valid     (port_valid[c]),
       .soft_sop       (port_sop[c]),
@@ -279,7 +281,7 @@ module dace_top (
 
     gram_inv u_gram_inv (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (rst[7 + c]),
       .scan_en        (scan_en),
       .gram_valid     (gram_valid[c]),
       .gram_pass      (gram_pass[2*c +: 2]),
@@ -295,7 +297,7 @@ module dace_top (
 
   inv_bcast u_inv_bcast (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (rst[9]),
     .scan_en        (scan_en),
     .grid_valid     (grid_valid),
     .grid_sop       (grid_sop),
@@ -323,9 +325,9 @@ module dace_top (
     .grid_in_sop       (grid_sop[0]),
     .grid_in_pass      (grid_pass[1:0]),
     .grid_in_data      (grid_data[63:0]),
-    .cfg_wr            (cfg_wr),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_wr            (cfg_wr[0]),
+    .cfg_addr          (cfg_addr[7:0]),
+    .cfg_wdata         (cfg_wdata[31:0]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[24:13]),
     .scan_out          (scan_out[24:13]),
@@ -353,9 +355,9 @@ module dace_top (
     .grid_in_sop       (grid_sop[0]),
     .grid_in_pass      (grid_pass[1:0]),
     .grid_in_data      (grid_data[127:64]),
-    .cfg_wr            (cfg_wr),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_wr            (cfg_wr[1]),
+    .cfg_addr          (cfg_addr[15:8]),
+    .cfg_wdata         (cfg_wdata[63:32]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[36:25]),
     .scan_out          (scan_out[36:25]),
@@ -383,9 +385,9 @@ module dace_top (
     .grid_in_sop       (grid_sop[0]),
     .grid_in_pass      (grid_pass[1:0]),
     .grid_in_data      (grid_data[191:128]),
-    .cfg_wr            (cfg_wr),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_wr            (cfg_wr[2]),
+    .cfg_addr          (cfg_addr[23:16]),
+    .cfg_wdata         (cfg_wdata[95:64]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[48:37]),
     .scan_out          (scan_out[48:37]),
@@ -413,9 +415,9 @@ module dace_top (
     .grid_in_sop       (grid_sop[0]),
     .grid_in_pass      (grid_pass[1:0]),
     .grid_in_data      (grid_data[255:192]),
-    .cfg_wr            (cfg_wr),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_wr            (cfg_wr[3]),
+    .cfg_addr          (cfg_addr[31:24]),
+    .cfg_wdata         (cfg_wdata[127:96]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[60:49]),
     .scan_out          (scan_out[60:49]),
@@ -443,9 +445,9 @@ module dace_top (
     .grid_in_sop       (grid_sop[1]),
     .grid_in_pass      (grid_pass[3:2]),
     .grid_in_data      (grid_data[319:256]),
-    .cfg_wr            (cfg_wr),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_wr            (cfg_wr[4]),
+    .cfg_addr          (cfg_addr[39:32]),
+    .cfg_wdata         (cfg_wdata[159:128]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[72:61]),
     .scan_out          (scan_out[72:61]),
@@ -473,9 +475,9 @@ module dace_top (
     .grid_in_sop       (grid_sop[1]),
     .grid_in_pass      (grid_pass[3:2]),
     .grid_in_data      (grid_data[383:320]),
-    .cfg_wr            (cfg_wr),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_wr            (cfg_wr[5]),
+    .cfg_addr          (cfg_addr[47:40]),
+    .cfg_wdata         (cfg_wdata[191:160]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[84:73]),
     .scan_out          (scan_out[84:73]),
@@ -503,9 +505,9 @@ module dace_top (
     .grid_in_sop       (grid_sop[1]),
     .grid_in_pass      (grid_pass[3:2]),
     .grid_in_data      (grid_data[447:384]),
-    .cfg_wr            (cfg_wr),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_wr            (cfg_wr[6]),
+    .cfg_addr          (cfg_addr[55:48]),
+    .cfg_wdata         (cfg_wdata[223:192]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[96:85]),
     .scan_out          (scan_out[96:85]),
@@ -533,9 +535,9 @@ module dace_top (
     .grid_in_sop       (grid_sop[1]),
     .grid_in_pass      (grid_pass[3:2]),
     .grid_in_data      (grid_data[511:448]),
-    .cfg_wr            (cfg_wr),
-    .cfg_addr          (cfg_addr),
-    .cfg_wdata         (cfg_wdata),
+    .cfg_wr            (cfg_wr[7]),
+    .cfg_addr          (cfg_addr[63:56]),
+    .cfg_wdata         (cfg_wdata[255:224]),
     .scan_en           (scan_en),
     .scan_in           (scan_in[108:97]),
     .scan_out          (scan_out[108:97]),
