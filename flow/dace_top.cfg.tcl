@@ -138,17 +138,26 @@ set place_density   0.60
 set place_seed      1
 
 # Registers of these ports and partition pins are placed at the pins
-set port_register_ports {grid_in_* soft_in_* grid_out_* est_out_*}
+set port_register_ports {grid_in_* soft_in_*}
 set port_register_pins  {u_part*/cfg_*}
 set port_register_depth 2.0
 set port_register_limit 4
 
-# Registers of units that serve a group of ports, placed at its middle
+# Registers of units that serve a group of ports, placed at its middle.
+# The soft symbols and the broadcast of the south row leave from the north
+# band, so that they drop to the partitions on M7 over the north row and
+# leave the channel between the rows to the partitions' outputs.
 set unit_anchors {
   {^u_cfg_bus[./](?!g_part)}     {apb_*}
   {^u_cfg_cdc[./]}               {apb_*}
   {^u_apb_regs[./]}              {apb_*}
   {^u_inv_bcast[./]status_}      {apb_*}
+  {^u_soft_port[./]g_carrier\\\[1\\\][./]fanout_}
+      {soft_in_valid[1] soft_in_sop[1]}
+  {^u_soft_port[./]fanout_(valid|sop)\\\[1\\\]}
+      {soft_in_valid[1] soft_in_sop[1]}
+  {^u_inv_bcast[./]bcast_(valid\\\[1|data\\\[(8[0-9]|9[0-9]|1[0-5][0-9]))\\\]}
+      {soft_in_valid[1] soft_in_sop[1]}
 }
 set setup_margin    0
 set scan_chains     13

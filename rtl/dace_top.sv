@@ -88,6 +88,9 @@ module dace_top (
   logic [1:0]   grid_valid;
   logic [1:0]   grid_sop;
   logic [3:0]   grid_pass;
+  logic [7:0]   grid_part_valid;
+  logic [7:0]   grid_part_sop;
+  logic [15:0]  grid_part_pass;
   logic [511:0] grid_data;
 
   logic [1:0]   port_valid;
@@ -110,16 +113,19 @@ module dace_top (
   logic [511:0] part_est_data;
 
   grid_port u_grid_port (
-    .clk      (clk),
-    .rst      (rst[0]),
-    .in_valid (grid_in_valid),
-    .in_sop   (grid_in_sop),
-    .in_pass  (grid_in_pass),
-    .in_data  (grid_in_data),
-    .valid    (grid_valid),
-    .sop      (grid_sop),
-    .pass     (grid_pass),
-    .data     (grid_data)
+    .clk        (clk),
+    .rst        (rst[0]),
+    .in_valid   (grid_in_valid),
+    .in_sop     (grid_in_sop),
+    .in_pass    (grid_in_pass),
+    .in_data    (grid_in_data),
+    .valid      (grid_valid),
+    .sop        (grid_sop),
+    .pass       (grid_pass),
+    .part_valid (grid_part_valid),
+    .part_sop   (grid_part_sop),
+    .part_pass  (grid_part_pass),
+    .data       (grid_data)
   );
 
   soft_port u_soft_port (
@@ -321,9 +327,9 @@ module dace_top (
   dace_part u_part0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .grid_in_valid     (grid_valid[0]),
-    .grid_in_sop       (grid_sop[0]),
-    .grid_in_pass      (grid_pass[1:0]),
+    .grid_in_valid     (grid_part_valid[0]),
+    .grid_in_sop       (grid_part_sop[0]),
+    .grid_in_pass      (grid_part_pass[1:0]),
     .grid_in_data      (grid_data[63:0]),
     .cfg_wr            (cfg_wr[0]),
     .cfg_addr          (cfg_addr[7:0]),
@@ -351,9 +357,9 @@ module dace_top (
   dace_part u_part1 (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .grid_in_valid     (grid_valid[0]),
-    .grid_in_sop       (grid_sop[0]),
-    .grid_in_pass      (grid_pass[1:0]),
+    .grid_in_valid     (grid_part_valid[1]),
+    .grid_in_sop       (grid_part_sop[1]),
+    .grid_in_pass      (grid_part_pass[3:2]),
     .grid_in_data      (grid_data[127:64]),
     .cfg_wr            (cfg_wr[1]),
     .cfg_addr          (cfg_addr[15:8]),
@@ -381,9 +387,9 @@ module dace_top (
   dace_part u_part2 (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .grid_in_valid     (grid_valid[0]),
-    .grid_in_sop       (grid_sop[0]),
-    .grid_in_pass      (grid_pass[1:0]),
+    .grid_in_valid     (grid_part_valid[2]),
+    .grid_in_sop       (grid_part_sop[2]),
+    .grid_in_pass      (grid_part_pass[5:4]),
     .grid_in_data      (grid_data[191:128]),
     .cfg_wr            (cfg_wr[2]),
     .cfg_addr          (cfg_addr[23:16]),
@@ -411,9 +417,9 @@ module dace_top (
   dace_part u_part3 (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .grid_in_valid     (grid_valid[0]),
-    .grid_in_sop       (grid_sop[0]),
-    .grid_in_pass      (grid_pass[1:0]),
+    .grid_in_valid     (grid_part_valid[3]),
+    .grid_in_sop       (grid_part_sop[3]),
+    .grid_in_pass      (grid_part_pass[7:6]),
     .grid_in_data      (grid_data[255:192]),
     .cfg_wr            (cfg_wr[3]),
     .cfg_addr          (cfg_addr[31:24]),
@@ -441,9 +447,9 @@ module dace_top (
   dace_part u_part4 (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .grid_in_valid     (grid_valid[1]),
-    .grid_in_sop       (grid_sop[1]),
-    .grid_in_pass      (grid_pass[3:2]),
+    .grid_in_valid     (grid_part_valid[4]),
+    .grid_in_sop       (grid_part_sop[4]),
+    .grid_in_pass      (grid_part_pass[9:8]),
     .grid_in_data      (grid_data[319:256]),
     .cfg_wr            (cfg_wr[4]),
     .cfg_addr          (cfg_addr[39:32]),
@@ -471,9 +477,9 @@ module dace_top (
   dace_part u_part5 (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .grid_in_valid     (grid_valid[1]),
-    .grid_in_sop       (grid_sop[1]),
-    .grid_in_pass      (grid_pass[3:2]),
+    .grid_in_valid     (grid_part_valid[5]),
+    .grid_in_sop       (grid_part_sop[5]),
+    .grid_in_pass      (grid_part_pass[11:10]),
     .grid_in_data      (grid_data[383:320]),
     .cfg_wr            (cfg_wr[5]),
     .cfg_addr          (cfg_addr[47:40]),
@@ -501,9 +507,9 @@ module dace_top (
   dace_part u_part6 (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .grid_in_valid     (grid_valid[1]),
-    .grid_in_sop       (grid_sop[1]),
-    .grid_in_pass      (grid_pass[3:2]),
+    .grid_in_valid     (grid_part_valid[6]),
+    .grid_in_sop       (grid_part_sop[6]),
+    .grid_in_pass      (grid_part_pass[13:12]),
     .grid_in_data      (grid_data[447:384]),
     .cfg_wr            (cfg_wr[6]),
     .cfg_addr          (cfg_addr[55:48]),
@@ -531,9 +537,9 @@ module dace_top (
   dace_part u_part7 (
     .clk               (clk),
     .rst_n             (core_rst_n),
-    .grid_in_valid     (grid_valid[1]),
-    .grid_in_sop       (grid_sop[1]),
-    .grid_in_pass      (grid_pass[3:2]),
+    .grid_in_valid     (grid_part_valid[7]),
+    .grid_in_sop       (grid_part_sop[7]),
+    .grid_in_pass      (grid_part_pass[15:14]),
     .grid_in_data      (grid_data[511:448]),
     .cfg_wr            (cfg_wr[7]),
     .cfg_addr          (cfg_addr[63:56]),
