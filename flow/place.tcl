@@ -383,3 +383,5 @@ global_route -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_wns -digits 1
 report_tns -digits 1
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -sort_by_slack -format end > $out/5_dplace_grt_endpoints.rpt

@@ -34,6 +34,16 @@ t8   top    detailed placement  -380.9    -4.1      -4.2       4,471 over, 1.7 %
 t9   top    detailed placement  -1374.2   -224.5    -5.5       0 over, 2.6 %       ..   495.1 x 659.9  75.6       east band blocked
 t10  top    detailed placement  -164.7    -12.8     -3.2       5,092 over, 1.6 %   ..   495.1 x 659.9  75.5       all three units shorter
 t11  top    detailed placement  -188.4    -1.0      -4.3       1,297 over, 1.8 %   ..   495.1 x 659.9  75.5       lane sum, bus stage
+t12  top    detailed placement  ..        ..        ..         19,767 over, ..     ..   495.1 x 659.9  ..         all port registers held
+t13  top    detailed placement  ..        ..        ..         11,550 over, ..     ..   495.1 x 659.9  ..         reset copies, APB anchors
+t14  top    detailed placement  +15.5     0         ..         11,404 over, ..     ..   495.1 x 659.9  ..         ``scan_en`` low in repair
+t15  top    detailed placement  ..        ..        ..         502,601 over        ..   495.1 x 659.9  ..         Gram fences
+t16  top    detailed placement  -325.5    -8.7      -7.1       52 over, 0.9 %      ..   495.1 x 659.9  ..         channel for wires alone
+t17  top    detailed placement  ..        ..        ..         3,524 over, 2.0 %   ..   495.1 x 659.9  ..         repeaters at crossings
+t18  top    detailed placement  +22.9     0         -7.1       10,477 over, 1.4 %  ..   495.1 x 659.9  ..         output registers free
+t19  top    detailed placement  -136.4    -0.9      -7.1       550 over, 1.6 %     ..   495.1 x 659.9  ..         south-row soft from north
+t20  top    detailed placement  +20.2     0         -7.1       2,078 over, 1.7 %   ..   495.1 x 659.9  75.7       Top port registers
+t21  top    detailed placement  -259.6    -2.5      -5.2       2,111 over, 1.5 %   ..   495.1 x 659.9  ..         grid registers free
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -57,3 +67,8 @@ configuration bus into the north-east partition's pins, from the east
 output registers to their ports, and from the soft valid port to a clock
 gate's enable, so the next step is placement of those registers near their
 pins rather than more RTL stages.
+
+Runs t12 to t21 were made on the working tree between ``be56067`` and
+``0fef07b`` (run t20 is that commit) and are described in the record *Top
+port registers and channel load*. From run t14 on, setup repair runs with
+``scan_en`` held low.
