@@ -286,6 +286,16 @@ M6 strap of its net therefore carries a via stack (V6, V7, V8), and the grid
 builder reports no failed via. The stacks and the M8 to M9 vias use a cut
 pitch of 0.114 um, which keeps the V6 and V8 cut spacing of the deck.
 
+Supply enters through micro-bumps with 16 um pads. Each rail has a bump
+every 50 um in x and y, and the VSS array is offset from the VDD array by
+25 um in both directions, so that a VDD bump stands at (12.5 + 50 i,
+12.5 + 50 j) um and a VSS bump at (37.5 + 50 i, 37.5 + 50 j) um. A bump
+feeds the M9 straps of its net that its pad covers, at the bump's height.
+Sign-off's drop analysis takes these points from ``signoff/dace_top.bumps.toml``,
+which ``make bumps`` writes from the top's power grid. The static drop is
+shared out as 2.0 % of the supply at the top and 1.0 % inside a partition,
+which is fed over its M6 supply pins.
+
 The kit gives M8 and M9 no resistance, which stops the flow's drop analysis,
 so that step must first set their layer resistance to the values of the
 extraction rules (8.4e-3 and 8.9e-3).

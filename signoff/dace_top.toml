@@ -2,7 +2,7 @@
 # dace_top.toml   top-level sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/dace_top.limits.toml"
+include = ["signoff/dace_top.limits.toml", "signoff/dace_top.bumps.toml"]
 design  = "designs/dace_top.json"
 
 [files]
