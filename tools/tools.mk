@@ -48,3 +48,19 @@ define prove_equal
 	    grep -E 'Verdict|error' $(5)/run.log | tail -5; \
 	    if [ $$status -ne 0 ]; then echo "equivalence of $(4): exit $$status"; exit 1; fi
 endef
+
+# =====================================================================
+# Simulation
+# =====================================================================
+
+# Four-state run of one testbench; the tool exits 1 on $error or a
+# failed assertion. $(call sim_command,FILE_LIST,TOP,LOG,OPTIONS)
+sim_command = $(SIM_TOOL) sim -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 $(4) > $(3) 2>&1
+
+# Cell models of a netlist run, without their timing
+SIM_NETLIST_OPTIONS := -nospecify
+
+# $(call simulate,FILE_LIST,TOP,LOG,OPTIONS)
+define simulate
+	$(call sim_command,$(1),$(2),$(3),$(4)) || { tail -20 $(3); exit 1; }
+endef
