@@ -57,7 +57,11 @@
     "seconds": 10,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cfg",
+      "+test=corner_data",
+      "+test=soft_leads",
+      "+test=apb_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,15 +30,22 @@ check() {
 check model        python3 model/test_model.py
 check slvt_fails   make slvt-selftest
 check floor_fails  make check-floorplan-selftest
+check reset_fails  make reset-x-selftest
 
-# Function: lock, design and bench at both levels
-check part_bench   signoff run signoff/dace_part.toml --only lock,design,bench -j 4 --out build/ci/signoff_part_bench
-check top_bench    signoff run signoff/dace_top.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top_bench
+# Function: lock, design, bench and coverage at both levels, and the
+# control outputs after a reset from X
+check part_bench   signoff run signoff/dace_part.toml --only lock,design,bench,coverage -j 4 --out build/ci/signoff_part_bench
+check top_bench    signoff run signoff/dace_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_bench
+check reset_x      make reset-x
 
 # Flow through global placement of the partition, then equivalence
 check part_flow    make ci-flow
 check part_equiv   make equiv-part
 check floorplan    make check-floorplan-part
+
+# Scan shift through every chain of the stitched partition
+check scan_shift   make scan-shift-part
+check scan_fails   make scan-shift-selftest
 
 # Constraints and taps before routing; the top's netlist needs the
 # partition's views from the placed partition

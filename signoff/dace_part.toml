@@ -75,3 +75,13 @@ load_ff    = 3.0
 [[timing.port]]
 name   = ["clk", "scan_en"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# ------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------
+
+# Descrambled values lie in [-65,536, 65,536], so z0 +- z1 + 2 >= -131,070
+[[coverage.exclude]]
+module = "occ_despread"
+text   = ["end else if (rounded < -17'sd32768) begin"]
+reason = "the rounded sum of two descrambled values is never below -32,768"

@@ -95,3 +95,24 @@ load_ff    = 3.0
 [[timing.port]]
 name   = ["clk", "pclk", "rst_n", "presetn", "scan_en"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# ------------------------------------------------------------------
+# Coverage exclusions
+# ------------------------------------------------------------------
+
+# Descrambled values lie in [-65,536, 65,536], so z0 +- z1 + 2 >= -131,070
+[[coverage.exclude]]
+module = "occ_despread"
+text   = ["end else if (rounded < -17'sd32768) begin"]
+reason = "the rounded sum of two descrambled values is never below -32,768"
+
+[[coverage.exclude]]
+module = "gram_inv"
+text   = ["if (diag_or[20]) begin"]
+reason = "a Gram diagonal entry is at most 688,128, below 2^20"
+
+# |Re G_ab| and |Im G_ab| are at most the largest diagonal entry
+[[coverage.exclude]]
+module = "gram_inv"
+text   = ["if (norm_part[slot] > 32768 || norm_part[slot] < -32768) begin"]
+reason = "off-diagonal parts of a Gram matrix are bounded by its diagonal, which the shift keeps below 2^15"

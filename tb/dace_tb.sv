@@ -643,9 +643,12 @@ module dace_tb;
         grid_in_valid[c]      = s.valid;
         grid_in_sop[c]        = (n == 0) ? s.sop : (s.sop_noise ? draw(noise_state) % 7 == 0 : 1'b0);
         grid_in_pass[2*c +: 2] = 2'(s.pass_num);
+        // if, not ?:, because Verilator can read the object arm of ?: when it is null
         for (int a = 0; a < 4; a++)
-          grid_in_data[64*(4*c+a) +: 64] = (s.obj != null && n < PASS_SAMPLES) ? s.obj.grid[a][n] :
-                                            {draw(noise_state), draw(noise_state)};
+          if (s.obj != null && n < PASS_SAMPLES)
+            grid_in_data[64*(4*c+a) +: 64] = s.obj.grid[a][n];
+          else
+            grid_in_data[64*(4*c+a) +: 64] = {draw(noise_state), draw(noise_state)};
         if (n == 0 && s.sop && s.valid) accept_grid(c, s, d);
       end else begin
         grid_in_valid[c]       = 1'b0;
@@ -665,8 +668,10 @@ module dace_tb;
         soft_in_valid[c]       = s.valid;
         soft_in_sop[c]         = (n == 0) ? s.sop : (s.sop_noise ? draw(noise_state) % 7 == 0 : 1'b0);
         soft_in_pass[2*c +: 2] = 2'(s.pass_num);
-        soft_in_data[96*c +: 96] = (s.obj != null && n < PASS_SAMPLES) ? s.obj.soft_samples[n] :
-                                   {draw(noise_state), draw(noise_state), draw(noise_state)};
+        if (s.obj != null && n < PASS_SAMPLES)
+          soft_in_data[96*c +: 96] = s.obj.soft_samples[n];
+        else
+          soft_in_data[96*c +: 96] = {draw(noise_state), draw(noise_state), draw(noise_state)};
         if (n == 0 && s.sop && s.valid) accept_soft(c, s, d);
       end else begin
         soft_in_valid[c]         = 1'b0;
@@ -755,9 +760,12 @@ module dace_tb;
     end
 
     // Grid stream
-    if (grid_out_valid[p] !== exp_valid)
+    if (grid_out_valid[p] !== exp_valid) begin
+      string sample = "";
+      if (r != null) sample = $sformatf(" sample=%0d", x - r.start);
       fail($sformatf("%s grid_out_valid expected=%0d got=%0b%s", where(p, e), exp_valid,
-                     grid_out_valid[p], r != null ? $sformatf(" sample=%0d", x - r.start) : ""));
+                     grid_out_valid[p], sample));
+    end
     if (grid_out_sop[p] !== exp_sop)
       fail($sformatf("%s grid_out_sop expected=%0d got=%0b", where(p, e), exp_sop, grid_out_sop[p]));
     if (grid_out_pass[2*p +: 2] !== exp_pass)
@@ -1095,6 +1103,7 @@ module dace_tb;
     presetn = 1'b1;
     repeat (6) @(posedge pclk);
     wait_edge(reset_end + APB_SETTLE);
+    $asserton;
   endtask
 
   // =================================================================
@@ -1650,6 +1659,17 @@ module dace_tb;
     wait_idle();
     dropped_expected = WINDOWS - 4;
     apb_check(12'h060);
+
+    // The four inverses left queued are dropped at window 0's slot of the
+    // next pass, here a DMRS-only one, so the refinement pass behind it
+    // finds an empty queue and is broadcast in full
+    t0 = cyc + 40;
+    b = new_pass(1, 0);
+    plan_pass(1, b, 0, t0, -1);
+    b = new_pass(1, 1);
+    plan_pass(1, b, 1, t0 + PASS_SAMPLES, 300);
+    wait_idle();
+    apb_check(12'h060);
     core_reset(3);
     wait_edge(reset_end + APB_SETTLE);
     apb_check(12'h060);
@@ -1796,33 +1816,35 @@ module dace_tb;
   // ---------------------------------------------------------------
 
   task automatic test_tail_reset();
-    // Cycles from the end of the pass to the edge A + 2 of the reset
-    int        tail0 [2] = '{1, 3};
-    int        tail1 [2] = '{6, 14};
-    int        kinds0 [3] = '{0, 2, 1};
-    int        kinds1 [3] = '{1, 0, 2};
-    int        leads0 [3] = '{300, 200, 100};
-    int        leads1 [3] = '{300, 200, 450};
+    // Cycles from the end of the pass to the edge A + 2 of the reset. The
+    // third reset falls 44 to 46 cycles before the end, while the FIR
+    // shifts the band edge in after the last LS position.
+    int        tail0 [3] = '{1, 3, -46};
+    int        tail1 [3] = '{6, 14, -44};
+    int        kinds0 [4] = '{0, 2, 2, 1};
+    int        kinds1 [4] = '{1, 0, 1, 2};
+    int        leads0 [4] = '{300, 200, 250, 100};
+    int        leads1 [4] = '{300, 200, 350, 450};
     longint    start = cyc + 480;
     bench_pass b;
     figures_latency = 1;
 
-    for (int round = 0; round < 3; round++) begin
-      int     ahead = (round < 2) ? tail1[round] - tail0[round] : 7;
+    for (int round = 0; round < 4; round++) begin
+      int     ahead = (round < 3) ? tail1[round] - tail0[round] : 7;
       longint reset_at;
 
       b = new_pass(0, kinds0[round] != 0);
       plan_pass(0, b, kinds0[round], start, leads0[round]);
       b = new_pass(1, kinds1[round] != 0);
       plan_pass(1, b, kinds1[round], start - ahead, leads1[round]);
-      if (round == 2) break;
+      if (round == 3) break;
 
       reset_at = start + PASS_SAMPLES + tail0[round] - RESET_DELAY;
       wait_edge(reset_at - 2);
       core_reset_assert();
       if (reset_first != reset_at)
         fail($sformatf("test=%s bench plan: reset at edge %0d, not %0d", test_name, reset_first, reset_at));
-      $display("core reset %0d and %0d cycles after the end of the passes on carriers 0 and 1",
+      $display("core reset %0d and %0d cycles from the end of the passes on carriers 0 and 1",
                reset_first + RESET_DELAY - start - PASS_SAMPLES,
                reset_first + RESET_DELAY - start + ahead - PASS_SAMPLES);
       repeat (2) @(negedge clk);
@@ -1834,6 +1856,10 @@ module dace_tb;
   endtask
 
   initial begin
+    // The design's assertions judge states reached from a reset. From a
+    // random start the registers hold any values until both resets have
+    // acted, so the assertions are turned on at the end of power_on.
+    $assertoff;
     grid_in_valid = '0;
     grid_in_sop   = '0;
     grid_in_pass  = '0;
