@@ -127,12 +127,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Scan
 # =====================================================================
 
-# Chain 12 shifts in pclk, every other chain in clk: 0 to 11 are the
-# top's own, 13 onwards the partitions' 12 each
+# Chain 13 shifts in pclk, every other chain in clk: 0 to 12 are the
+# top's own, 14 onwards the partitions' 12 each
 set core_scan_budget [expr {0.2 * $clk_period}]
 set apb_scan_budget  [expr {0.2 * $pclk_period}]
-set apb_chain        12
-set scan_chains      [expr {13 + 8 * 12}]
+set apb_chain        13
+set scan_chains      [expr {14 + 8 * 12}]
 
 set core_chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -35,7 +35,7 @@ R6  skew-buffer writes met reads on the single port   medium    96-bit holding r
     for half of the allowed leads                               parity
 R7  estimate bank write and east transfer were        low       12 write cycles, 48 beats beside the window's first four    every run checks each beat's window
     under-budgeted                                              symbols (interface 3.2)                                     and position
-R8  four top scan chains could not hold about 5,000   low       13 top chains, one of them in ``pclk``, and 12 in each      chain count and length in the
+R8  four top scan chains could not hold about 5,000   low       14 top chains, one of them in ``pclk``, and 12 in each      chain count and length in the
     top flops                                                   partition, sized from the synthesized flop counts           floorplan and scan check
 ==  ================================================  ========  ==========================================================  ===================================
 

@@ -54,6 +54,6 @@ covers the die and lands on them by via stacks, and is fed from bumps on a
 ======
 
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chain ``i`` of
-partition ``p`` is reached at top chain ``13 + 12p + i``; chains 0 to 11 are the
-top's own ``clk`` chains and chain 12 its ``pclk`` chain. Every chain inverts
+partition ``p`` is reached at top chain ``14 + 12p + i``; chains 0 to 12 are the
+top's own ``clk`` chains and chain 13 its ``pclk`` chain. Every chain inverts
 the data, because the ASAP7 scan flop has only an inverted output.

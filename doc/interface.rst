@@ -48,9 +48,9 @@ Port                   Dir  Width  Edge   Description
 ``apb_pready``         out  1      south  APB ready
 ``apb_pslverr``        out  1      south  APB error
 ``scan_en``            in   1      south  scan enable, 1 in shift mode
-``scan_in``            in   109    south  chain inputs: 0 to 11 top ``clk``, 12 top ``pclk``,
-                                          ``13 + 12p + i`` chain ``i`` of partition ``p``
-``scan_out``           out  109    south  chain outputs, numbered as ``scan_in``
+``scan_in``            in   110    south  chain inputs: 0 to 12 top ``clk``, 13 top ``pclk``,
+                                          ``14 + 12p + i`` chain ``i`` of partition ``p``
+``scan_out``           out  110    south  chain outputs, numbered as ``scan_in``
 =====================  ===  =====  =====  ===========================================================
 
 2 Partition ports

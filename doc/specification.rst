@@ -134,9 +134,9 @@ has an asynchronous reset.
 --------------
 
 The core reset is synchronized at the top by two flops and then registered
-twice more before use: inside each partition, and in the top's south band for
-the top's own logic. Every ``clk`` flop of both levels therefore leaves reset
-on one edge. Call ``K`` the first rising edge of ``clk`` at which the
+twice more before use: inside each partition, and at the top for the top's
+own logic, where each unit has its own copy of the second register. Every
+``clk`` flop of both levels therefore leaves reset on one edge. Call ``K`` the first rising edge of ``clk`` at which the
 synchronizer's first stage samples ``rst_n`` high. The end of reset is edge
 ``K + 4``: it is the first edge at which a port register takes a sample, so a
 ``sop`` at the west or north ports is accepted at ``K + 4`` and ignored at
@@ -432,7 +432,7 @@ Unit               Function                                                     
 =================  ==================================================================  =====
 ``grid_port``      west port registers for eight partitions                            1,500
 ``out_port``       east port registers for eight partitions                            3,000
-``soft_port``      north port registers and fan-out of soft symbols to each carrier    800
+``soft_port``      north port registers and fan-out of soft symbols to each partition  1,800
 ``gram_acc`` (x2)  Gram accumulation of one carrier, two lanes a cycle                 2,500
 ``gram_inv`` (x2)  normalization, LDL and reciprocal of one carrier, one Gram holding  3,200
                    register
@@ -452,6 +452,15 @@ register stage at the top (``out_port``). The broadcast leaves ``inv_bcast``'s
 output register, beat 0 at edge ``E + 288``, where ``E`` is the edge at which
 ``grid_port`` takes the window's first sample, and the partition takes it at
 ``E + 289``, which is its ``T0 + 288``.
+
+Every register stage that drives partition pins has one copy for each
+partition: the grid's valid, start of pass and pass number, the soft
+symbols' fan-out register, the broadcast register and the last stage of the
+configuration bus. Each copy stands beside the pins that it drives, so no
+wire to a partition crosses the core in the cycle that reaches it. The
+copies take the same inputs on the same edge, so the timing above holds
+for every partition. Each unit of the top also takes its own copy of the
+second stage of the core reset (section 3.2).
 
 6.3 Inverse timing and queue depth
 ----------------------------------
@@ -515,8 +524,8 @@ next pass on. The register map is in the interface description.
 
 Every flop except the reset synchronizers is a scan flop, in chains of at most
 1,000 flops that never mix clocks. Each partition has about 9,400 flops in 12
-chains, and the top about 10,700 ``clk`` flops in 12 chains and its ``pclk``
-flops in one more. Clock gates are ASAP7 ICG cells behind the
+chains, and the top about 12,000 ``clk`` flops in 13 chains and its 86
+``pclk`` flops in one more. Clock gates are ASAP7 ICG cells behind the
 ``clock_gate`` wrapper, with the test enable tied to ``scan_en``.
 
 The gates and their enables are listed below. Every gate is also held open

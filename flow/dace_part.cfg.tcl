@@ -13,6 +13,8 @@ set signal_layers   M2-M6
 set clock_layers    M4-M6
 set block_lefs      {}
 set block_libs_ss   {}
+set block_libs_tt   {}
+set block_libs_ff   {}
 
 # Instance pattern, master, lower-left corner and orientation. Every
 # macro faces its pins (left edge, M4) west toward the logic.
@@ -104,15 +106,68 @@ set place_seed      1
 
 # Registers of these ports and partition pins are placed at the pins
 set port_register_ports {}
-set port_register_pins  {}
+set port_register_pins {}
 set port_register_depth 2.0
 set port_register_limit 4
 
 # Registers of units that serve a group of ports, placed at its middle
 set unit_anchors {}
 set setup_margin    0
-set scan_chains     12
-set keep_flops      {}
 set utilization_limit 57
-set scan_stitch     $::env(FLOW_DIR)/scan_stitch.tcl
-set unstitched_ports {}
+
+# ---------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------
+
+set scan_stitch       $::env(FLOW_DIR)/scan_stitch.tcl
+set scan_chain_count  12
+set scan_chain_clocks {clk {0 1 2 3 4 5 6 7 8 9 10 11}}
+set scan_chain_limit  1000
+set keep_flops        {}
+set sync_first_stages {}
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+
+# Clock wires are estimated on their own layer rather than the
+# platform's average, which is nearly three times as resistive.
+set clock_wire_layer     M5
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer      BUFx12f_ASAP7_75t_L
+set cts_max_skew         30
+
+# Sign-off holds port registers within 55 ps of the mean clock arrival,
+# so the tree spends no skew on timing.
+set cts_useful_skew      0
+set cts_max_slew         50
+set cts_cluster_size     30
+set cts_cluster_diameter 40
+set sram_masters         {^fakeram}
+set sram_clock_pin       clk
+set sram_clock_buffer    BUFx12f_ASAP7_75t_L
+
+# Hold inside a partition reads a few ps worse in flat timing of the
+# top than alone, so the partition keeps that much more in hand.
+set hold_margin          8
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+
+set route_adjustments    {}
+set antenna_diode        {}
+set antenna_margin       10
+
+# ---------------------------------------------------------------------
+# Final layout
+# ---------------------------------------------------------------------
+
+# Each implant needs its own fillers, and the decap cells keep the
+# count of fill instances down.
+set fill_cells {}
+foreach flavour {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -13,6 +13,8 @@ set signal_layers   M2-M7
 set clock_layers    M4-M7
 set block_lefs      [list $::env(PART_DIR)/abstract/dace_part.lef]
 set block_libs_ss   [list $::env(PART_DIR)/abstract/dace_part_SS.lib]
+set block_libs_tt   [list $::env(PART_DIR)/abstract/dace_part_TT.lib]
+set block_libs_ff   [list $::env(PART_DIR)/abstract/dace_part_FF.lib]
 
 # Partitions in two rows of four, carrier 0 north and carrier 1 south,
 # antennas west to east. Origins sit on 0.432 um in x and 0.192 um in
@@ -137,31 +139,88 @@ set layout_dont_use [lsearch -all -inline -not -regexp $kit_dont_use {^(SDF|ICG)
 set place_density   0.60
 set place_seed      1
 
-# Registers of these ports and partition pins are placed at the pins
+# Registers of these ports and partition pins are placed at the pins.
+# The registers that feed each partition's soft-symbol and broadcast pins
+# stand in the north band above those pins, so that their wires drop to
+# the south row on M7 over the north row. The registers that take the
+# outputs of the north row's three western partitions stand in the
+# north-east corner, so that those outputs cross to the east in the north
+# band and the channel between the rows is left to the drops.
 set port_register_ports {grid_in_* soft_in_*}
-set port_register_pins  {u_part*/cfg_*}
+set port_register_pins {
+  {u_part*/cfg_*        pin}
+  {u_part*/soft_in_*    north}
+  {u_part*/bcast_*      north}
+  {u_part0/grid_out_*   northeast}
+  {u_part0/est_out_*    northeast}
+  {u_part1/grid_out_*   northeast}
+  {u_part1/est_out_*    northeast}
+  {u_part2/grid_out_*   northeast}
+  {u_part2/est_out_*    northeast}
+}
 set port_register_depth 2.0
 set port_register_limit 4
 
-# Registers of units that serve a group of ports, placed at its middle.
-# The soft symbols and the broadcast of the south row leave from the north
-# band, so that they drop to the partitions on M7 over the north row and
-# leave the channel between the rows to the partitions' outputs.
+# Registers of units that serve a group of ports, placed at its middle
 set unit_anchors {
   {^u_cfg_bus[./](?!g_part)}     {apb_*}
   {^u_cfg_cdc[./]}               {apb_*}
   {^u_apb_regs[./]}              {apb_*}
   {^u_inv_bcast[./]status_}      {apb_*}
-  {^u_soft_port[./]g_carrier\\\[1\\\][./]fanout_}
-      {soft_in_valid[1] soft_in_sop[1]}
-  {^u_soft_port[./]fanout_(valid|sop)\\\[1\\\]}
-      {soft_in_valid[1] soft_in_sop[1]}
-  {^u_inv_bcast[./]bcast_(valid\\\[1|data\\\[(8[0-9]|9[0-9]|1[0-5][0-9]))\\\]}
-      {soft_in_valid[1] soft_in_sop[1]}
 }
 set setup_margin    0
-set scan_chains     13
-set keep_flops      {{^u_core_reset[./]} {^u_apb_reset[./]}}
-set scan_stitch     $::env(FLOW_DIR)/scan_stitch.tcl
-set unstitched_ports {scan_out*}
 set utilization_limit 88
+
+# ---------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------
+
+set scan_stitch       $::env(FLOW_DIR)/scan_stitch.tcl
+set scan_chain_count  14
+set scan_chain_clocks {clk {0 1 2 3 4 5 6 7 8 9 10 11 12} pclk {13}}
+set scan_chain_limit  1000
+set keep_flops        {{^u_core_reset[./]} {^u_apb_reset[./]}}
+set sync_first_stages {{^u_cfg_cdc[./]u_\w+_sync[./]stage1}}
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+
+# Clock wires are estimated on their own layer rather than the
+# platform's average, which is nearly three times as resistive.
+set clock_wire_layer     M5
+set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer      BUFx12f_ASAP7_75t_L
+set cts_max_skew         30
+
+# Sign-off holds port registers within 55 ps of the mean clock arrival,
+# so the tree spends no skew on timing.
+set cts_useful_skew      0
+set cts_max_slew         50
+set cts_cluster_size     30
+set cts_cluster_diameter 40
+set sram_masters         {^fakeram}
+set sram_clock_pin       clk
+set sram_clock_buffer    BUFx12f_ASAP7_75t_L
+set hold_margin          5
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+
+set route_adjustments    {}
+set antenna_diode        {}
+set antenna_margin       10
+
+# ---------------------------------------------------------------------
+# Final layout
+# ---------------------------------------------------------------------
+
+# Each implant needs its own fillers, and the decap cells keep the
+# count of fill instances down.
+set fill_cells {}
+foreach flavour {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

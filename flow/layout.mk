@@ -57,7 +57,7 @@ $(PART_DIR)/3_scan.odb: $(PART_DIR)/2_pdn.odb flow/scan_swap.tcl
 	$(call layout_run,dace_part,scan_swap,3_scan,,)
 
 $(PART_DIR)/place.stamp: FORCE
-	$(call update_stamp,constraints/dace_part.sdc flow/place.tcl $(wildcard flow/scan_stitch.tcl),)
+	$(call update_stamp,constraints/dace_part.sdc flow/place.tcl flow/scan_stitch.tcl,)
 
 $(PART_DIR)/5_dplace.odb $(PART_DIR)/5_dplace.v &: $(PART_DIR)/3_scan.odb $(PART_DIR)/place.stamp
 	$(call layout_run,dace_part,place,4_place,,constraints/dace_part.sdc)
@@ -115,7 +115,7 @@ $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/2_pdn.odb flow/scan_swap.tcl
 	$(call layout_run,dace_top,scan_swap,3_scan,,)
 
 $(TOP_DIR)/place.stamp: FORCE
-	$(call update_stamp,constraints/dace_top.sdc flow/place.tcl $(wildcard flow/scan_stitch.tcl),)
+	$(call update_stamp,constraints/dace_top.sdc flow/place.tcl flow/scan_stitch.tcl,)
 
 $(TOP_DIR)/5_dplace.odb: $(TOP_DIR)/3_scan.odb $(TOP_DIR)/place.stamp
 	$(call layout_run,dace_top,place,4_place,,constraints/dace_top.sdc)
@@ -126,3 +126,5 @@ check-floorplan-top: $(TOP_DIR)/5_dplace.odb scripts/check_floorplan.py
 
 picture-top: $(TOP_DIR)/5_dplace.odb
 	$(call layout_picture,dace_top,$(TOP_DIR)/5_dplace.def,$(TOP_DIR)/pictures/dace_top.png)
+
+-include flow/backend.mk

@@ -56,23 +56,12 @@ if {![check_setup -verbose -no_clock -loops -generated_clocks]} {
   error "constraints leave registers unclocked or clocks unjoined"
 }
 
-# Until a stitch script exists, the ports listed in unstitched_ports may
-# stay untimed: the partitions' views give their chain outputs no arc.
 check_setup -verbose -unconstrained_endpoints > $out/4_unconstrained.rpt
-set waived [expr {[file exists $scan_stitch] ? {} : $unstitched_ports}]
 set untimed {}
 set report [open $out/4_unconstrained.rpt]
 foreach line [split [read $report] "\n"] {
   if {[regexp {^\s+(\S+)$} $line -> endpoint]} {
-    set excused 0
-    foreach pattern $waived {
-      if {[string match $pattern $endpoint]} {
-        set excused 1
-      }
-    }
-    if {!$excused} {
-      lappend untimed $endpoint
-    }
+    lappend untimed $endpoint
   }
 }
 close $report
@@ -180,18 +169,42 @@ foreach port [get_ports -quiet $port_register_ports] {
     lappend targets([sta::sta_to_db_inst [$pin instance]]) $point
   }
 }
-foreach block_pin [get_pins -quiet $port_register_pins] {
-  set pins [get_fanin -to $block_pin -startpoints_only -flat]
-  if {[llength $pins] > $port_register_limit} {
-    continue
-  }
-  set iterm [sta::sta_to_db_pin $block_pin]
-  set macro [[$iterm getInst] getBBox]
-  lassign [$iterm getAvgXY] found x y
-  set point [point_from_edge $x $y \
-                 [list [$macro xMin] [$macro yMin] [$macro xMax] [$macro yMax]] -$depth]
-  foreach pin $pins {
-    lappend targets([sta::sta_to_db_inst [$pin instance]]) $point
+set core_box [$block getCoreArea]
+foreach entry $port_register_pins {
+  lassign $entry pattern side
+  foreach block_pin [get_pins $pattern] {
+    if {[get_property $block_pin direction] eq "output"} {
+      set pins [get_fanout -from $block_pin -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $block_pin -startpoints_only -flat]
+    }
+    if {[llength $pins] > $port_register_limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $block_pin]
+    set macro [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    switch $side {
+      pin {
+        set point [point_from_edge $x $y \
+                       [list [$macro xMin] [$macro yMin] [$macro xMax] [$macro yMax]] -$depth]
+      }
+      north {
+        set point [list $x [expr {[$core_box yMax] - $depth}]]
+      }
+      south {
+        set point [list $x [expr {[$core_box yMin] + $depth}]]
+      }
+      northeast {
+        set point [list [expr {[$core_box xMax] - $depth}] [expr {[$core_box yMax] - $depth}]]
+      }
+      default {
+        error "port_register_pins: $side is not pin, north, south or northeast"
+      }
+    }
+    foreach pin $pins {
+      lappend targets([sta::sta_to_db_inst [$pin instance]]) $point
+    }
   }
 }
 
@@ -316,10 +329,8 @@ foreach inst $anchored {
   }
 }
 
-# Scan chains are stitched by location here, once a stitch script exists
-if {[file exists $scan_stitch]} {
-  source $scan_stitch
-}
+# Scan chains are stitched by location
+source $scan_stitch
 
 write_db  $out/4_gplace.odb
 write_def $out/4_gplace.def

@@ -9,7 +9,7 @@ package dace_pkg;
 
   // Scan chains of at most 1,000 flops
   localparam int PART_CHAINS = 12;
-  localparam int TOP_CHAINS  = 13;
+  localparam int TOP_CHAINS  = 14;
   localparam int SCAN_PORTS  = TOP_CHAINS + 8 * PART_CHAINS;
 
   // Stream geometry

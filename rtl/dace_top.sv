@@ -97,10 +97,10 @@ module dace_top (
   logic [1:0]   port_sop;
   logic [3:0]   port_pass;
   logic [191:0] port_data;
-  logic [1:0]   fanout_valid;
-  logic [1:0]   fanout_sop;
-  logic [3:0]   fanout_pass;
-  logic [191:0] fanout_data;
+  logic [7:0]   fanout_valid;
+  logic [7:0]   fanout_sop;
+  logic [15:0]  fanout_pass;
+  logic [767:0] fanout_data;
 
   logic [7:0]   part_grid_valid;
   logic [7:0]   part_grid_sop;
@@ -265,8 +265,8 @@ module dace_top (
   logic [3:0]   inv_pass;
   logic [15:0]  inv_window;
   logic [609:0] inv_data;
-  logic [1:0]   bcast_valid;
-  logic [159:0] bcast_data;
+  logic [7:0]   bcast_valid;
+  logic [639:0] bcast_data;
 
   for (genvar c = 0; c < 2; c++) begin : g_carrier
     gram_acc u_gram_acc (
@@ -323,7 +323,7 @@ module dace_top (
   // ===================================================================
 
   // Partition p serves carrier p div 4. Its chain i is top chain
-  // 7 + 8 p + i.
+  // 14 + 12 p + i.
   dace_part u_part0 (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -335,8 +335,8 @@ module dace_top (
     .cfg_addr          (cfg_addr[7:0]),
     .cfg_wdata         (cfg_wdata[31:0]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[24:13]),
-    .scan_out          (scan_out[24:13]),
+    .scan_in           (scan_in[25:14]),
+    .scan_out          (scan_out[25:14]),
     .soft_in_valid     (fanout_valid[0]),
     .soft_in_sop       (fanout_sop[0]),
     .soft_in_pass      (fanout_pass[1:0]),
@@ -365,14 +365,14 @@ module dace_top (
     .cfg_addr          (cfg_addr[15:8]),
     .cfg_wdata         (cfg_wdata[63:32]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[36:25]),
-    .scan_out          (scan_out[36:25]),
-    .soft_in_valid     (fanout_valid[0]),
-    .soft_in_sop       (fanout_sop[0]),
-    .soft_in_pass      (fanout_pass[1:0]),
-    .soft_in_data      (fanout_data[95:0]),
-    .bcast_valid       (bcast_valid[0]),
-    .bcast_data        (bcast_data[79:0]),
+    .scan_in           (scan_in[37:26]),
+    .scan_out          (scan_out[37:26]),
+    .soft_in_valid     (fanout_valid[1]),
+    .soft_in_sop       (fanout_sop[1]),
+    .soft_in_pass      (fanout_pass[3:2]),
+    .soft_in_data      (fanout_data[191:96]),
+    .bcast_valid       (bcast_valid[1]),
+    .bcast_data        (bcast_data[159:80]),
     .grid_out_valid    (part_grid_valid[1]),
     .grid_out_sop      (part_grid_sop[1]),
     .grid_out_pass     (part_grid_pass[3:2]),
@@ -395,14 +395,14 @@ module dace_top (
     .cfg_addr          (cfg_addr[23:16]),
     .cfg_wdata         (cfg_wdata[95:64]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[48:37]),
-    .scan_out          (scan_out[48:37]),
-    .soft_in_valid     (fanout_valid[0]),
-    .soft_in_sop       (fanout_sop[0]),
-    .soft_in_pass      (fanout_pass[1:0]),
-    .soft_in_data      (fanout_data[95:0]),
-    .bcast_valid       (bcast_valid[0]),
-    .bcast_data        (bcast_data[79:0]),
+    .scan_in           (scan_in[49:38]),
+    .scan_out          (scan_out[49:38]),
+    .soft_in_valid     (fanout_valid[2]),
+    .soft_in_sop       (fanout_sop[2]),
+    .soft_in_pass      (fanout_pass[5:4]),
+    .soft_in_data      (fanout_data[287:192]),
+    .bcast_valid       (bcast_valid[2]),
+    .bcast_data        (bcast_data[239:160]),
     .grid_out_valid    (part_grid_valid[2]),
     .grid_out_sop      (part_grid_sop[2]),
     .grid_out_pass     (part_grid_pass[5:4]),
@@ -425,14 +425,14 @@ module dace_top (
     .cfg_addr          (cfg_addr[31:24]),
     .cfg_wdata         (cfg_wdata[127:96]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[60:49]),
-    .scan_out          (scan_out[60:49]),
-    .soft_in_valid     (fanout_valid[0]),
-    .soft_in_sop       (fanout_sop[0]),
-    .soft_in_pass      (fanout_pass[1:0]),
-    .soft_in_data      (fanout_data[95:0]),
-    .bcast_valid       (bcast_valid[0]),
-    .bcast_data        (bcast_data[79:0]),
+    .scan_in           (scan_in[61:50]),
+    .scan_out          (scan_out[61:50]),
+    .soft_in_valid     (fanout_valid[3]),
+    .soft_in_sop       (fanout_sop[3]),
+    .soft_in_pass      (fanout_pass[7:6]),
+    .soft_in_data      (fanout_data[383:288]),
+    .bcast_valid       (bcast_valid[3]),
+    .bcast_data        (bcast_data[319:240]),
     .grid_out_valid    (part_grid_valid[3]),
     .grid_out_sop      (part_grid_sop[3]),
     .grid_out_pass     (part_grid_pass[7:6]),
@@ -455,14 +455,14 @@ module dace_top (
     .cfg_addr          (cfg_addr[39:32]),
     .cfg_wdata         (cfg_wdata[159:128]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[72:61]),
-    .scan_out          (scan_out[72:61]),
-    .soft_in_valid     (fanout_valid[1]),
-    .soft_in_sop       (fanout_sop[1]),
-    .soft_in_pass      (fanout_pass[3:2]),
-    .soft_in_data      (fanout_data[191:96]),
-    .bcast_valid       (bcast_valid[1]),
-    .bcast_data        (bcast_data[159:80]),
+    .scan_in           (scan_in[73:62]),
+    .scan_out          (scan_out[73:62]),
+    .soft_in_valid     (fanout_valid[4]),
+    .soft_in_sop       (fanout_sop[4]),
+    .soft_in_pass      (fanout_pass[9:8]),
+    .soft_in_data      (fanout_data[479:384]),
+    .bcast_valid       (bcast_valid[4]),
+    .bcast_data        (bcast_data[399:320]),
     .grid_out_valid    (part_grid_valid[4]),
     .grid_out_sop      (part_grid_sop[4]),
     .grid_out_pass     (part_grid_pass[9:8]),
@@ -485,14 +485,14 @@ module dace_top (
     .cfg_addr          (cfg_addr[47:40]),
     .cfg_wdata         (cfg_wdata[191:160]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[84:73]),
-    .scan_out          (scan_out[84:73]),
-    .soft_in_valid     (fanout_valid[1]),
-    .soft_in_sop       (fanout_sop[1]),
-    .soft_in_pass      (fanout_pass[3:2]),
-    .soft_in_data      (fanout_data[191:96]),
-    .bcast_valid       (bcast_valid[1]),
-    .bcast_data        (bcast_data[159:80]),
+    .scan_in           (scan_in[85:74]),
+    .scan_out          (scan_out[85:74]),
+    .soft_in_valid     (fanout_valid[5]),
+    .soft_in_sop       (fanout_sop[5]),
+    .soft_in_pass      (fanout_pass[11:10]),
+    .soft_in_data      (fanout_data[575:480]),
+    .bcast_valid       (bcast_valid[5]),
+    .bcast_data        (bcast_data[479:400]),
     .grid_out_valid    (part_grid_valid[5]),
     .grid_out_sop      (part_grid_sop[5]),
     .grid_out_pass     (part_grid_pass[11:10]),
@@ -515,14 +515,14 @@ module dace_top (
     .cfg_addr          (cfg_addr[55:48]),
     .cfg_wdata         (cfg_wdata[223:192]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[96:85]),
-    .scan_out          (scan_out[96:85]),
-    .soft_in_valid     (fanout_valid[1]),
-    .soft_in_sop       (fanout_sop[1]),
-    .soft_in_pass      (fanout_pass[3:2]),
-    .soft_in_data      (fanout_data[191:96]),
-    .bcast_valid       (bcast_valid[1]),
-    .bcast_data        (bcast_data[159:80]),
+    .scan_in           (scan_in[97:86]),
+    .scan_out          (scan_out[97:86]),
+    .soft_in_valid     (fanout_valid[6]),
+    .soft_in_sop       (fanout_sop[6]),
+    .soft_in_pass      (fanout_pass[13:12]),
+    .soft_in_data      (fanout_data[671:576]),
+    .bcast_valid       (bcast_valid[6]),
+    .bcast_data        (bcast_data[559:480]),
     .grid_out_valid    (part_grid_valid[6]),
     .grid_out_sop      (part_grid_sop[6]),
     .grid_out_pass     (part_grid_pass[13:12]),
@@ -545,14 +545,14 @@ module dace_top (
     .cfg_addr          (cfg_addr[63:56]),
     .cfg_wdata         (cfg_wdata[255:224]),
     .scan_en           (scan_en),
-    .scan_in           (scan_in[108:97]),
-    .scan_out          (scan_out[108:97]),
-    .soft_in_valid     (fanout_valid[1]),
-    .soft_in_sop       (fanout_sop[1]),
-    .soft_in_pass      (fanout_pass[3:2]),
-    .soft_in_data      (fanout_data[191:96]),
-    .bcast_valid       (bcast_valid[1]),
-    .bcast_data        (bcast_data[159:80]),
+    .scan_in           (scan_in[109:98]),
+    .scan_out          (scan_out[109:98]),
+    .soft_in_valid     (fanout_valid[7]),
+    .soft_in_sop       (fanout_sop[7]),
+    .soft_in_pass      (fanout_pass[15:14]),
+    .soft_in_data      (fanout_data[767:672]),
+    .bcast_valid       (bcast_valid[7]),
+    .bcast_data        (bcast_data[639:560]),
     .grid_out_valid    (part_grid_valid[7]),
     .grid_out_sop      (part_grid_sop[7]),
     .grid_out_pass     (part_grid_pass[15:14]),

@@ -2,8 +2,9 @@
 // inv_bcast.sv   inverse queues and broadcast to the partitions
 // =====================================================================
 
-// Carrier c uses bit c of the per-carrier controls, inv_data[305c +: 305],
-// inv_window[8c +: 8] and bcast_data[80c +: 80].
+// Carrier c uses bit c of the per-carrier controls, inv_data[305c +: 305]
+// and inv_window[8c +: 8]. Partition p takes bcast_valid[p] and
+// bcast_data[80p +: 80] from carrier p div 4.
 module inv_bcast (
   input  logic         clk,
   input  logic         rst,
@@ -15,8 +16,8 @@ module inv_bcast (
   input  logic [3:0]   inv_pass,
   input  logic [15:0]  inv_window,
   input  logic [609:0] inv_data,
-  output logic [1:0]   bcast_valid,
-  output logic [159:0] bcast_data,
+  output logic [7:0]   bcast_valid,
+  output logic [639:0] bcast_data,
   output logic [15:0]  status_late,
   output logic [15:0]  status_dropped
 );
@@ -293,17 +294,23 @@ module inv_bcast (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        bcast_valid[c] <= 1'b0;
-      end else begin
-        bcast_valid[c] <= (phase >= PHASE_BEAT0);
-      end
-    end
+    // Each partition of the carrier has its own copy of the broadcast
+    // register, which is placed above its pins.
+    for (genvar q = 0; q < 4; q++) begin : g_part
+      localparam int P = 4 * c + q;
 
-    always_ff @(posedge clk) begin
-      if (phase >= PHASE_BEAT0) begin
-        bcast_data[80 * c +: 80] <= send_vector[80 * beat +: 80];
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          bcast_valid[P] <= 1'b0;
+        end else begin
+          bcast_valid[P] <= (phase >= PHASE_BEAT0);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (phase >= PHASE_BEAT0) begin
+          bcast_data[80 * P +: 80] <= send_vector[80 * beat +: 80];
+        end
       end
     end
 

@@ -37,7 +37,7 @@ foreach edge $pin_edges {
 puts "{\"pin_edges\": \[[join $edges ,]\],"
 foreach {name depth} {die_area 1 core_area 1 macro_places 2 macro_orient 0
                       macro_halo 1 channel_blockages 2 signal_layers 0
-                      utilization_limit 0 keep_flops 1 scan_chains 0} {
+                      utilization_limit 0 keep_flops 1 scan_chain_count 0} {
   puts "\"$name\": [to_json [set $name] $depth],"
 }
 puts "\"end\": 0}"
@@ -304,12 +304,12 @@ def check(settings, masters, routing, limits, die, components, pins, blockages):
              and not any(p.search(c["name"]) for p in keep)]
     scan = [c for c in cells if c["master"].startswith("SDF")]
     print(f"scan flops {len(scan)}, other flops {len(plain)}, "
-          f"chains planned {settings['scan_chains']}")
+          f"chains planned {settings['scan_chain_count']}")
     for cell in plain[:10]:
         faults.append(f"flop {cell['name']} ({cell['master']}) has no scan")
     if len(plain) > 10:
         faults.append(f"and {len(plain) - 10} more flops without scan")
-    chains = int(settings["scan_chains"])
+    chains = int(settings["scan_chain_count"])
     if scan and -(-len(scan) // chains) > 1000:
         faults.append(f"{len(scan)} scan flops need chains over 1,000 flops")
     return faults

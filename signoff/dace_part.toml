@@ -77,6 +77,17 @@ name   = ["clk", "scan_en"]
 driver = "BUFx2_ASAP7_75t_R"
 
 # ------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------
+
+# The configuration bus carries whole 32-bit APB words, and the widest
+# partition register takes the low 16 bits
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the partition's configuration registers are 16 bits wide at most"
+
+# ------------------------------------------------------------------
 # Coverage exclusions
 # ------------------------------------------------------------------
 
