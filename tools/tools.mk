@@ -8,6 +8,9 @@ ROUTER_TOOL  := laypnr
 SIM_TOOL     := poppy
 
 TOOL_THREADS := 8
+
+# Settings of the layout tool's own, which the stage scripts source
+LAYOUT_HOOKS := tools/hooks
 EQUIV_WALL_S := 3600
 
 # Tool versions, part of every stage's content stamp
