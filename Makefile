@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 .DEFAULT_GOAL := synth-part
-.PHONY: kit synth-part synth-top slvt-part slvt-top slvt-selftest equiv-part \
+.PHONY: kit synth-part synth-top slvt-part slvt-top slvt-selftest equiv-part signoff \
         fir-taps ci-flow ci FORCE
 
 BUILD    := build
@@ -119,10 +119,10 @@ $(PART_DIR)/fir_taps/%/synth.v: $(PART_DIR)/fir_taps/%/synth.stamp
 # =====================================================================
 
 slvt-part: $(PART_DIR)/synth.v
-	python3 scripts/count_slvt.py $(PART_DIR)/synth.v $(wildcard $(PART_DIR)/*.def)
+	python3 scripts/count_slvt.py $(PART_DIR)/synth.v $(wildcard $(PART_DIR)/*.def $(PART_DIR)/final.v)
 
 slvt-top: $(TOP_DIR)/synth.v
-	python3 scripts/count_slvt.py $(TOP_DIR)/synth.v $(wildcard $(TOP_DIR)/*.def)
+	python3 scripts/count_slvt.py $(TOP_DIR)/synth.v $(wildcard $(TOP_DIR)/*.def $(TOP_DIR)/final.v)
 
 # The counter must fail on its own failing inputs, each with one SLVT cell
 slvt-selftest:
@@ -161,3 +161,12 @@ ci-flow:
 
 ci:
 	scripts/run_ci.sh
+
+# =====================================================================
+# Sign-off
+# =====================================================================
+
+# Both levels from the checkout to GDS, the sign-off command on each, and
+# the project's own checks; every step runs, and any failure fails
+signoff:
+	scripts/run_signoff.sh

@@ -217,9 +217,25 @@ M7 over one partition          M7                     1,545    181 north pins of
 
 The outputs of the three western columns (858 signals) and the west inputs of
 the three eastern ones (816) must cross the die from west to east in the bands
-and the channel between the rows. The top's congestion lies at the east end
-of that channel, where carrier 1's broadcast and soft symbols join this
-traffic (Top outline and shorter Gram paths, section 2).
+and the channel between the rows. The channel between the rows holds about
+525 tracks, fewer than the north row's outputs and the south row's soft
+symbols and broadcast together need (Top port registers and channel load,
+section 2), so the registers at the ends of these wires are placed to share
+the traffic out:
+
+* The register behind each grid and soft-symbol input stands at its pin.
+* Every register stage that drives partition pins has a copy for each
+  partition: the configuration bus stands at the west pins, and the soft
+  symbols and the broadcast stand in the north band above the north pins,
+  from where the south row's wires cross the north row.
+* The registers that take the outputs of partitions 0 to 2 stand in the
+  north-east corner, so that those outputs cross the die in the north band.
+  The south row's outputs leave low on the partitions' east edges and cross
+  in the south band.
+* The configuration, APB and status registers stand at the APB pins.
+
+The placer holds these registers fixed while it places the rest and frees
+them for the repair and the legalizer.
 
 2.3 Pins
 --------
@@ -253,11 +269,15 @@ south-west corner to the centre of the first strap of a pair.
 Layer    Use                   Width     Pitch     Offset    Joined to
 =======  ====================  ========  ========  ========  ==============================
 M1, M2   rails on the rows     0.018     0.540     rows      each other, M5
-M5       straps, north-south   0.120     5.400     1.000     M2, M6, the SRAMs' M4 pins
+M5       straps, north-south   0.120     2.700     1.000     M2, M6, the SRAMs' M4 pins
 M6       straps, east-west     0.288     5.400     1.000     M5, supply pins
 =======  ====================  ========  ========  ========  ==============================
 
 The two straps of a pair stand 0.072 um (M5) and 0.096 um (M6) apart. The
+M5 pitch of 2.700 um keeps the static drop at 0.40 % (2.8 mV at 39.2 mW,
+sign-off's drop analysis, an estimate on the SRAMs' typical views); at
+5.400 um it was 1.12 %, over the partition's 1.0 % share, at a clock buffer
+beside the north-west skew buffer. The
 M5 and M6 straps run over the SRAMs, which close M1 to M4 only, and M5 picks
 up the SRAMs' M4 supply stripes. The M6 straps are the partition's supply
 pins.

@@ -73,7 +73,7 @@ set pin_layers      {M6}
 # Layer, width, spacing, pitch and offset (um) of each strap pair
 set rail_width      0.018
 set straps {
-  {M5  0.120  0.072  5.400  1.000}
+  {M5  0.120  0.072  2.700  1.000}
   {M6  0.288  0.096  5.400  1.000}
 }
 set strap_options(M5) {}

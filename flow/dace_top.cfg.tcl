@@ -122,9 +122,10 @@ set core_connects {
 # The partition grid draws its own M8, which the core grid leaves out
 # over a macro grid. M8 runs in the gaps between the M6 pairs below it,
 # here and in the bands, so that no M8 strap of the other net blocks a
-# via stack from M6 to M9.
+# via stack from M6 to M9. The bands' M6 straps stop 1.08 um short of a
+# partition's west and east edges, where its M4 and M6 signal pins stand.
 set macro_grids {
-  {partition  {dace_part}  {0 0 0 0}
+  {partition  {dace_part}  {1.08 0 1.08 0}
    {{M8  1.600  3.800  10.800  6.052}}
    {{M6 M9 {0.114 0.114}} {M8 M9 {0.114 0.114}}}}
 }
@@ -142,13 +143,16 @@ set place_seed      1
 # Registers of these ports and partition pins are placed at the pins.
 # The registers that feed each partition's soft-symbol and broadcast pins
 # stand in the north band above those pins, so that their wires drop to
-# the south row on M7 over the north row. The registers that take the
-# outputs of the north row's three western partitions stand in the
-# north-east corner, so that those outputs cross to the east in the north
-# band and the channel between the rows is left to the drops.
+# the south row over the north row. The registers that take the outputs of
+# the north row's three western partitions stand in the north-east corner,
+# so that those outputs cross to the east in the north band and the
+# channel between the rows is left to the drops.
 set port_register_ports {grid_in_* soft_in_*}
 set port_register_pins {
   {u_part*/cfg_*        pin}
+  {u_part*/grid_in_valid pin}
+  {u_part*/grid_in_sop  pin}
+  {u_part*/grid_in_pass* pin}
   {u_part*/soft_in_*    north}
   {u_part*/bcast_*      north}
   {u_part0/grid_out_*   northeast}

@@ -14,14 +14,14 @@ PICTURE_TOOL   ?= openroad
 PART_LAST_NETLIST := $(PART_DIR)/5_dplace.v
 LAYOUT_CI_PART    := place-part
 
-LAYOUT_INPUTS = flow/layout.mk flow/$(1).cfg.tcl $(KIT_DIR)/kit.tcl
+LAYOUT_INPUTS = flow/layout.mk flow/$(1).cfg.tcl $(KIT_DIR)/kit.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 # $(call layout_run,LEVEL,SCRIPT,LOG,NETLIST,SDC,CORNER)
 define layout_run
 	mkdir -p $(BUILD)/$(1)
 	LAYOUT_THREADS=$(LAYOUT_THREADS) KIT_TCL=$(KIT_DIR)/kit.tcl FLOW_DIR=flow \
 	LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) NETLIST=$(4) SDC=$(5) CORNER=$(6) \
-	PART_DIR=$(PART_DIR) \
+	PART_DIR=$(PART_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	$(ROUTER_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit flow/$(2).tcl \
 	    > $(BUILD)/$(1)/$(3).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
 endef

@@ -31,6 +31,11 @@ source $kit_platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $layout_dont_use
 
+# Repair settings of the layout tool's own, where it has any
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/repair.tcl]} {
+  source $::env(LAYOUT_HOOKS)/repair.tcl
+}
+
 # ---------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# =====================================================================
+# run_signoff.sh   both levels to GDS, sign-off and own checks
+# =====================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# One check: a name and a command; its log goes to build/signoff_logs/NAME.log
+check() {
+  local name=$1
+  shift
+  mkdir -p build/signoff_logs
+  local start=$SECONDS
+  if "$@" >"build/signoff_logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name  ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($((SECONDS - start)) s)"
+  fi
+  grep -E '^SIGNOFF ' "build/signoff_logs/$name.log" || tail -n 5 "build/signoff_logs/$name.log"
+}
+
+# Partition, then the top with the partition's routed views
+check part_layout   make gds-part abstract-part
+check part_signoff  signoff run signoff/dace_part.toml --record
+check top_layout    make gds-top
+check top_signoff   signoff run signoff/dace_top.toml --record
+
+# Own checks on the final layouts and netlists
+check flat_timing   make flat-timing
+check scan_part     make scan-shift-part
+check scan_top      make scan-shift-top
+check reset_x       make reset-x
+check slvt          make slvt-part slvt-top
+
+echo "signoff checks: $passed passed, $failed failed${failures:+ (${failures[*]})}"
+[ "$failed" -eq 0 ]
