@@ -73,8 +73,8 @@ check-floorplan-selftest:
 	if [ $$status -ne 1 ]; then echo "floorplan_bad.def: exit $$status, where 1 was expected"; exit 1; fi
 	@echo "floorplan check fails on its failing case, as expected"
 
-picture-part: $(PART_DIR)/5_dplace.odb
-	$(call layout_picture,dace_part,$(PART_DIR)/5_dplace.def,$(PART_DIR)/pictures/dace_part.png)
+picture-part: $(PART_DIR)/final.def
+	$(call layout_picture,dace_part,$(PART_DIR)/final.def,$(PART_DIR)/pictures/dace_part.png)
 
 # =====================================================================
 # Partition views for the top
@@ -124,7 +124,7 @@ check-floorplan-top: $(TOP_DIR)/5_dplace.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level dace_top --kit $(KIT_DIR)/kit.tcl \
 	    --lef $(PART_DIR)/abstract/dace_part.lef $(TOP_DIR)/5_dplace.def
 
-picture-top: $(TOP_DIR)/5_dplace.odb
-	$(call layout_picture,dace_top,$(TOP_DIR)/5_dplace.def,$(TOP_DIR)/pictures/dace_top.png)
+picture-top: $(TOP_DIR)/final.def
+	$(call layout_picture,dace_top,$(TOP_DIR)/final.def,$(TOP_DIR)/pictures/dace_top.png)
 
 -include flow/backend.mk

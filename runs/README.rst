@@ -44,6 +44,15 @@ t18  top    detailed placement  +22.9     0         -7.1       10,477 over, 1.4 
 t19  top    detailed placement  -136.4    -0.9      -7.1       550 over, 1.6 %     ..   495.1 x 659.9  ..         south-row soft from north
 t20  top    detailed placement  +20.2     0         -7.1       2,078 over, 1.7 %   ..   495.1 x 659.9  75.7       Top port registers
 t21  top    detailed placement  -259.6    -2.5      -5.2       2,111 over, 1.5 %   ..   495.1 x 659.9  ..         grid registers free
+p6   part   GDS                 +30.6     0         +9.1       no overflow         0    98.9 x 297.0   55         First pass, extracted
+p7   part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         M5 pitch 2.7 um
+t22  top    global route        -64.3     ..        +5.5       1,006 edges over    ..   495.1 x 659.9  ..         First pass, placed WNS
+t23  top    global route        -60.8     -0.5      -7.1       64 edges over       ..   495.1 x 659.9  ..         soft copies per partition
+t24  top    global route        -68.7     -0.8      -7.1       over after repair   ..   495.1 x 659.9  ..         outputs at north-east
+t25  top    detailed placement  -221.0    -2.7      -11.1      9,379 over          ..   495.1 x 659.9  ..         south copies in channel
+t26  top    detailed route      -30.7     -0.2      -11.6      no overflow         147  495.1 x 659.9  ..         noise cures off
+t27  top    GDS                 -37.6     -2.6      +9.2       no overflow         0    495.1 x 659.9  76         M6 halo, extracted
+t28  top    GDS                 +25.7     0         +3.4       no overflow         0    495.1 x 659.9  76         grid copies, extracted
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -72,3 +81,11 @@ Runs t12 to t21 were made on the working tree between ``be56067`` and
 ``0fef07b`` (run t20 is that commit) and are described in the record *Top
 port registers and channel load*. From run t14 on, setup repair runs with
 ``scan_en`` held low.
+
+Runs p6 to t28 are the first pass to GDS, described in the record *First
+pass to GDS*. For the runs that reached GDS the slacks are those of the
+extracted layout, setup at SS and hold at FF; the others give the placed
+figures and, for hold, ideal clocks. The DRC column counts the detailed
+router's violations. Run p6 was made on the working tree after ``0fef07b``,
+runs t22 to t27 on the working trees between ``0fef07b`` and ``4a85ad7``,
+and runs p7 and t28 on ``4a85ad7``.

@@ -5,6 +5,10 @@
 include = ["signoff/dace_top.limits.toml", "signoff/dace_top.bumps.toml"]
 design  = "designs/dace_top.json"
 
+# The top's layout holds the eight partitions' cells, which the deck
+# checks after the merge
+patience = 4
+
 [files]
 synth = "build/dace_top/synth.v"
 def   = "build/dace_top/final.def"
@@ -95,6 +99,55 @@ load_ff    = 3.0
 [[timing.port]]
 name   = ["clk", "pclk", "rst_n", "presetn", "scan_en"]
 driver = "BUFx2_ASAP7_75t_R"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+# Both resets are asserted asynchronously and released through their own
+# two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.rst_out_n", "u_core_reset.stage1_n"]
+modes  = ["func"]
+reason = "core reset, released through its two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset.rst_out_n", "u_apb_reset.stage1_n"]
+modes  = ["func"]
+reason = "APB reset, released through its two-flop synchronizer in pclk"
+
+# The configuration crossing is a four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.req_apb", "u_cfg_cdc.ack_core", "u_cfg_cdc.error_core"]
+reason = "request, acknowledge and error level of the configuration crossing, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.hold_addr", "u_cfg_cdc.hold_wdata", "u_cfg_cdc.hold_write"]
+reason = "the access is held in pclk from before the request rises until the acknowledge returns, and the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.rdata_core"]
+to     = ["u_apb_regs.apb_prdata"]
+reason = "read data is held in clk from before the acknowledge rises until the next request, and the APB side takes it on the synchronized acknowledge"
+
+# ------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------
+
+# An access starts in its setup phase on apb_psel. The crossing takes
+# several pclk cycles, so apb_pready rises only in the access phase, which
+# an assertion of apb_regs checks with apb_penable.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the APB slave starts an access on apb_psel and completes it in the access phase"
 
 # ------------------------------------------------------------------
 # Coverage exclusions

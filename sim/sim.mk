@@ -57,7 +57,7 @@ CELL_MODELS    := $(filter-out %/dff.v %/empty.v,$(wildcard $(CELL_MODEL_DIR)/*.
 $(SCAN_DIR)/cells/cells.f:
 	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
 	mkdir -p $(@D)
-	for model in $(CELL_MODELS); do \
+	for model in $(CELL_MODELS) $(CELL_MODEL_DIR)/empty.v; do \
 	    awk '/^primitive/ {skip = 1} !skip {print} /^endprimitive/ {skip = 0}' $$model \
 	        | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $(@D)/lvt_$$(basename $$model); \
 	done
