@@ -295,8 +295,16 @@ M1, M2   rails in the bands    0.018     0.540     rows      each other, M5
 M5       straps in the bands   0.120     5.400     1.000     M2, M6
 M6       straps in the bands   0.288     5.400     1.000     M5, M9
 M8       straps                1.600     10.800    3.892     M9
-M9       straps, supply pins   1.600     12.800    2.000     M8, M6 of bands and partitions
+M9       straps, supply pins   1.600     13.608    4.880     M8, M6 of bands and partitions
 =======  ====================  ========  ========  ========  ==============================
+
+The M9 pitch is an eighth of the column pitch of the partitions, so that a
+VSS and VDD pair of M9 straps stands over the middle of each channel between
+the columns. The channels' M6 straps end 1.08 um short of the partitions and
+reach the top supply only through the stacks under those M9 straps. At a
+pitch of 12.800 um some channels had no M9 strap of one net above them, and
+the first sign-off run read a static drop of 26.8 % on VSS and 4.8 % on VDD
+in them.
 
 Over a partition the M8 straps belong to the partition's own grid, at an
 offset of 6.052 um from its origin. In both places M8 runs in the 4.728 um

@@ -554,8 +554,8 @@ from the runs named in the table.
 ========================  ============  ===========  ============================================
 Level                     Cells         Registers    Run
 ========================  ============  ===========  ============================================
-``dace_part``, four taps  46,901        9,364        second tap-count sweep (runs, FIR tap count)
-``dace_top``, own logic   about 42,400  about 9,900  top synthesis of run t10 (runs, layout runs)
+``dace_part``, four taps  47,223        9,364        synthesis at commit ``f7b88b5`` (run p7)
+``dace_top``, own logic   47,377        12,103       synthesis at commit ``f7b88b5`` (run t28)
 ========================  ============  ===========  ============================================
 
 Every ASAP7 flop has only an inverted output, so each register brings an
@@ -563,3 +563,11 @@ inverter, and the registers are far above the plan in the estimate bank, the
 FIR, the joint solve and the inverse queue. The partition holds five SRAMs of
 7,326 um2 in all, so at 54% utilization it needs a core of about 28,400 um2
 (floorplan description, section 2).
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit ``f7b88b5``, the RTL of the first pass of both
+levels to GDS (runs p7 and t28). A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test, which its commit message names,
+and the same review as the plan where it changes the architecture.

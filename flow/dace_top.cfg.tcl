@@ -95,13 +95,16 @@ set power_net       VDD
 set ground_net      VSS
 set pin_layers      {M9}
 
-# M5 and M6 serve the bands, M8 and M9 the whole die
+# M5 and M6 serve the bands, M8 and M9 the whole die. The M9 pitch is an
+# eighth of the partitions' column pitch (108.864 um), and a VSS and VDD
+# pair stands over the middle of each channel between the columns, whose
+# short M6 straps reach the top supply only through those stacks.
 set rail_width      0.018
 set straps {
   {M5  0.120  0.072   5.400  1.000}
   {M6  0.288  0.096   5.400  1.000}
   {M8  1.600  3.800  10.800  3.892}
-  {M9  1.600  1.600  12.800  2.000}
+  {M9  1.600  1.600  13.608  4.880}
 }
 set strap_options(M5) {}
 set strap_options(M6) {}

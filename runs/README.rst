@@ -53,6 +53,7 @@ t25  top    detailed placement  -221.0    -2.7      -11.1      9,379 over       
 t26  top    detailed route      -30.7     -0.2      -11.6      no overflow         147  495.1 x 659.9  ..         noise cures off
 t27  top    GDS                 -37.6     -2.6      +9.2       no overflow         0    495.1 x 659.9  76         M6 halo, extracted
 t28  top    GDS                 +25.7     0         +3.4       no overflow         0    495.1 x 659.9  76         grid copies, extracted
+t29  top    GDS                 -9.2      0         +8.5       no overflow         0    495.1 x 659.9  76         M9 over the channels
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -88,4 +89,5 @@ extracted layout, setup at SS and hold at FF; the others give the placed
 figures and, for hold, ideal clocks. The DRC column counts the detailed
 router's violations. Run p6 was made on the working tree after ``0fef07b``,
 runs t22 to t27 on the working trees between ``0fef07b`` and ``4a85ad7``,
-and runs p7 and t28 on ``4a85ad7``.
+runs p7 and t28 on ``4a85ad7`` and run t29 on the M9 pitch that follows
+it.

@@ -2,336 +2,271 @@
 # dace_top.bumps.toml   supply feed points of the bump array
 # ------------------------------------------------------------------
 # Written by scripts/bump_sources.py from the power grid of 2_pdn.def;
-# do not edit. 156 VDD and 169 VSS points, bumps every
+# do not edit. 130 VDD and 130 VSS points, bumps every
 # 50.0 um for each rail, pads 16.0 um wide.
 
 [power]
 sources.VDD = [
-  ["M9", 6.064, 12.500],
-  ["M9", 6.064, 62.500],
-  ["M9", 6.064, 112.500],
-  ["M9", 6.064, 162.500],
-  ["M9", 6.064, 212.500],
-  ["M9", 6.064, 262.500],
-  ["M9", 6.064, 312.500],
-  ["M9", 6.064, 362.500],
-  ["M9", 6.064, 412.500],
-  ["M9", 6.064, 462.500],
-  ["M9", 6.064, 512.500],
-  ["M9", 6.064, 562.500],
-  ["M9", 6.064, 612.500],
-  ["M9", 18.864, 12.500],
-  ["M9", 18.864, 62.500],
-  ["M9", 18.864, 112.500],
-  ["M9", 18.864, 162.500],
-  ["M9", 18.864, 212.500],
-  ["M9", 18.864, 262.500],
-  ["M9", 18.864, 312.500],
-  ["M9", 18.864, 362.500],
-  ["M9", 18.864, 412.500],
-  ["M9", 18.864, 462.500],
-  ["M9", 18.864, 512.500],
-  ["M9", 18.864, 562.500],
-  ["M9", 18.864, 612.500],
-  ["M9", 57.264, 12.500],
-  ["M9", 57.264, 62.500],
-  ["M9", 57.264, 112.500],
-  ["M9", 57.264, 162.500],
-  ["M9", 57.264, 212.500],
-  ["M9", 57.264, 262.500],
-  ["M9", 57.264, 312.500],
-  ["M9", 57.264, 362.500],
-  ["M9", 57.264, 412.500],
-  ["M9", 57.264, 462.500],
-  ["M9", 57.264, 512.500],
-  ["M9", 57.264, 562.500],
-  ["M9", 57.264, 612.500],
-  ["M9", 70.064, 12.500],
-  ["M9", 70.064, 62.500],
-  ["M9", 70.064, 112.500],
-  ["M9", 70.064, 162.500],
-  ["M9", 70.064, 212.500],
-  ["M9", 70.064, 262.500],
-  ["M9", 70.064, 312.500],
-  ["M9", 70.064, 362.500],
-  ["M9", 70.064, 412.500],
-  ["M9", 70.064, 462.500],
-  ["M9", 70.064, 512.500],
-  ["M9", 70.064, 562.500],
-  ["M9", 70.064, 612.500],
-  ["M9", 108.464, 12.500],
-  ["M9", 108.464, 62.500],
-  ["M9", 108.464, 112.500],
-  ["M9", 108.464, 162.500],
-  ["M9", 108.464, 212.500],
-  ["M9", 108.464, 262.500],
-  ["M9", 108.464, 312.500],
-  ["M9", 108.464, 362.500],
-  ["M9", 108.464, 412.500],
-  ["M9", 108.464, 462.500],
-  ["M9", 108.464, 512.500],
-  ["M9", 108.464, 562.500],
-  ["M9", 108.464, 612.500],
-  ["M9", 159.664, 12.500],
-  ["M9", 159.664, 62.500],
-  ["M9", 159.664, 112.500],
-  ["M9", 159.664, 162.500],
-  ["M9", 159.664, 212.500],
-  ["M9", 159.664, 262.500],
-  ["M9", 159.664, 312.500],
-  ["M9", 159.664, 362.500],
-  ["M9", 159.664, 412.500],
-  ["M9", 159.664, 462.500],
-  ["M9", 159.664, 512.500],
-  ["M9", 159.664, 562.500],
-  ["M9", 159.664, 612.500],
-  ["M9", 210.864, 12.500],
-  ["M9", 210.864, 62.500],
-  ["M9", 210.864, 112.500],
-  ["M9", 210.864, 162.500],
-  ["M9", 210.864, 212.500],
-  ["M9", 210.864, 262.500],
-  ["M9", 210.864, 312.500],
-  ["M9", 210.864, 362.500],
-  ["M9", 210.864, 412.500],
-  ["M9", 210.864, 462.500],
-  ["M9", 210.864, 512.500],
-  ["M9", 210.864, 562.500],
-  ["M9", 210.864, 612.500],
-  ["M9", 262.064, 12.500],
-  ["M9", 262.064, 62.500],
-  ["M9", 262.064, 112.500],
-  ["M9", 262.064, 162.500],
-  ["M9", 262.064, 212.500],
-  ["M9", 262.064, 262.500],
-  ["M9", 262.064, 312.500],
-  ["M9", 262.064, 362.500],
-  ["M9", 262.064, 412.500],
-  ["M9", 262.064, 462.500],
-  ["M9", 262.064, 512.500],
-  ["M9", 262.064, 562.500],
-  ["M9", 262.064, 612.500],
-  ["M9", 313.264, 12.500],
-  ["M9", 313.264, 62.500],
-  ["M9", 313.264, 112.500],
-  ["M9", 313.264, 162.500],
-  ["M9", 313.264, 212.500],
-  ["M9", 313.264, 262.500],
-  ["M9", 313.264, 312.500],
-  ["M9", 313.264, 362.500],
-  ["M9", 313.264, 412.500],
-  ["M9", 313.264, 462.500],
-  ["M9", 313.264, 512.500],
-  ["M9", 313.264, 562.500],
-  ["M9", 313.264, 612.500],
-  ["M9", 364.464, 12.500],
-  ["M9", 364.464, 62.500],
-  ["M9", 364.464, 112.500],
-  ["M9", 364.464, 162.500],
-  ["M9", 364.464, 212.500],
-  ["M9", 364.464, 262.500],
-  ["M9", 364.464, 312.500],
-  ["M9", 364.464, 362.500],
-  ["M9", 364.464, 412.500],
-  ["M9", 364.464, 462.500],
-  ["M9", 364.464, 512.500],
-  ["M9", 364.464, 562.500],
-  ["M9", 364.464, 612.500],
-  ["M9", 415.664, 12.500],
-  ["M9", 415.664, 62.500],
-  ["M9", 415.664, 112.500],
-  ["M9", 415.664, 162.500],
-  ["M9", 415.664, 212.500],
-  ["M9", 415.664, 262.500],
-  ["M9", 415.664, 312.500],
-  ["M9", 415.664, 362.500],
-  ["M9", 415.664, 412.500],
-  ["M9", 415.664, 462.500],
-  ["M9", 415.664, 512.500],
-  ["M9", 415.664, 562.500],
-  ["M9", 415.664, 612.500],
-  ["M9", 466.864, 12.500],
-  ["M9", 466.864, 62.500],
-  ["M9", 466.864, 112.500],
-  ["M9", 466.864, 162.500],
-  ["M9", 466.864, 212.500],
-  ["M9", 466.864, 262.500],
-  ["M9", 466.864, 312.500],
-  ["M9", 466.864, 362.500],
-  ["M9", 466.864, 412.500],
-  ["M9", 466.864, 462.500],
-  ["M9", 466.864, 512.500],
-  ["M9", 466.864, 562.500],
-  ["M9", 466.864, 612.500],
+  ["M9", 8.944, 12.500],
+  ["M9", 8.944, 62.500],
+  ["M9", 8.944, 112.500],
+  ["M9", 8.944, 162.500],
+  ["M9", 8.944, 212.500],
+  ["M9", 8.944, 262.500],
+  ["M9", 8.944, 312.500],
+  ["M9", 8.944, 362.500],
+  ["M9", 8.944, 412.500],
+  ["M9", 8.944, 462.500],
+  ["M9", 8.944, 512.500],
+  ["M9", 8.944, 562.500],
+  ["M9", 8.944, 612.500],
+  ["M9", 63.376, 12.500],
+  ["M9", 63.376, 62.500],
+  ["M9", 63.376, 112.500],
+  ["M9", 63.376, 162.500],
+  ["M9", 63.376, 212.500],
+  ["M9", 63.376, 262.500],
+  ["M9", 63.376, 312.500],
+  ["M9", 63.376, 362.500],
+  ["M9", 63.376, 412.500],
+  ["M9", 63.376, 462.500],
+  ["M9", 63.376, 512.500],
+  ["M9", 63.376, 562.500],
+  ["M9", 63.376, 612.500],
+  ["M9", 117.808, 12.500],
+  ["M9", 117.808, 62.500],
+  ["M9", 117.808, 112.500],
+  ["M9", 117.808, 162.500],
+  ["M9", 117.808, 212.500],
+  ["M9", 117.808, 262.500],
+  ["M9", 117.808, 312.500],
+  ["M9", 117.808, 362.500],
+  ["M9", 117.808, 412.500],
+  ["M9", 117.808, 462.500],
+  ["M9", 117.808, 512.500],
+  ["M9", 117.808, 562.500],
+  ["M9", 117.808, 612.500],
+  ["M9", 158.632, 12.500],
+  ["M9", 158.632, 62.500],
+  ["M9", 158.632, 112.500],
+  ["M9", 158.632, 162.500],
+  ["M9", 158.632, 212.500],
+  ["M9", 158.632, 262.500],
+  ["M9", 158.632, 312.500],
+  ["M9", 158.632, 362.500],
+  ["M9", 158.632, 412.500],
+  ["M9", 158.632, 462.500],
+  ["M9", 158.632, 512.500],
+  ["M9", 158.632, 562.500],
+  ["M9", 158.632, 612.500],
+  ["M9", 213.064, 12.500],
+  ["M9", 213.064, 62.500],
+  ["M9", 213.064, 112.500],
+  ["M9", 213.064, 162.500],
+  ["M9", 213.064, 212.500],
+  ["M9", 213.064, 262.500],
+  ["M9", 213.064, 312.500],
+  ["M9", 213.064, 362.500],
+  ["M9", 213.064, 412.500],
+  ["M9", 213.064, 462.500],
+  ["M9", 213.064, 512.500],
+  ["M9", 213.064, 562.500],
+  ["M9", 213.064, 612.500],
+  ["M9", 267.496, 12.500],
+  ["M9", 267.496, 62.500],
+  ["M9", 267.496, 112.500],
+  ["M9", 267.496, 162.500],
+  ["M9", 267.496, 212.500],
+  ["M9", 267.496, 262.500],
+  ["M9", 267.496, 312.500],
+  ["M9", 267.496, 362.500],
+  ["M9", 267.496, 412.500],
+  ["M9", 267.496, 462.500],
+  ["M9", 267.496, 512.500],
+  ["M9", 267.496, 562.500],
+  ["M9", 267.496, 612.500],
+  ["M9", 308.320, 12.500],
+  ["M9", 308.320, 62.500],
+  ["M9", 308.320, 112.500],
+  ["M9", 308.320, 162.500],
+  ["M9", 308.320, 212.500],
+  ["M9", 308.320, 262.500],
+  ["M9", 308.320, 312.500],
+  ["M9", 308.320, 362.500],
+  ["M9", 308.320, 412.500],
+  ["M9", 308.320, 462.500],
+  ["M9", 308.320, 512.500],
+  ["M9", 308.320, 562.500],
+  ["M9", 308.320, 612.500],
+  ["M9", 362.752, 12.500],
+  ["M9", 362.752, 62.500],
+  ["M9", 362.752, 112.500],
+  ["M9", 362.752, 162.500],
+  ["M9", 362.752, 212.500],
+  ["M9", 362.752, 262.500],
+  ["M9", 362.752, 312.500],
+  ["M9", 362.752, 362.500],
+  ["M9", 362.752, 412.500],
+  ["M9", 362.752, 462.500],
+  ["M9", 362.752, 512.500],
+  ["M9", 362.752, 562.500],
+  ["M9", 362.752, 612.500],
+  ["M9", 417.184, 12.500],
+  ["M9", 417.184, 62.500],
+  ["M9", 417.184, 112.500],
+  ["M9", 417.184, 162.500],
+  ["M9", 417.184, 212.500],
+  ["M9", 417.184, 262.500],
+  ["M9", 417.184, 312.500],
+  ["M9", 417.184, 362.500],
+  ["M9", 417.184, 412.500],
+  ["M9", 417.184, 462.500],
+  ["M9", 417.184, 512.500],
+  ["M9", 417.184, 562.500],
+  ["M9", 417.184, 612.500],
+  ["M9", 458.008, 12.500],
+  ["M9", 458.008, 62.500],
+  ["M9", 458.008, 112.500],
+  ["M9", 458.008, 162.500],
+  ["M9", 458.008, 212.500],
+  ["M9", 458.008, 262.500],
+  ["M9", 458.008, 312.500],
+  ["M9", 458.008, 362.500],
+  ["M9", 458.008, 412.500],
+  ["M9", 458.008, 462.500],
+  ["M9", 458.008, 512.500],
+  ["M9", 458.008, 562.500],
+  ["M9", 458.008, 612.500],
 ]
 sources.VSS = [
-  ["M9", 41.264, 37.500],
-  ["M9", 41.264, 87.500],
-  ["M9", 41.264, 137.500],
-  ["M9", 41.264, 187.500],
-  ["M9", 41.264, 237.500],
-  ["M9", 41.264, 287.500],
-  ["M9", 41.264, 337.500],
-  ["M9", 41.264, 387.500],
-  ["M9", 41.264, 437.500],
-  ["M9", 41.264, 487.500],
-  ["M9", 41.264, 537.500],
-  ["M9", 41.264, 587.500],
-  ["M9", 41.264, 637.500],
-  ["M9", 79.664, 37.500],
-  ["M9", 79.664, 87.500],
-  ["M9", 79.664, 137.500],
-  ["M9", 79.664, 187.500],
-  ["M9", 79.664, 237.500],
-  ["M9", 79.664, 287.500],
-  ["M9", 79.664, 337.500],
-  ["M9", 79.664, 387.500],
-  ["M9", 79.664, 437.500],
-  ["M9", 79.664, 487.500],
-  ["M9", 79.664, 537.500],
-  ["M9", 79.664, 587.500],
-  ["M9", 79.664, 637.500],
-  ["M9", 92.464, 37.500],
-  ["M9", 92.464, 87.500],
-  ["M9", 92.464, 137.500],
-  ["M9", 92.464, 187.500],
-  ["M9", 92.464, 237.500],
-  ["M9", 92.464, 287.500],
-  ["M9", 92.464, 337.500],
-  ["M9", 92.464, 387.500],
-  ["M9", 92.464, 437.500],
-  ["M9", 92.464, 487.500],
-  ["M9", 92.464, 537.500],
-  ["M9", 92.464, 587.500],
-  ["M9", 92.464, 637.500],
-  ["M9", 130.864, 37.500],
-  ["M9", 130.864, 87.500],
-  ["M9", 130.864, 137.500],
-  ["M9", 130.864, 187.500],
-  ["M9", 130.864, 237.500],
-  ["M9", 130.864, 287.500],
-  ["M9", 130.864, 337.500],
-  ["M9", 130.864, 387.500],
-  ["M9", 130.864, 437.500],
-  ["M9", 130.864, 487.500],
-  ["M9", 130.864, 537.500],
-  ["M9", 130.864, 587.500],
-  ["M9", 130.864, 637.500],
-  ["M9", 143.664, 37.500],
-  ["M9", 143.664, 87.500],
-  ["M9", 143.664, 137.500],
-  ["M9", 143.664, 187.500],
-  ["M9", 143.664, 237.500],
-  ["M9", 143.664, 287.500],
-  ["M9", 143.664, 337.500],
-  ["M9", 143.664, 387.500],
-  ["M9", 143.664, 437.500],
-  ["M9", 143.664, 487.500],
-  ["M9", 143.664, 537.500],
-  ["M9", 143.664, 587.500],
-  ["M9", 143.664, 637.500],
-  ["M9", 182.064, 37.500],
-  ["M9", 182.064, 87.500],
-  ["M9", 182.064, 137.500],
-  ["M9", 182.064, 187.500],
-  ["M9", 182.064, 237.500],
-  ["M9", 182.064, 287.500],
-  ["M9", 182.064, 337.500],
-  ["M9", 182.064, 387.500],
-  ["M9", 182.064, 437.500],
-  ["M9", 182.064, 487.500],
-  ["M9", 182.064, 537.500],
-  ["M9", 182.064, 587.500],
-  ["M9", 182.064, 637.500],
-  ["M9", 194.864, 37.500],
-  ["M9", 194.864, 87.500],
-  ["M9", 194.864, 137.500],
-  ["M9", 194.864, 187.500],
-  ["M9", 194.864, 237.500],
-  ["M9", 194.864, 287.500],
-  ["M9", 194.864, 337.500],
-  ["M9", 194.864, 387.500],
-  ["M9", 194.864, 437.500],
-  ["M9", 194.864, 487.500],
-  ["M9", 194.864, 537.500],
-  ["M9", 194.864, 587.500],
-  ["M9", 194.864, 637.500],
-  ["M9", 233.264, 37.500],
-  ["M9", 233.264, 87.500],
-  ["M9", 233.264, 137.500],
-  ["M9", 233.264, 187.500],
-  ["M9", 233.264, 237.500],
-  ["M9", 233.264, 287.500],
-  ["M9", 233.264, 337.500],
-  ["M9", 233.264, 387.500],
-  ["M9", 233.264, 437.500],
-  ["M9", 233.264, 487.500],
-  ["M9", 233.264, 537.500],
-  ["M9", 233.264, 587.500],
-  ["M9", 233.264, 637.500],
-  ["M9", 284.464, 37.500],
-  ["M9", 284.464, 87.500],
-  ["M9", 284.464, 137.500],
-  ["M9", 284.464, 187.500],
-  ["M9", 284.464, 237.500],
-  ["M9", 284.464, 287.500],
-  ["M9", 284.464, 337.500],
-  ["M9", 284.464, 387.500],
-  ["M9", 284.464, 437.500],
-  ["M9", 284.464, 487.500],
-  ["M9", 284.464, 537.500],
-  ["M9", 284.464, 587.500],
-  ["M9", 284.464, 637.500],
-  ["M9", 335.664, 37.500],
-  ["M9", 335.664, 87.500],
-  ["M9", 335.664, 137.500],
-  ["M9", 335.664, 187.500],
-  ["M9", 335.664, 237.500],
-  ["M9", 335.664, 287.500],
-  ["M9", 335.664, 337.500],
-  ["M9", 335.664, 387.500],
-  ["M9", 335.664, 437.500],
-  ["M9", 335.664, 487.500],
-  ["M9", 335.664, 537.500],
-  ["M9", 335.664, 587.500],
-  ["M9", 335.664, 637.500],
-  ["M9", 386.864, 37.500],
-  ["M9", 386.864, 87.500],
-  ["M9", 386.864, 137.500],
-  ["M9", 386.864, 187.500],
-  ["M9", 386.864, 237.500],
-  ["M9", 386.864, 287.500],
-  ["M9", 386.864, 337.500],
-  ["M9", 386.864, 387.500],
-  ["M9", 386.864, 437.500],
-  ["M9", 386.864, 487.500],
-  ["M9", 386.864, 537.500],
-  ["M9", 386.864, 587.500],
-  ["M9", 386.864, 637.500],
-  ["M9", 438.064, 37.500],
-  ["M9", 438.064, 87.500],
-  ["M9", 438.064, 137.500],
-  ["M9", 438.064, 187.500],
-  ["M9", 438.064, 237.500],
-  ["M9", 438.064, 287.500],
-  ["M9", 438.064, 337.500],
-  ["M9", 438.064, 387.500],
-  ["M9", 438.064, 437.500],
-  ["M9", 438.064, 487.500],
-  ["M9", 438.064, 537.500],
-  ["M9", 438.064, 587.500],
-  ["M9", 438.064, 637.500],
-  ["M9", 489.264, 37.500],
-  ["M9", 489.264, 87.500],
-  ["M9", 489.264, 137.500],
-  ["M9", 489.264, 187.500],
-  ["M9", 489.264, 237.500],
-  ["M9", 489.264, 287.500],
-  ["M9", 489.264, 337.500],
-  ["M9", 489.264, 387.500],
-  ["M9", 489.264, 437.500],
-  ["M9", 489.264, 487.500],
-  ["M9", 489.264, 537.500],
-  ["M9", 489.264, 587.500],
-  ["M9", 489.264, 637.500],
+  ["M9", 32.960, 37.500],
+  ["M9", 32.960, 87.500],
+  ["M9", 32.960, 137.500],
+  ["M9", 32.960, 187.500],
+  ["M9", 32.960, 237.500],
+  ["M9", 32.960, 287.500],
+  ["M9", 32.960, 337.500],
+  ["M9", 32.960, 387.500],
+  ["M9", 32.960, 437.500],
+  ["M9", 32.960, 487.500],
+  ["M9", 32.960, 537.500],
+  ["M9", 32.960, 587.500],
+  ["M9", 32.960, 637.500],
+  ["M9", 87.392, 37.500],
+  ["M9", 87.392, 87.500],
+  ["M9", 87.392, 137.500],
+  ["M9", 87.392, 187.500],
+  ["M9", 87.392, 237.500],
+  ["M9", 87.392, 287.500],
+  ["M9", 87.392, 337.500],
+  ["M9", 87.392, 387.500],
+  ["M9", 87.392, 437.500],
+  ["M9", 87.392, 487.500],
+  ["M9", 87.392, 537.500],
+  ["M9", 87.392, 587.500],
+  ["M9", 87.392, 637.500],
+  ["M9", 141.824, 37.500],
+  ["M9", 141.824, 87.500],
+  ["M9", 141.824, 137.500],
+  ["M9", 141.824, 187.500],
+  ["M9", 141.824, 237.500],
+  ["M9", 141.824, 287.500],
+  ["M9", 141.824, 337.500],
+  ["M9", 141.824, 387.500],
+  ["M9", 141.824, 437.500],
+  ["M9", 141.824, 487.500],
+  ["M9", 141.824, 537.500],
+  ["M9", 141.824, 587.500],
+  ["M9", 141.824, 637.500],
+  ["M9", 182.648, 37.500],
+  ["M9", 182.648, 87.500],
+  ["M9", 182.648, 137.500],
+  ["M9", 182.648, 187.500],
+  ["M9", 182.648, 237.500],
+  ["M9", 182.648, 287.500],
+  ["M9", 182.648, 337.500],
+  ["M9", 182.648, 387.500],
+  ["M9", 182.648, 437.500],
+  ["M9", 182.648, 487.500],
+  ["M9", 182.648, 537.500],
+  ["M9", 182.648, 587.500],
+  ["M9", 182.648, 637.500],
+  ["M9", 237.080, 37.500],
+  ["M9", 237.080, 87.500],
+  ["M9", 237.080, 137.500],
+  ["M9", 237.080, 187.500],
+  ["M9", 237.080, 237.500],
+  ["M9", 237.080, 287.500],
+  ["M9", 237.080, 337.500],
+  ["M9", 237.080, 387.500],
+  ["M9", 237.080, 437.500],
+  ["M9", 237.080, 487.500],
+  ["M9", 237.080, 537.500],
+  ["M9", 237.080, 587.500],
+  ["M9", 237.080, 637.500],
+  ["M9", 291.512, 37.500],
+  ["M9", 291.512, 87.500],
+  ["M9", 291.512, 137.500],
+  ["M9", 291.512, 187.500],
+  ["M9", 291.512, 237.500],
+  ["M9", 291.512, 287.500],
+  ["M9", 291.512, 337.500],
+  ["M9", 291.512, 387.500],
+  ["M9", 291.512, 437.500],
+  ["M9", 291.512, 487.500],
+  ["M9", 291.512, 537.500],
+  ["M9", 291.512, 587.500],
+  ["M9", 291.512, 637.500],
+  ["M9", 332.336, 37.500],
+  ["M9", 332.336, 87.500],
+  ["M9", 332.336, 137.500],
+  ["M9", 332.336, 187.500],
+  ["M9", 332.336, 237.500],
+  ["M9", 332.336, 287.500],
+  ["M9", 332.336, 337.500],
+  ["M9", 332.336, 387.500],
+  ["M9", 332.336, 437.500],
+  ["M9", 332.336, 487.500],
+  ["M9", 332.336, 537.500],
+  ["M9", 332.336, 587.500],
+  ["M9", 332.336, 637.500],
+  ["M9", 386.768, 37.500],
+  ["M9", 386.768, 87.500],
+  ["M9", 386.768, 137.500],
+  ["M9", 386.768, 187.500],
+  ["M9", 386.768, 237.500],
+  ["M9", 386.768, 287.500],
+  ["M9", 386.768, 337.500],
+  ["M9", 386.768, 387.500],
+  ["M9", 386.768, 437.500],
+  ["M9", 386.768, 487.500],
+  ["M9", 386.768, 537.500],
+  ["M9", 386.768, 587.500],
+  ["M9", 386.768, 637.500],
+  ["M9", 441.200, 37.500],
+  ["M9", 441.200, 87.500],
+  ["M9", 441.200, 137.500],
+  ["M9", 441.200, 187.500],
+  ["M9", 441.200, 237.500],
+  ["M9", 441.200, 287.500],
+  ["M9", 441.200, 337.500],
+  ["M9", 441.200, 387.500],
+  ["M9", 441.200, 437.500],
+  ["M9", 441.200, 487.500],
+  ["M9", 441.200, 537.500],
+  ["M9", 441.200, 587.500],
+  ["M9", 441.200, 637.500],
+  ["M9", 482.024, 37.500],
+  ["M9", 482.024, 87.500],
+  ["M9", 482.024, 137.500],
+  ["M9", 482.024, 187.500],
+  ["M9", 482.024, 237.500],
+  ["M9", 482.024, 287.500],
+  ["M9", 482.024, 337.500],
+  ["M9", 482.024, 387.500],
+  ["M9", 482.024, 437.500],
+  ["M9", 482.024, 487.500],
+  ["M9", 482.024, 537.500],
+  ["M9", 482.024, 587.500],
+  ["M9", 482.024, 637.500],
 ]
