@@ -99,8 +99,40 @@ The one miss is ``scan_out[15]``, partition 0's chain 1 on its way to the
 south pins, whose port budget of 20 % of the period is timed in the
 functional mode too.
 
-4 Not checked
+4 Sign-off runs
+===============
+
+The partition's whole run on p7 failed nothing but pending rows that no
+longer had a failure under them, so those rows were removed. Its figures
+are in ``runs/signoff.csv``: setup +29.9 ps, hold +7.4 ps, 39.2 mW and a
+drop of 0.40 %, with mutants at both bars (survivors 8, 102 and 107).
+
+The top's whole run on t28 found the following, besides rows that no
+longer failed:
+
+=========================  ===============================================  ======================================
+Check                      Finding                                          Action
+=========================  ===============================================  ======================================
+ir                         26.8 % on VSS and 4.8 % on VDD in the channels   M9 over every channel (run t29)
+crossings                  resets, the request and acknowledge and the      ``[[crossing]]`` entries
+                           held words of the configuration crossing
+structure                  ``apb_penable`` unread                           ``[[allow]]`` with its reason
+rtl                        832 lane-term registers named by two indices     ``[[retimed]]``; not run again
+=========================  ===============================================  ======================================
+
+Run t29 moves the M9 straps over the channels. Its drop is 4.8 % on VSS
+and 3.6 % on VDD against the top's 2.0 % share, and under 0.3 % over most of
+the die: 70,748 of 419,753 VSS pins lie above 14 mV, nearly all in the west
+band, and the VDD maximum stands in the channel between columns 1 and 2.
+With the bumps 40 um apart the figures were 4.6 % and 3.3 %, so the bump
+pitch is not the cause; the joins of the bands' grid to M9 are the next to
+look at. Crossings and structure pass on t29 after the entries above.
+Run t29's setup misses by 9.8 ps on the functional view, from
+``soft_in_pass`` to ``u_soft_port.g_carrier[1].port_pass_q[1]``.
+
+5 Not checked
 =============
 
-Setup and hold here are the flow's own figures. The sign-off command's
-figures stand in the sign-off record.
+The tables of sections 1 to 3 give the flow's own figures. The top's RTL
+check has not been run on t29, and the partition's drop figures rest on the
+SRAMs' typical views and are estimates.

@@ -138,6 +138,18 @@ to     = ["u_apb_regs.apb_prdata"]
 reason = "read data is held in clk from before the acknowledge rises until the next request, and the APB side takes it on the synchronized acknowledge"
 
 # ------------------------------------------------------------------
+# Registers that the RTL check cannot pair
+# ------------------------------------------------------------------
+
+# The Gram accumulators' lane terms are a two-dimensional array, which
+# synthesis names by both indices and the RTL reads as one flat vector, so
+# the RTL check finds no partner for them; the equivalence check proves the
+# final netlist against synthesis
+[[retimed]]
+registers = ["g_carrier*.u_gram_acc.lane_term*"]
+reason    = "the lane terms keep both array indices in the netlist and one in the RTL"
+
+# ------------------------------------------------------------------
 # Unread inputs
 # ------------------------------------------------------------------
 
