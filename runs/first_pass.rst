@@ -102,10 +102,51 @@ functional mode too.
 4 Sign-off runs
 ===============
 
-The partition's whole run on p7 failed nothing but pending rows that no
-longer had a failure under them, so those rows were removed. Its figures
+The partition's first whole run on p7 failed nothing but pending rows that
+no longer had a failure under them, so those rows were removed. Its figures
 are in ``runs/signoff.csv``: setup +29.9 ps, hold +7.4 ps, 39.2 mW and a
-drop of 0.40 %, with mutants at both bars (survivors 8, 102 and 107).
+drop of 0.40 %, with mutants at both bars (survivors 8, 102 and 107). The
+second whole run, with the pending rows removed, ended in SIGNOFF PASS. It
+was made outside the checkout, so the lock was not compared (CI compares
+it), and the deck checked 60 of the die's 300 windows. Its summary lines:
+
+.. code-block:: text
+
+   N/A   lock         (no lock beside this copy)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 27 s
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 33 s
+   PASS  grid         7 of 7 items passed, 41 s
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  equiv        6 of 6 items passed, 114 s
+   PASS  lvs          7 of 7 items passed, 133 s
+   PASS  electrical   19 of 19 items passed, 650 s
+   PASS  parasitics   3 of 3 items passed, 651 s
+   PASS  slack        36 of 36 items passed, 652 s
+   PASS  corners      11 of 11 items passed, 652 s
+   PASS  coverage     4 of 4 items passed, 973 s
+   PASS  crossings    2 of 2 items passed, 1003 s
+   PASS  routing      6 of 6 items passed, 1058 s
+   PASS  macros       11 of 11 items passed, 1474 s
+   PASS  exceptions   3 of 3 items passed, 1499 s
+   PASS  constrained  19 of 19 items passed, 1500 s
+   PASS  clocks       10 of 10 items passed, 1500 s
+   PASS  sdc          20 of 20 items passed, 1500 s
+   PASS  bench        8 of 8 items passed, 1581 s
+   PASS  power        3 of 3 items passed, 1660 s
+   PASS  ir           2 of 2 items passed, 1831 s
+   PASS  gatesim      10 of 10 items passed, 1879 s
+   PASS  rtl          7 of 7 items passed, 1951 s
+   PASS  drc          3 of 3 items passed, 2170 s
+   PASS  mutants      2 of 2 items passed, 2266 s
+   N/A   levels       (no hardened block inside)
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS dace_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
 
 The top's whole run on t28 found the following, besides rows that no
 longer failed:
