@@ -40,3 +40,12 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw = { fakeram_256x128 = 2.0, fakeram7_64x256 = 1.2 }
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# 54% utilization of 47,223 cells and five SRAMs, 98.9 x 297.0 um
+[[goal]]
+figure = "die_area_um2"
+max    = 29400

@@ -108,3 +108,13 @@ max    = 352
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Eight partitions, channels of at most 10 um and the four bands,
+# 4:3, 495.1 x 659.9 um
+[[goal]]
+figure = "die_area_um2"
+max    = 327000
