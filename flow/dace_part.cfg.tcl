@@ -47,18 +47,10 @@ set tap_distance    25
 # Pins
 # ---------------------------------------------------------------------
 
-# Edge, layer, span along the edge (um) and ports in order. West and
-# east spans run north to south, the north span west to east.
-set pin_edges {
-  {west   M4  225.0  75.0  {cfg_wr cfg_addr cfg_wdata clk rst_n
-                            grid_in_valid grid_in_sop grid_in_pass grid_in_data
-                            scan_en scan_in scan_out}}
-  {north  M5    4.0  56.0  {bcast_valid bcast_data
-                            soft_in_valid soft_in_sop soft_in_pass soft_in_data}}
-  {east   M6  115.0  35.0  {grid_out_valid grid_out_sop grid_out_pass grid_out_data
-                            est_out_valid est_out_sow est_out_window
-                            est_out_dmrs_only est_out_data}}
-}
+# Edge, layer, span and order of every port bit
+source $::env(FLOW_DIR)/pins/read_pins.tcl
+set pin_source      $::env(FLOW_DIR)/pins/dace_part.pins
+set pin_edges       [read_pins $pin_source]
 set pin_depth       0.240
 set pin_clearance   0.100
 

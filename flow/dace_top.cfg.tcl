@@ -56,34 +56,10 @@ set tap_distance    25
 # Pins
 # ---------------------------------------------------------------------
 
-# Each carrier's grid ports face its own row of partitions, and the
-# east ports are grouped by partition, north row first.
-set east_ports {}
-foreach part {0 1 2 3 4 5 6 7} {
-  lappend east_ports \
-    "grid_out_valid\[$part\]" "grid_out_sop\[$part\]" \
-    "grid_out_pass\[[expr {2 * $part + 1}]:[expr {2 * $part}]\]" \
-    "grid_out_data\[[expr {64 * $part + 63}]:[expr {64 * $part}]\]" \
-    "est_out_valid\[$part\]" "est_out_sow\[$part\]" \
-    "est_out_window\[[expr {8 * $part + 7}]:[expr {8 * $part}]\]" \
-    "est_out_dmrs_only\[$part\]" \
-    "est_out_data\[[expr {64 * $part + 63}]:[expr {64 * $part}]\]"
-}
-
-set pin_edges [list \
-  [list west   M4  615.0 335.0 {{grid_in_valid[0]} {grid_in_sop[0]} {grid_in_pass[1:0]}
-                                {grid_in_data[255:0]}}] \
-  [list west   M4  308.0  28.0 {{grid_in_valid[1]} {grid_in_sop[1]} {grid_in_pass[3:2]}
-                                {grid_in_data[511:256]}}] \
-  [list north  M5   30.0 230.0 {{soft_in_valid[0]} {soft_in_sop[0]} {soft_in_pass[1:0]}
-                                {soft_in_data[95:0]}}] \
-  [list north  M5  246.0 446.0 {{soft_in_valid[1]} {soft_in_sop[1]} {soft_in_pass[3:2]}
-                                {soft_in_data[191:96]}}] \
-  [list east   M4  650.0  10.0 $east_ports] \
-  [list south  M5   30.0 465.0 {scan_in apb_psel apb_penable apb_pwrite apb_paddr
-                                apb_pwdata pclk presetn clk rst_n scan_en
-                                apb_prdata apb_pready apb_pslverr scan_out}] \
-]
+# Edge, layer, span and order of every port bit
+source $::env(FLOW_DIR)/pins/read_pins.tcl
+set pin_source      $::env(FLOW_DIR)/pins/dace_top.pins
+set pin_edges       [read_pins $pin_source]
 set pin_depth       0.240
 set pin_clearance   0.100
 

@@ -112,37 +112,14 @@ foreach fence $fences {
 # Pins
 # ---------------------------------------------------------------------
 
-# Ports in the order given. A bus goes from bit 0 up, or over the bits
-# of a range (name[high:low] or name[bit]) from low to high.
-proc ordered_ports {block patterns} {
-  set names {}
-  foreach pattern $patterns {
-    set low  0
-    set high -1
-    if {[regexp {^(\w+)\[([0-9]+)(?::([0-9]+))?\]$} $pattern -> pattern high low]} {
-      if {$low eq {}} {
-        set low $high
-      }
-    }
-    set bits {}
-    foreach bterm [$block getBTerms] {
-      set name [$bterm getName]
-      if {$name eq $pattern && $high < 0} {
-        lappend bits [list -1 $name]
-      } elseif {[regexp "^$pattern\\\[(\[0-9\]+)\\\]\$" $name -> bit]
-                && ($high < 0 || ($bit >= $low && $bit <= $high))} {
-        lappend bits [list $bit $name]
-      }
-    }
-    if {$bits eq {}} {
-      error "pin pattern $pattern matches no port"
-    }
-    foreach bit [lsort -integer -index 0 $bits] {
-      lappend names [lindex $bit 1]
-    }
+# Pin source and netlist must name the same ports
+set design_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend design_ports [$bterm getName]
   }
-  return $names
 }
+check_pins $pin_source $pin_edges $design_ports
 
 # Track positions (um) of a layer along an edge that keep clear of the
 # supply straps planned on that layer; a strap offset is its centre
@@ -193,8 +170,7 @@ proc free_tracks {block layer_name from to straps origin clearance} {
 set die_width  [lindex $die_area 2]
 set die_height [lindex $die_area 3]
 foreach edge $pin_edges {
-  lassign $edge side layer from to patterns
-  set ports [ordered_ports $block $patterns]
+  lassign $edge side layer from to ports
   if {$side eq "north" || $side eq "south"} {
     set origin [lindex $core_area 0]
   } else {

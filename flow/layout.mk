@@ -6,7 +6,7 @@ LAYOUT_THREADS ?= 8
 ROUTER_TOOL    ?= openroad
 PICTURE_TOOL   ?= openroad
 
-.PHONY: floorplan-part pdn-part scan-part place-part abstract-part picture-part \
+.PHONY: floorplan-part pdn-part scan-part place-part abstract-part picture-part check-pins check-pins-selftest \
         check-floorplan-part check-floorplan-selftest \
         floorplan-top pdn-top scan-top place-top picture-top check-floorplan-top
 
@@ -14,7 +14,8 @@ PICTURE_TOOL   ?= openroad
 PART_LAST_NETLIST := $(PART_DIR)/5_dplace.v
 LAYOUT_CI_PART    := place-part
 
-LAYOUT_INPUTS = flow/layout.mk flow/$(1).cfg.tcl $(KIT_DIR)/kit.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+LAYOUT_INPUTS = flow/layout.mk flow/$(1).cfg.tcl $(KIT_DIR)/kit.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl) \
+                flow/pins/read_pins.tcl flow/pins/$(1).pins
 
 # $(call layout_run,LEVEL,SCRIPT,LOG,NETLIST,SDC,CORNER)
 define layout_run
@@ -65,6 +66,18 @@ $(PART_DIR)/5_dplace.odb $(PART_DIR)/5_dplace.v &: $(PART_DIR)/3_scan.odb $(PART
 check-floorplan-part: $(PART_DIR)/5_dplace.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level dace_part --kit $(KIT_DIR)/kit.tcl \
 	    $(PART_DIR)/5_dplace.def
+
+# Pin sources against the synthesized ports, and their failing cases
+check-pins: $(PART_DIR)/synth.v $(TOP_DIR)/synth.v
+	tclsh flow/pins/check_pins.tcl flow/pins/dace_part.pins $(PART_DIR)/synth.v dace_part
+	tclsh flow/pins/check_pins.tcl flow/pins/dace_top.pins $(TOP_DIR)/synth.v dace_top
+
+check-pins-selftest: $(PART_DIR)/synth.v
+	@for case in pins_twice pins_missing; do \
+	    status=0; tclsh flow/pins/check_pins.tcl tests/cases/$$case.pins $(PART_DIR)/synth.v dace_part || status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "$$case.pins: exit $$status, where 1 was expected"; exit 1; fi; \
+	done
+	@echo "pin check fails on both failing cases, as expected"
 
 # The check must refuse its own failing case
 check-floorplan-selftest:

@@ -31,6 +31,7 @@ check model        python3 model/test_model.py
 check slvt_fails   make slvt-selftest
 check floor_fails  make check-floorplan-selftest
 check reset_fails  make reset-x-selftest
+check sizes_fails  make unit-sizes-selftest
 
 # Function: lock, design, bench and coverage at both levels, and the
 # control outputs after a reset from X
@@ -50,6 +51,8 @@ check scan_fails   make scan-shift-selftest
 # Constraints and taps before routing; the top's netlist needs the
 # partition's views from the placed partition
 check top_synth    make abstract-part synth-top
+check pins         make check-pins
+check pins_fails   make check-pins-selftest
 check part_early   signoff run signoff/dace_part.toml --early build/dace_part/5_dplace.def --out build/ci/signoff_part_early
 check top_early    signoff run signoff/dace_top.toml --early build/dace_top/synth.v --out build/ci/signoff_top_early
 
