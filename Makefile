@@ -17,6 +17,7 @@ TOP_DIR  := $(BUILD)/dace_top
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/flat.mk
+-include flow/sizes.mk
 include sim/sim.mk
 
 # Last partition netlist of the CI flow; the layout include names its own
