@@ -4,7 +4,6 @@
 
 LAYOUT_THREADS ?= 8
 ROUTER_TOOL    ?= openroad
-PICTURE_TOOL   ?= openroad
 
 .PHONY: floorplan-part pdn-part scan-part place-part abstract-part picture-part check-pins check-pins-selftest \
         check-floorplan-part check-floorplan-selftest \
@@ -27,13 +26,15 @@ define layout_run
 	    > $(BUILD)/$(1)/$(3).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
 endef
 
-# $(call layout_picture,LEVEL,DEF,PNG)
+# $(call layout_picture,DEF,PNG,UM_PER_PIXEL,EXTRA_LEFS). A picture is
+# drawn from the DEF that is there and never starts a layout run.
 define layout_picture
-	mkdir -p $(dir $(3))
-	KIT_TCL=$(KIT_DIR)/kit.tcl FLOW_DIR=flow LEVEL=$(1) PART_DIR=$(PART_DIR) \
-	PICTURE_DEF=$(2) PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen \
-	$(PICTURE_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit flow/picture.tcl \
-	    > $(basename $(3)).log 2>&1 || { tail -30 $(basename $(3)).log; exit 1; }
+	@test -s $(1) || { echo "$(1) is missing: route the level first"; exit 1; }
+	mkdir -p $(dir $(2))
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd in_def=$(1) -rd out_png=$(2) \
+	    -rd in_lefs="$(call kit_list,kit_tech_lef) $(call kit_list,kit_cell_lefs) $(call kit_list,kit_macro_lefs) $(4)" \
+	    -rd resolution=$(3) -r scripts/layout_picture.py \
+	    > $(basename $(2)).log 2>&1 || { tail -30 $(basename $(2)).log; exit 1; }
 endef
 
 # =====================================================================
@@ -86,8 +87,8 @@ check-floorplan-selftest:
 	if [ $$status -ne 1 ]; then echo "floorplan_bad.def: exit $$status, where 1 was expected"; exit 1; fi
 	@echo "floorplan check fails on its failing case, as expected"
 
-picture-part: $(PART_DIR)/final.def
-	$(call layout_picture,dace_part,$(PART_DIR)/final.def,$(PART_DIR)/pictures/dace_part.png)
+picture-part:
+	$(call layout_picture,$(PART_DIR)/final.def,$(PART_DIR)/pictures/dace_part_routed.png,0.3)
 
 # =====================================================================
 # Partition views for the top
@@ -137,7 +138,11 @@ check-floorplan-top: $(TOP_DIR)/5_dplace.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py --level dace_top --kit $(KIT_DIR)/kit.tcl \
 	    --lef $(PART_DIR)/abstract/dace_part.lef $(TOP_DIR)/5_dplace.def
 
-picture-top: $(TOP_DIR)/final.def
-	$(call layout_picture,dace_top,$(TOP_DIR)/final.def,$(TOP_DIR)/pictures/dace_top.png)
+picture-top:
+	$(call layout_picture,$(TOP_DIR)/final.def,$(TOP_DIR)/pictures/dace_top_routed.png,0.6,$(PART_DIR)/abstract/dace_part.lef)
+
+.PHONY: pictures
+pictures: picture-part picture-top
+	cp $(PART_DIR)/pictures/dace_part_routed.png $(TOP_DIR)/pictures/dace_top_routed.png doc/images/
 
 -include flow/backend.mk
