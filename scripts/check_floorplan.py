@@ -140,7 +140,12 @@ def read_def(path):
             if rect:
                 blockages.append([int(v) / units for v in rect.groups()]
                                  + [float(partial.group(1)) if partial else 0.0])
-    return die, components, pins, blockages
+    nets = []
+    section = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
+    for entry in (section.group(1).split(";") if section else []):
+        nets.append([(comp.replace("\\", ""), pin) for comp, pin in
+                     re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])])
+    return die, components, pins, blockages, nets
 
 
 # =====================================================================
@@ -170,7 +175,28 @@ def overlap(a, b):
     return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
 
 
-def check(settings, masters, routing, limits, die, components, pins, blockages):
+def pin_registers(blocks, nets, components):
+    """Instances on a partition pin's net, through the buffers and
+    inverters between them."""
+    masters = {c["name"]: c["master"] for c in components}
+    nets_of = {}
+    for index, net in enumerate(nets):
+        for comp, _ in net:
+            nets_of.setdefault(comp, []).append(index)
+    todo = [index for index, net in enumerate(nets) if any(comp in blocks for comp, _ in net)]
+    seen, found = set(todo), set()
+    while todo:
+        for comp, _ in nets[todo.pop()]:
+            found.add(comp)
+            if re.match(r"(BUF|INV|CKINV|HB)", masters.get(comp, "")):
+                for index in nets_of[comp]:
+                    if index not in seen:
+                        seen.add(index)
+                        todo.append(index)
+    return found
+
+
+def check(settings, masters, routing, limits, die, components, pins, blockages, nets):
     faults = []
     tolerance = 0.0005
 
@@ -214,9 +240,11 @@ def check(settings, masters, routing, limits, die, components, pins, blockages):
             if overlap(box, other_box):
                 faults.append(f"macros {name} and {other} overlap")
 
-    # Keep-outs: no cell in a macro's halo. A channel holds only buffers,
+    # Keep-outs: no cell in a macro's halo. A channel holds only buffers
+    # and the registers that meet a partition's pin through buffers alone,
     # or, under a partial blockage, cells up to its density and a tenth.
     cells = [c for c in components if c["name"] not in blocks]
+    at_pins = pin_registers(blocks, nets, components)
     cell_area = 0.0
     unplaced = 0
     channel_area = [0.0] * len(blockages)
@@ -242,7 +270,8 @@ def check(settings, masters, routing, limits, die, components, pins, blockages):
             if not overlap(box, blockage):
                 continue
             channel_area[index] += width * height
-            if blockage[4] == 0 and not re.match(r"(BUF|INV|HB|TAPCELL)", cell["master"]):
+            if blockage[4] == 0 and not re.match(r"(BUF|INV|CKINV|HB|TAPCELL)", cell["master"]) \
+                    and not (re.match(r"(SDF|DFF)", cell["master"]) and cell["name"] in at_pins):
                 faults.append(f"cell {cell['name']} ({cell['master']}) lies in a channel")
     for blockage, area in zip(blockages, channel_area):
         density = 100.0 * area / ((blockage[2] - blockage[0]) * (blockage[3] - blockage[1]))
