@@ -2,7 +2,7 @@
 # flat.mk   timing across both levels from the final netlists
 # =====================================================================
 
-.PHONY: flat-timing bumps
+.PHONY: flat-timing clock-report bumps
 
 FLAT_DIR  := $(BUILD)/flat
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
@@ -27,6 +27,31 @@ $(FLAT_DIR)/%.txt: $(PART_DIR)/final.v $(TOP_DIR)/final.v flow/flat_timing.tcl \
 	$(ROUTER_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit flow/flat_timing.tcl \
 	    > $(FLAT_DIR)/$*.log 2>&1 || { tail -30 $(FLAT_DIR)/$*.log; exit 1; }
 	grep -q '^hold_tns_ps ' $@
+
+# =====================================================================
+# Clock arrival and skew across both levels
+# =====================================================================
+
+CLOCK_CORNERS := SS FF
+
+# One session for each corner; an empty section or a figure that can't
+# be computed fails the session
+clock-report: $(FLAT_DIR)/clock_report.txt
+	@cat $<
+
+$(FLAT_DIR)/clock_report.txt: $(foreach corner,$(CLOCK_CORNERS),$(FLAT_DIR)/clock_$(corner).txt)
+	{ printf '%-5s %-6s %-10s %6s %8s %8s %8s %8s %8s %8s\n' clock corner section pins \
+	      early_ps min_ps mean_ps max_ps late_ps skew_ps; cat $^; } > $@
+
+$(FLAT_DIR)/clock_%.txt: $(PART_DIR)/final.v $(PART_DIR)/final.spef $(TOP_DIR)/final.v \
+                         $(TOP_DIR)/final.spef flow/clock_report.tcl flow/dace_top.cfg.tcl \
+                         constraints/dace_top.sdc
+	mkdir -p $(FLAT_DIR)
+	rm -f $@
+	KIT_TCL=$(KIT_DIR)/kit.tcl FLOW_DIR=flow CORNER=$* TOP_DIR=$(TOP_DIR) PART_DIR=$(PART_DIR) \
+	REPORT=$@ $(ROUTER_TOOL) -threads $(LAYOUT_THREADS) -no_init -exit flow/clock_report.tcl \
+	    > $(FLAT_DIR)/clock_$*.log 2>&1 || { tail -30 $(FLAT_DIR)/clock_$*.log; exit 1; }
+	grep -q '^clk .* die ' $@
 
 # =====================================================================
 # Supply feed points of the top's bumps, for sign-off's drop analysis

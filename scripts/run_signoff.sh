@@ -34,6 +34,8 @@ check top_signoff   signoff run signoff/dace_top.toml --record
 
 # Own checks on the final layouts and netlists
 check flat_timing   make flat-timing
+check clock_report  make clock-report
+check floorplan     make check-floorplan-part check-floorplan-top
 final_netlists="SCAN_PART_NETLIST=build/dace_part/final.v SCAN_TOP_NETLIST=build/dace_top/final.v"
 check scan_part     make scan-shift-part $final_netlists
 check scan_top      make scan-shift-top $final_netlists
