@@ -2,7 +2,7 @@
 # backend.mk   clock tree, routing, final layout and GDS
 # =====================================================================
 
-.PHONY: cts-part route-part final-part gds-part cts-top route-top final-top gds-top
+.PHONY: cts-part route-part eco-part final-part gds-part cts-top route-top eco-top final-top gds-top
 
 space := $(subst ,, )
 
@@ -32,6 +32,7 @@ endef
 define backend_level
 cts-$(4):   $(2)/6_cts.odb
 route-$(4): $(2)/7_route.odb
+eco-$(4):   $(2)/7_eco.odb
 final-$(4): $(2)/final.odb
 gds-$(4):   $(2)/final.gds
 
@@ -47,10 +48,16 @@ $(2)/route.stamp: FORCE
 $(2)/7_route.odb: $(2)/6_cts.odb $(2)/route.stamp
 	$$(call layout_run,$(1),route,7_route,,$(3))
 
+$(2)/eco.stamp: FORCE
+	$$(call update_stamp,$(3) flow/eco.tcl $$(call LAYOUT_INPUTS,$(1)),)
+
+$(2)/7_eco.odb: $(2)/7_route.odb $(2)/eco.stamp
+	$$(call layout_run,$(1),eco,7_eco,,$(3))
+
 $(2)/final.stamp: FORCE
 	$$(call update_stamp,$(3) flow/final.tcl $$(call LAYOUT_INPUTS,$(1)),)
 
-$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/7_route.odb $(2)/final.stamp
+$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/7_eco.odb $(2)/final.stamp
 	$$(call layout_run,$(1),final,8_final,,$(3))
 
 $(2)/gds.stamp: FORCE

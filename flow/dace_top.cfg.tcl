@@ -71,42 +71,46 @@ set power_net       VDD
 set ground_net      VSS
 set pin_layers      {M9}
 
-# M5 and M6 serve the bands, M8 and M9 the whole die. The M9 pitch is an
-# eighth of the partitions' column pitch (108.864 um), and a VSS and VDD
-# pair stands over the middle of each channel between the columns, whose
-# short M6 straps reach the top supply only through those stacks.
+# M5 and M6 serve the bands, M7 to M9 the whole die. The M9 pitch is an
+# eighth of the partitions' column pitch (108.864 um), so a VSS and VDD
+# pair stands over the middle of each channel between the columns. Each
+# M9 strap has an M7 strap under it, so that the bands' and partitions'
+# M6 reach M9 through single vias on each layer: stacked vias from M6 to
+# M9 leave M7 landings wider than the deck's 0.64 um. M8 runs unbroken
+# over the partitions and joins the bands and channels to the M9 straps
+# that carry bumps.
 set rail_width      0.018
 set straps {
   {M5  0.120  0.072   5.400  1.000}
   {M6  0.288  0.096   5.400  1.000}
+  {M7  0.544  2.656  13.608  5.408}
   {M8  1.600  3.800  10.800  3.892}
   {M9  1.600  1.600  13.608  4.880}
 }
 set strap_options(M5) {}
 set strap_options(M6) {}
+set strap_options(M7) {}
 set strap_options(M8) {}
 set strap_options(M9) {}
 
-# Stacked vias from M6 to M9 and between M8 and M9 keep the cut pitch
-# that the deck's via spacing asks for above M6.
+# Cut pitches that keep the deck's V6 spacing of 45 nm and the V8 cut
+# arrays of the kit
 set core_connects {
   {M1  M2  {}}
   {M2  M5  {}}
   {M5  M6  {}}
-  {M6  M9  {0.114 0.114}}
+  {M6  M7  {0.340 0.080}}
+  {M7  M8  {}}
   {M8  M9  {0.114 0.114}}
 }
 
-# Each partition's M6 supply pins meet the M9 straps that cross them.
-# The partition grid draws its own M8, which the core grid leaves out
-# over a macro grid. M8 runs in the gaps between the M6 pairs below it,
-# here and in the bands, so that no M8 strap of the other net blocks a
-# via stack from M6 to M9. The bands' M6 straps stop 1.08 um short of a
-# partition's west and east edges, where its M4 and M6 signal pins stand.
+# Each partition's M6 supply pins meet the M7 straps that cross them.
+# The bands' M6 straps stop 1.08 um short of a partition's west and east
+# edges, where its M4 and M6 signal pins stand.
 set macro_grids {
   {partition  {dace_part}  {1.08 0 1.08 0}
-   {{M8  1.600  3.800  10.800  6.052}}
-   {{M6 M9 {0.114 0.114}} {M8 M9 {0.114 0.114}}}}
+   {}
+   {{M6 M7 {0.340 0.080}}}}
 }
 
 # ---------------------------------------------------------------------
@@ -194,6 +198,15 @@ set hold_margin          5
 set route_adjustments    {}
 set antenna_diode        {}
 set antenna_margin       10
+
+# ---------------------------------------------------------------------
+# Repair on the routed layout
+# ---------------------------------------------------------------------
+
+# Flat timing across the partitions reads up to 6 ps worse than the top
+# with the partitions' views, so the routed top is repaired to 10 ps.
+set eco_setup_margin     10
+set eco_hold_margin      5
 
 # ---------------------------------------------------------------------
 # Final layout

@@ -18,7 +18,7 @@ foreach corner $kit_corners {
     read_liberty -corner $corner $lib
   }
 }
-read_db $out/7_route.odb
+read_db $out/7_eco.odb
 set block [ord::get_db_block]
 
 foreach {name value} $sdc_variables {
