@@ -26,21 +26,45 @@ check() {
   grep -E '^SIGNOFF ' "build/signoff_logs/$name.log" || tail -n 5 "build/signoff_logs/$name.log"
 }
 
-# Partition, then the top with the partition's routed views
+# Both levels to GDS. The top's run looks for the partition's whole run
+# beside its own, so the partition is signed off first.
 check part_layout   make gds-part abstract-part
-check part_signoff  signoff run signoff/dace_part.toml --record
 check top_layout    make gds-top
-check top_signoff   signoff run signoff/dace_top.toml --record
 
-# Own checks on the final layouts and netlists
-check flat_timing   make flat-timing
-check clock_report  make clock-report
-check floorplan     make check-floorplan-part check-floorplan-top
-final_netlists="SCAN_PART_NETLIST=build/dace_part/final.v SCAN_TOP_NETLIST=build/dace_top/final.v"
-check scan_part     make scan-shift-part $final_netlists
-check scan_top      make scan-shift-top $final_netlists
-check reset_x       make reset-x
-check slvt          make slvt-part slvt-top
+# Own checks on the final layouts and netlists, beside the sign-off runs
+own_checks() {
+  passed=0
+  failed=0
+  failures=()
+  check flat_timing   make flat-timing
+  check clock_report  make clock-report
+  check floorplan     make check-floorplan-part check-floorplan-top
+  final_netlists="SCAN_PART_NETLIST=build/dace_part/final.v SCAN_TOP_NETLIST=build/dace_top/final.v"
+  check scan_part     make scan-shift-part $final_netlists
+  check scan_top      make scan-shift-top $final_netlists
+  check reset_x       make reset-x
+  check slvt          make slvt-part slvt-top
+  echo "$passed $failed ${failures[*]}" > build/signoff_logs/own_checks.result
+}
+mkdir -p build/signoff_logs
+rm -f build/signoff_logs/own_checks.result
+own_checks > build/signoff_logs/own_checks.txt &
+own_pid=$!
+
+check part_signoff  signoff run signoff/dace_part.toml --record -j 10
+check top_signoff   signoff run signoff/dace_top.toml --record -j 10
+
+wait $own_pid
+cat build/signoff_logs/own_checks.txt
+if [ -f build/signoff_logs/own_checks.result ]; then
+  read -r own_passed own_failed own_failures < build/signoff_logs/own_checks.result
+  passed=$((passed + own_passed))
+  failed=$((failed + own_failed))
+  [ -n "$own_failures" ] && failures+=($own_failures)
+else
+  failed=$((failed + 1))
+  failures+=("own_checks")
+fi
 
 echo "signoff checks: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]
