@@ -252,7 +252,7 @@ west    M4     y 308.0 to 28.0     carrier 1, likewise                          
 north   M5     x 30.0 to 230.0     ``soft_in_*`` bits of carrier 0                        100
 north   M5     x 246.0 to 446.0    ``soft_in_*`` bits of carrier 1                        100
 east    M4     y 650.0 to 10.0     partitions 0 to 7, each as the partition's east edge   1,144
-south   M5     x 30.0 to 465.0     ``scan_in``, APB inputs, ``pclk presetn clk rst_n``,   304
+south   M5     x 30.0 to 465.0     ``scan_in``, APB inputs, ``pclk presetn clk rst_n``,   306
                                    ``scan_en``, APB outputs, ``scan_out``
 ======  =====  ==================  =====================================================  =====
 
@@ -285,34 +285,86 @@ pins.
 3.2 Top
 -------
 
-The top's grid is listed below. M8 and M9 cover the whole die, and the bands
-have a grid of their own on M1, M2, M5 and M6.
+The top's grid is listed below. M7 to M9 cover the whole die, and the bands
+and channels have a grid of their own on M1, M2, M5 and M6.
 
 =======  ====================  ========  ========  ========  ==============================
 Layer    Use                   Width     Pitch     Offset    Joined to
 =======  ====================  ========  ========  ========  ==============================
 M1, M2   rails in the bands    0.018     0.540     rows      each other, M5
 M5       straps in the bands   0.120     5.400     1.000     M2, M6
-M6       straps in the bands   0.288     5.400     1.000     M5, M9
-M8       straps                1.600     10.800    3.892     M9
-M9       straps, supply pins   1.600     13.608    4.880     M8, M6 of bands and partitions
+M6       straps in the bands   0.288     5.400     1.000     M5, M7
+M7       straps, north-south   0.544     13.608    5.408     M6 of bands and partitions, M8
+M8       straps, east-west     1.600     10.800    3.892     M7, M9
+M9       straps, supply pins   1.600     6.804     4.880     M8
 =======  ====================  ========  ========  ========  ==============================
 
-The M9 pitch is an eighth of the column pitch of the partitions, so that a
-VSS and VDD pair of M9 straps stands over the middle of each channel between
-the columns. The channels' M6 straps end 1.08 um short of the partitions and
-reach the top supply only through the stacks under those M9 straps. At a
-pitch of 12.800 um some channels had no M9 strap of one net above them, and
-the first sign-off run read a static drop of 26.8 % on VSS and 4.8 % on VDD
-in them.
+The two straps of a pair stand 1.6 um (M9), 3.8 um (M8) and 2.656 um (M7)
+apart, and every M7 strap stands under the middle of an M9 strap of its net.
+The M9 pitch is a sixteenth of the partitions' column pitch (108.864 um), so
+a pair of M9 straps stands over the middle of each channel between the
+columns.
 
-Over a partition the M8 straps belong to the partition's own grid, at an
-offset of 6.052 um from its origin. In both places M8 runs in the 4.728 um
-gaps between the M6 pairs below it, 1.56 um from each, so that no M8 strap of
-the other net stands over an M6 strap. Every crossing of an M9 strap with an
-M6 strap of its net therefore carries a via stack (V6, V7, V8), and the grid
-builder reports no failed via. The stacks and the M8 to M9 vias use a cut
-pitch of 0.114 um, which keeps the V6 and V8 cut spacing of the deck.
+Each layer joins the next by a via array of its own. A stack of vias from M6
+straight to M9 draws its M7 landing as wide as the M9 strap, which breaks the
+deck's largest M7 width of 0.64 um (M7.W.2), and its V6 cuts stood 34 nm
+apart against the deck's 45 nm (V6.S.1-2-3). The first whole sign-off of the
+top found 21,478 and 1,906 such markers (run t28). The M7 straps take those
+landings, and the M6-to-M7 arrays use a cut pitch of 0.340 by 0.080 um, which
+leaves 52 nm and 48 nm between cuts. The M8-to-M9 arrays keep a cut pitch of
+0.114 um. The grid script gives these pitches to every connection, the
+partitions' macro grid included, and the grid builder reports no failed via.
+On clips of the west band, a channel, a partition and the north-east corner
+of run t31, the deck's rules for M5 to M9 found only the classes that the
+kit's stock blocks also break.
+
+3.3 Top supply current and strap pitch
+--------------------------------------
+
+The static drop is shared out as 2.0 % of the 0.7 V supply (14 mV) at the top
+and 1.0 % inside a partition, which is fed over its M6 supply pins. The
+current that each region draws, from sign-off's power analysis of run t30 on
+the sustained workload, is listed below. The partitions count with the
+39.2 mW of their own sign-off run.
+
+========================  ==========  ==========  ====================
+Region                    Power (mW)  Current     Current density
+                                      (mA)        (uA/um2)
+========================  ==========  ==========  ====================
+Each partition            39.2        55.9        1.90
+North band                14.4        20.6        1.38
+East band                 7.9         11.2        0.40
+West band                 7.6         10.8        0.65
+South band                3.6         5.2         0.64
+Each channel of columns   2.0         2.9         0.49
+Channel between rows      1.9         2.7         0.69
+========================  ==========  ==========  ====================
+
+The partitions draw 88 % of the current, at 1.9 uA/um2, and set the pitch.
+A bump of each rail stands every 50 um in x and y, so it feeds a 50 x 50 um
+cell, 4.75 mA over a partition. The bump's 16 um pad reaches only the M9
+straps that it covers, and these straps carry its current north and south,
+up to 25 um, to the M8 straps, which spread it east and west. On sign-off's
+resistance of 0.4 ohm a square, a 1.6 um strap has 0.25 ohm/um, so a strap
+that carries a current I falling evenly to zero over 25 um drops
+0.25 x I x 25 / 2 mV (I in mA). With one strap of each net under a pad (a
+pitch of 13.608 um) and half the bump's current each way, that is 7.4 mV, or
+1.1 %, before M8, M7 and the vias add theirs. Along the die's north and east
+edges the last bumps stand up to 47 um from the edge, so the strap carries
+the current of nearly twice that length one way, and the drop grows with the
+square of it.
+
+At a pitch of 13.608 um the top read 1.95 % on VDD at a clock buffer in the
+north-east corner and 1.55 % on VSS over partition 4 (run t30), within the
+2.0 % share with no margin for the next layout. Halving the M9 pitch to
+6.804 um puts two or three straps of each net under every pad and doubles the
+M9 that carries current along the die. M8 is left at 10.8 um, since it
+carries current over at most 25 um between the columns of bumps, and M7 at
+13.608 um, since it serves only the joins from M6. Run t31 then read
+1.32 % on VDD, at the same north-east buffer, and 1.09 % on VSS over
+partition 7, both sign-off's drop analysis on the SRAMs' typical views and
+so estimates. The drop maps of the worst rail of both runs are in the run
+record (Top power grid).
 
 Supply enters through micro-bumps with 16 um pads. Each rail has a bump
 every 50 um in x and y, and the VSS array is offset from the VDD array by
@@ -320,9 +372,7 @@ every 50 um in x and y, and the VSS array is offset from the VDD array by
 12.5 + 50 j) um and a VSS bump at (37.5 + 50 i, 37.5 + 50 j) um. A bump
 feeds the M9 straps of its net that its pad covers, at the bump's height.
 Sign-off's drop analysis takes these points from ``signoff/dace_top.bumps.toml``,
-which ``make bumps`` writes from the top's power grid. The static drop is
-shared out as 2.0 % of the supply at the top and 1.0 % inside a partition,
-which is fed over its M6 supply pins.
+which ``make bumps`` writes from the top's power grid.
 
 The kit gives M8 and M9 no resistance, which stops the flow's drop analysis,
 so that step must first set their layer resistance to the values of the

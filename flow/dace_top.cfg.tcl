@@ -71,9 +71,10 @@ set power_net       VDD
 set ground_net      VSS
 set pin_layers      {M9}
 
-# M5 and M6 serve the bands, M7 to M9 the whole die. The M9 pitch is an
-# eighth of the partitions' column pitch (108.864 um), so a VSS and VDD
-# pair stands over the middle of each channel between the columns. Each
+# M5 and M6 serve the bands, M7 to M9 the whole die. The M9 pitch is a
+# sixteenth of the partitions' column pitch (108.864 um), so a VSS and
+# VDD pair stands over the middle of each channel between the columns,
+# and two or three straps of each net lie under every bump's pad. Each
 # M9 strap has an M7 strap under it, so that the bands' and partitions'
 # M6 reach M9 through single vias on each layer: stacked vias from M6 to
 # M9 leave M7 landings wider than the deck's 0.64 um. M8 runs unbroken
@@ -85,7 +86,7 @@ set straps {
   {M6  0.288  0.096   5.400  1.000}
   {M7  0.544  2.656  13.608  5.408}
   {M8  1.600  3.800  10.800  3.892}
-  {M9  1.600  1.600  13.608  4.880}
+  {M9  1.600  1.600   6.804  4.880}
 }
 set strap_options(M5) {}
 set strap_options(M6) {}
