@@ -46,7 +46,7 @@ pdn-part:       $(PART_DIR)/2_pdn.odb
 scan-part:      $(PART_DIR)/3_scan.odb
 place-part:     $(PART_DIR)/5_dplace.odb
 
-$(PART_DIR)/floorplan.stamp: FORCE
+$(PART_DIR)/floorplan.stamp: FORCE | $(KIT_DIR)/kit.done $(PART_DIR)/synth.v
 	$(call update_stamp,$(PART_DIR)/synth.v flow/floorplan.tcl $(call LAYOUT_INPUTS,dace_part),$(LAYOUT_THREADS))
 
 $(PART_DIR)/1_floorplan.odb: $(PART_DIR)/floorplan.stamp $(PART_DIR)/synth.v
@@ -116,7 +116,7 @@ pdn-top:       $(TOP_DIR)/2_pdn.odb
 scan-top:      $(TOP_DIR)/3_scan.odb
 place-top:     $(TOP_DIR)/5_dplace.odb
 
-$(TOP_DIR)/floorplan.stamp: FORCE
+$(TOP_DIR)/floorplan.stamp: FORCE | $(KIT_DIR)/kit.done $(TOP_DIR)/synth.v $(PART_VIEWS)
 	$(call update_stamp,$(TOP_DIR)/synth.v $(PART_DIR)/abstract/dace_part.lef flow/floorplan.tcl $(call LAYOUT_INPUTS,dace_top),$(LAYOUT_THREADS))
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/floorplan.stamp $(TOP_DIR)/synth.v $(PART_VIEWS)

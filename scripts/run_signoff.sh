@@ -30,6 +30,10 @@ check() {
 # beside its own, so the partition is signed off first.
 check part_layout   make gds-part abstract-part
 check top_layout    make gds-top
+if [ "$failed" -gt 0 ]; then
+  echo "signoff checks: layout failed (${failures[*]}), nothing to sign off"
+  exit 1
+fi
 
 # Own checks on the final layouts and netlists, beside the sign-off runs
 own_checks() {
