@@ -54,6 +54,8 @@ t26  top    detailed route      -30.7     -0.2      -11.6      no overflow      
 t27  top    GDS                 -37.6     -2.6      +9.2       no overflow         0    495.1 x 659.9  76         M6 halo, extracted
 t28  top    GDS                 +25.7     0         +3.4       no overflow         0    495.1 x 659.9  76         grid copies, extracted
 t29  top    GDS                 -9.2      0         +8.5       no overflow         0    495.1 x 659.9  76         M9 over the channels
+t30  top    GDS                 +10.0     0         +9.5       no overflow         0    495.1 x 659.9  76         Top power grid, ECO
+t31  top    GDS                 +10.3     0         +9.5       no overflow         0    495.1 x 659.9  76         M9 pitch 6.804 um
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -91,3 +93,9 @@ router's violations. Run p6 was made on the working tree after ``0fef07b``,
 runs t22 to t27 on the working trees between ``0fef07b`` and ``4a85ad7``,
 runs p7 and t28 on ``4a85ad7`` and run t29 on the M9 pitch that follows
 it.
+
+Runs t30 and t31 are described in the record *Top power grid*. They were
+made on ``c22c757`` and ``b17140e`` with the partition of run p7, and their
+slacks are those of the extracted layout after the ECO stage, which both
+runs reached from -4.8 and -4.9 ps on the routed layout.
+
