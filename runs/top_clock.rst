@@ -263,3 +263,55 @@ mode are not reported. Its check was seen to fail on a top netlist with
 The check for an arrival that can't be computed was not triggered by any
 input tried. The SRAMs' views are typical only, so the partitions'
 figures that pass through them are estimates.
+
+6 Outcome
+=========
+
+6.1 Setup at the soft-symbol port
+---------------------------------
+
+The setup miss of section 3 comes from hold buffers that the repair on
+global routes placed against a tree that those routes time slower than
+the extraction does, on an input path that gets no common-clock credit.
+It is mended on the routed layout by the ECO stage (``flow/eco.tcl``), which
+times the extracted wires and repairs setup to 10 ps and hold to 5 ps. In
+run t32, the clean ``make signoff`` of ``092e2ac``, the stage took the top
+from -4.9 ps to +10.3 ps setup with hold at +9.5 ps, rerouting 1,880 nets
+with no router violation, and flat timing across both levels read +17.0 ps
+setup at SS and +8.0 ps hold at FF in ``func``, with ``scan_out[15]`` met.
+
+6.2 Hold repair on extracted wires (run t33)
+--------------------------------------------
+
+Run t33 tried the first step of section 4.2 on the layout of t32's commit:
+no hold repair in the tree and route stages, and all of it in the ECO stage
+on extracted wires. It was made with 4 threads, so its placement and tree
+differ from t32's, and it has had no sign-off run. Its figures are listed
+below beside t32's.
+
+=========================================  ============  ============
+Figure                                     t32           t33
+=========================================  ============  ============
+Hold buffers in the final netlist          14,618        9,719
+Setup, extracted, after the ECO (ps)       +10.3         +24.9
+Hold, extracted, after the ECO (ps)        +9.5          +6.5
+Nets rerouted by the ECO stage             1,880         8,563
+Router violations after the ECO            0             0
+Flat ``func`` setup at SS (ps)             +17.0         +22.3
+Flat ``func`` hold at FF (ps)              +8.0          +6.5
+Mean ``clk`` arrival, whole die, SS (ps)   734.1         645.1
+Skew, whole die, SS (ps)                   43.2          75.0
+=========================================  ============  ============
+
+A third of the hold buffers go, and setup gains 15 ps, so the hold margin
+of the route stage was spent on a tree that the global routes time too
+slow. The tree of t33 came out with more skew, which its different
+placement may explain and which was not traced. The change stays out of
+release 1.0, whose layout is that of t32, until it has a whole sign-off run.
+
+6.3 Still open
+--------------
+
+The port-register offset of section 4.1 is not built: both ways tried
+failed (section 4.3), and the tree builder has no setting that aims a group
+of sinks at an offset. Shift chains still cross clock gates' trees.
