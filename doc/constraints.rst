@@ -77,10 +77,14 @@ Ports                              Clock      Input delay      Output delay
 ``soft_in_*``                      ``clk``    610 ps
 ``grid_out_*``, ``est_out_*``      ``clk``                     500 ps
 ``apb_*``                          ``pclk``   3,000 ps         3,000 ps
-``scan_in``, ``scan_out`` 6        ``pclk``   20% of period    20% of period
+``scan_in``, ``scan_out`` 13       ``pclk``   20% of period    20% of period
 other ``scan_in``, ``scan_out``    ``clk``    20% of period    20% of period
-``scan_en``                        both       20% of period
+``scan_en``                        ``clk``    20% of period
 =================================  =========  ===============  ==================
+
+``scan_en`` is timed only where case analysis leaves it free. Its delay
+counts from ``clk``, and its paths into the ``pclk`` flops fall under the
+bound of the crossing (section 5).
 
 The resets ``rst_n`` and ``presetn`` have no input delay. They assert
 asynchronously, so each is bounded by ``set_max_delay -ignore_clock_latency``
@@ -114,25 +118,40 @@ The repeated wire figures use BUFx8 to BUFx12f at 100 to 190 um spacing.
 4.2 Routes
 ----------
 
-The top is about 398 um by 534 um, with the partitions in two rows of four
-(85 um by 238 um), 10 um channels between them, a west band of 12 um, an east
-band of 16 um, a north band of 28 um and a south band of 20 um. Grid and output
-wires of the inner columns run along the bands and the middle channel and drop
-to the pins in the vertical channels. The soft symbols and the broadcast reach
-the south row on M7 over the north row. The longest route of each interface is
-listed below.
+The top is 495.072 um by 659.880 um, with the partitions (98.928 um by
+297.000 um) in two rows of four, channels of 9.936 um between the columns and
+9.816 um between the rows, a west band of 25.920 um, an east band of
+43.632 um, a north band of 36.096 um and a south band of 19.968 um
+(Antigorite-DACE floorplan, section 2.1). The grid data registers stand at
+the top's west pins and the grid control copies at the partitions' west pins.
+The configuration copies stand in the channels between the columns, below
+the west pins that they drive. The soft-symbol and broadcast copies stand
+in the north band above each column's north pins, the core reset comes from
+its synchronizer in the south band, and the output registers of the north
+row stand in the north-east corner. The longest route of each interface is
+listed below, as the distance along x and y from the placed register to the
+partition pin in the top's routed layout.
 
 ==================================  ================================================  ======
 Interface                           Longest route                                     Length
 ==================================  ================================================  ======
-West, configuration and reset       south band to the east column of the north row    600 um
-West, grid                          west band to the east column                      410 um
-North, soft symbols and broadcast   north band over the north row to the south row    350 um
-East, grid and estimates            west column to the east band                      410 um
+West, reset                         south band to the north row's west column         730 um
+West, grid                          top's west pins to the south row's east column    450 um
+West, configuration                 channel to the north row's west column            380 um
+North, soft symbols and broadcast   north band over the north row to the south row    340 um
+East, grid and estimates            north row's west column to the north-east corner  650 um
 ==================================  ================================================  ======
 
-The north route is 262 um on M7 and 85 um along the band. Every other route is
-on M4 and M5.
+The north route runs on M7 across the north row, since each copy stands
+above its pins. Every other route is on M4 and M5.
+
+The budgets of section 4.3, which the constraint files hold, were set on the
+first outline, a top of about 398 um by 534 um with partitions of 85 um by
+238 um. Its longest routes were 600 um on the west, 350 um on the north and
+410 um on the east, and section 4.3 gives the top's needs on those routes.
+The budgets have not been changed for the current outline. By the figures of
+section 4.1 the routes above need about 690 ps of the top on the west,
+330 ps on the north and 540 ps on the east, each still within its budget.
 
 4.3 Budgets
 -----------

@@ -409,11 +409,16 @@ the chains are stitched by location after global placement, each scan flop
 takes its shift input from its own output.
 
 The chain counts are sized from the synthesized flop counts, with room for
-growth below the limit of 1,000 flops, as the following table shows.
+growth below the limit of 1,000 flops. The partition's settings give it 12
+chains in ``clk``, and the top's give it 14, chains 0 to 12 in ``clk`` and
+chain 13 in ``pclk`` (``scan_chain_count`` and ``scan_chain_clocks``). The
+stitch cuts each clock's flops into bands of nearly equal size, which gives
+the chains listed below.
 
-=========  =============  ======================  ==================
-Level      Scan flops     Chains                  Flops per chain
-=========  =============  ======================  ==================
-Partition  9,364          12                      about 780
-Top        about 10,700   12 in clk, 1 in pclk    about 890 in clk
-=========  =============  ======================  ==================
+=========  ========================  ======================  ========================
+Level      Scan flops                Chains                  Flops per chain
+=========  ========================  ======================  ========================
+Partition  9,364                     12 in clk               780 or 781
+Top        12,099 (12,013 in clk,    13 in clk, 1 in pclk    924 or 925 in clk, 86
+           86 in pclk)                                       in pclk
+=========  ========================  ======================  ========================

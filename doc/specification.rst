@@ -73,8 +73,9 @@ Both input streams carry a start-of-pass flag (``sop``) and the pass number
 ``sop`` both high, and the block then takes exactly the next 22,932 cycles,
 that one included, as the pass. ``valid`` and ``sop`` are not looked at again
 until the pass ends, so a gap inside a pass is a protocol error that the block
-does not detect. The cycle after the last sample of a pass can start the next
-pass, and gaps of any length are allowed between passes.
+does not detect. On the soft stream such a cycle repeats the previous soft
+sample (section 12). The cycle after the last sample of a pass can start the
+next pass, and gaps of any length are allowed between passes.
 
 A grid pass with ``pass = 0`` is a DMRS-only pass, and any other value is a
 refinement pass. The soft stream carries refinement passes only; a soft ``sop``
@@ -151,8 +152,20 @@ edge of ``clk`` after ``rst_n`` falls; every ``clk`` flop is in reset from edge
   accepted pass leaves, 352 cycles after it arrived.
 * The configuration returns to its defaults (section 8).
 * The inverse queue, the skew buffers' pass tags and every counter are
-  cleared. SRAM contents are left as they are and never read before they are
-  written again.
+  cleared. SRAM contents are left as they are. The grid delay line reads
+  words written before the reset for its first 352 cycles, so
+  ``grid_out_data`` is not defined until edge ``K + 356``, while
+  ``grid_out_valid`` is low. The estimate banks are written before they are
+  read. The skew buffers can be read before they are written only by a
+  refinement pass without a soft pass of its number since the reset, which
+  gets no broadcast and keeps the DMRS estimate.
+* The APB side keeps running and answers every access. Accesses that reach
+  the core from edge ``A + 2`` to edge ``K + 34`` are refused with an error,
+  which covers every access that the slave captures before edge ``K + 32``,
+  28 cycles after the end of reset (Antigorite-DACE interface, section 6.3).
+  An access performed shortly before, at edge ``A + 1`` or earlier, can still
+  be answered with an error, and a write performed then is undone by the
+  reset.
 * Every clock gate is held open while reset is asserted, so that every flop
   behind it sees the edges that its synchronous reset needs.
 
@@ -163,13 +176,20 @@ edge of ``clk`` after ``rst_n`` falls; every ``clk`` flop is in reset from edge
 reset alone resets the APB slave and its side of the crossing only. The
 configuration, which lives in the core domain, keeps its values. An access
 that was crossing into the core when the APB reset began either takes effect
-in full or not at all; it takes effect when the core had sampled the request
-before the reset began. The access itself is abandoned and gets no response.
-The APB reset has the two synchronizer flops only. With ``P`` the first
-rising edge of ``pclk`` after ``presetn`` falls, the APB slave is in reset
-from edge ``P`` and ``apb_pready`` is low from that edge. With ``Kp`` the first
+in full or not at all. With ``P`` the first rising edge of ``pclk`` after
+``presetn`` falls, it takes effect exactly when the slave captured it before
+edge ``P``, unless the core refuses it because of a core reset. The access
+itself gets no response. A master that keeps ``apb_psel`` high through the
+reset has it captured again after the reset, performed a second time and
+answered. The APB reset has the two synchronizer flops only. The APB slave
+is in reset from edge ``P`` and ``apb_pready`` is low from that edge.
+``apb_prdata`` has no reset, so at edge ``P`` it can still carry the data of a
+read whose answer was due there, with ``apb_pready`` low. With ``Kp`` the first
 rising edge at which the synchronizer's first stage samples ``presetn`` high,
-the slave takes accesses again from edge ``Kp + 2``.
+the slave leaves reset at edge ``Kp + 2`` and captures accesses from edge
+``Kp + 3``. At the functional periods, after a reset that spans no ``pclk``
+edge and cuts an access, the first capture waits one edge more, until the cut
+access's acknowledge has cleared.
 
 4 Signal processing
 ===================
@@ -465,29 +485,33 @@ second stage of the core reset (section 3.2).
 6.3 Inverse timing and queue depth
 ----------------------------------
 
-A Gram matrix closes 6 cycles after the last soft sample of its window. The
-factorization takes at most 100 cycles. A Gram that closes while the previous
-one is still being factored waits in the holding register, which happens
-only for the half window, 84 cycles after window 135.
+A Gram matrix closes 4 cycles after the north ports take the last soft
+sample of its window. The factorization starts 2 cycles after the close and
+gives the inverse 83 cycles after the close, and the inverse enters the queue
+on the next cycle, 88 cycles after the last soft sample. The half window's Gram
+closes 84 cycles after window 135's, when that factorization has just ended,
+so no Gram waits in the holding register at the stream's pace.
 
 The inverse of window ``w`` is sent at its slot, 284 cycles after the first
 grid sample of the window was taken by the west port register. With a lead of
-500 cycles the inverse of window 133 waits from ``H - 722`` until its slot at
+500 cycles the inverse of window 133 waits from ``H - 749`` until its slot at
 ``H - 220``, where ``H`` is the first grid sample of the half window, while those
-of windows 134, 135 and 136 are finished at ``H - 554``, ``H - 386`` and
-``H - 276``. Four inverses are then held at once, so the queue has four entries
-per carrier.
+of windows 134, 135 and 136 are queued at ``H - 581``, ``H - 413`` and
+``H - 329``. Four inverses are then held at once, so the queue has four entries
+per carrier. It first overflows at a lead of 552 cycles.
 
-At each slot the queue's head is sent when its pass and window match the grid
-window. A head from an earlier window of the same pass is dropped first. At
-the slot of window 0 every entry of another pass is dropped. (Dropping them at
-the grid ``sop`` itself would lose windows 135 and 136 of the previous pass,
-whose slots come after the next ``sop`` when the gap is short.) The entry
-being sent counts as held until its last beat has left. When no entry matches, the
-partitions get no broadcast and keep the DMRS estimate, and ``STATUS.LATE``
-counts the event on a refinement pass. A new inverse that finds the queue full
-is dropped and counted in ``STATUS.DROPPED``. Both counters count an event
-two cycles after it.
+Each entry is tagged with the 2-bit pass number and the window only. At each
+slot the queue's head is sent when its pass number and window match the grid
+window. A head from an earlier window of the same pass number is dropped
+first. At the slot of window 0 every entry of another pass number is dropped.
+(Dropping them at the grid ``sop`` itself would lose windows 135 and 136 of
+the previous pass, whose slots come after the next ``sop`` when the gap is
+short.) The entry being sent counts as held until its last beat has left. When
+no entry matches, the partitions get no broadcast and keep the DMRS estimate,
+and ``STATUS.LATE`` counts the event on a refinement pass. A new inverse that
+finds the queue full is dropped and counted in ``STATUS.DROPPED``. ``STATUS``
+takes an event on the third edge after it, the slot edge or the edge at which
+the inverse is produced.
 
 7 Latency budget
 ================
@@ -516,8 +540,13 @@ top east register                                      1       352
 The configuration has one copy, in the core domain (``cfg_bus`` holds the
 readable registers and ``part_cfg`` in each partition a copy that the same
 write updates). Each partition takes the values that a pass uses into a
-working copy at the pass's ``sop``, so a write during a pass applies from the
-next pass on. The register map is in the interface description.
+working copy at the pass's grid ``sop``, so a write during a pass applies from
+the next pass on. ``INV_PIVOT_MIN`` is the exception. The top takes it at each
+soft ``sop`` for every inverse of that soft pass, so a write between a
+refinement pass's soft ``sop`` and its grid ``sop`` splits that pass's
+configuration, with the inverses on the old ``INV_PIVOT_MIN`` and the
+partitions on the new values of the other registers. The register map is in
+the interface description.
 
 9 Test and clock gating
 =======================
@@ -534,8 +563,10 @@ while the core reset is asserted.
 ================================  ===========================================================
 Gated logic                       Enable
 ================================  ===========================================================
-soft path (north registers, skew  soft ``valid`` or a pass in progress, and until the holding
-buffer writes, Gram, inverse)     registers, Gram units and inverters are empty
+soft symbols' north port and      the soft ``valid`` of the sample that the stage takes,
+fan-out registers                 whether or not a pass is in progress
+soft path (skew buffer writes,    soft ``valid`` or a pass in progress, and until the holding
+Gram, inverse)                    registers, Gram units and inverters are empty
 correlator, skew-buffer reads     grid refinement pass in progress, and the adder drain
                                   (each with its own gate)
 joint solve                       from the broadcast slot until its results are loaded
@@ -685,3 +716,66 @@ The RTL is frozen at commit ``f7b88b5``, the RTL of the first pass of both
 levels to GDS (runs p7 and t28). A later change to ``rtl/`` needs a reason
 from a report, a review or a failing test, which its commit message names,
 and the same review as the plan where it changes the architecture.
+
+12 Known limitations
+====================
+
+The frozen RTL keeps the functional weaknesses listed below. The first four
+arise only outside the protocol of section 2.2 or when a soft pass is sent
+without its grid pass, and the last needs a core reset pulse shorter than
+one ``clk`` cycle. The table gives the effect of each, the conditions under
+which it appears and how a user avoids it.
+
+========================  ====================================  ============================  ==========================
+Limitation                Effect                                Conditions                    How a user avoids it
+========================  ====================================  ============================  ==========================
+Inverses tagged by pass   A grid pass takes any queued inverse  A soft pass without its grid  Send the grid pass of
+number only               of its number and window, also one    pass, then a grid pass of     every soft pass, or run a
+                          left by an earlier soft pass of that  the same number before any    grid pass of another
+                          number. Its windows 0 to 3 then       grid pass of another number.  number (pass 0 will do) or
+                          carry wrong estimates with                                          a core reset before the
+                          ``est_out_dmrs_only`` = 0 and no                                    number is used again.
+                          ``LATE``, and one to four of its own
+                          inverses count in ``DROPPED``.
+A soft pass without its   Its inverses of windows 0 to 3 stay   A soft pass without its grid  Drop a soft pass only
+grid pass costs the next  queued and the other 133 count in     pass, when the carrier's      together with its grid
+pass windows              ``DROPPED``. The next refinement      next grid pass is a           pass, or let a pass-0 grid
+                          pass of another number loses window   refinement pass of another    pass or a core reset come
+                          ``j`` for every ``j`` with            number.                       first.
+                          ``168 j <= L + 30``, one to four
+                          windows at legal leads, each with
+                          the DMRS estimate and counted in
+                          ``LATE`` and ``DROPPED``.
+Late half-window inverse  The inverse of the half window, and   A soft pass that starts more  Keep every lead within 8
+stays queued              at still later soft starts that of    than 113 cycles after its     to 500 cycles.
+                          window 135 too, arrives after its     grid pass, then a grid pass
+                          slot and stays queued. The next grid  of the same number before
+                          pass of that number counts ``LATE``   one of another number.
+                          on nearly every window and
+                          ``DROPPED`` on its own inverses, and
+                          solves its last windows with the
+                          stale inverses.
+Soft ``valid`` low        The north registers load on soft      ``soft_in_valid`` low on a    Keep ``soft_in_valid``
+inside a soft pass        ``valid`` alone, so on such a cycle   cycle inside a soft pass.     high on all 22,932 cycles
+repeats the previous      the Gram matrix and the partitions'                                 of a soft pass.
+sample                    skew buffers take the soft sample of
+                          the last cycle with ``valid`` high,
+                          and the estimates differ from the
+                          model.
+Estimate fields not       ``est_out_sow``, ``est_out_window``,  A ``rst_n`` pulse that spans  Take the estimate fields
+cleared by a very short   ``est_out_dmrs_only`` and             no ``clk`` edge, during a     only with
+core reset                ``est_out_data`` can show one beat    burst of estimate beats.      ``est_out_valid``, or hold
+                          at edge ``K + 4`` while                                             ``rst_n`` low across a
+                          ``est_out_valid`` is 0. At a                                        ``clk`` edge.
+                          partition's own pins they can do so
+                          two and three edges after its reset
+                          begins.
+========================  ====================================  ============================  ==========================
+
+The project's own checks have a known weakness of their own. The
+four-state reset simulation releases the resets with every register
+unknown and checks that each output is known after reset. A register
+that lacks its reset but whose unknown reset input selects a branch that
+loads a known value still comes out known, so that simulation cannot find
+the missing reset there. Sign-off's lost-reset mutants cover such
+registers only where a testbench run shows the difference.
