@@ -160,14 +160,17 @@ The top's share is the launch or capture register, the route, the derate and
 the skew. The partition's share is its port buffer, the wire to the port
 register, any decode and the setup (for an output, the egress register and the
 wire over the macros to the east pins). The budget splits the time left over
-about evenly between the two levels.
+about evenly between the two levels. The top's needs below are estimated
+from the routes of section 4.2 on the current outline, and the budgets are
+those set on the first outline, which the longer west and east routes of the
+current one leave with less slack at the top.
 
 ==============  ==========  ==========  ===============  ========  ==========  ===============
 Interface       Direction   Top needs   Partition needs  Budget    Top slack   Partition slack
 ==============  ==========  ==========  ===============  ========  ==========  ===============
-West            input       590 ps      195 ps           720 ps    130 ps      160 ps
-North           input       350 ps      165 ps           630 ps    280 ps      280 ps
-East            output      360 ps      190 ps           610 ps    250 ps      275 ps
+West            input       690 ps      195 ps           720 ps    30 ps       160 ps
+North           input       330 ps      165 ps           630 ps    300 ps      280 ps
+East            output      540 ps      190 ps           610 ps    70 ps       275 ps
 Scan            both                                     20%
 ==============  ==========  ==========  ===============  ========  ==========  ===============
 
