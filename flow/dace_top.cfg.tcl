@@ -204,9 +204,12 @@ set antenna_margin       10
 # Repair on the routed layout
 # ---------------------------------------------------------------------
 
-# Flat timing across the partitions reads up to 6 ps worse than the top
-# with the partitions' views, so the routed top is repaired to 10 ps.
-set eco_setup_margin     10
+# Sign-off's extraction times the clock tree up to 8 % slower than the
+# router's, which moves the mean arrival that the port budgets count from
+# by about 40 ps: an input path at +21.6 ps here read -0.3 ps there. The
+# routed top is therefore repaired to 40 ps, which touches about a hundred
+# endpoints.
+set eco_setup_margin     40
 set eco_hold_margin      5
 
 # ---------------------------------------------------------------------
