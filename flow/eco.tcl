@@ -75,11 +75,18 @@ foreach {layers adjustment} $route_adjustments {
 if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin} {
   global_route -start_incremental
 
-  # Setup with scan_en low, as in the route stage; hold with it free
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $eco_setup_margin
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $eco_hold_margin
+  # Setup with scan_en low, as in the route stage; hold with it free.
+  # Hold is repaired only where it misses its margin, since the repair
+  # also pads ends that meet it and so gives back the setup just won.
+  if {$setup_slack < $eco_setup_margin} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $eco_setup_margin
+    unset_case_analysis [get_ports scan_en]
+  }
+  lassign [report_slack "setup repaired"] setup_slack hold_slack
+  if {$hold_slack < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   detailed_placement
   check_placement -verbose
 
