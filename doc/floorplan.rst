@@ -397,6 +397,29 @@ east. The SRAMs take it at the north-west corner of each macro, on the side
 that faces the logic. The partition holds five clock gates (FIR, correlator,
 skew-buffer writes and reads, joint solve) and the top sixteen.
 
+The clock arrivals measured flat across both levels by ``make clock-report``
+are listed below for run t29 and for the release run t35 (midpoint of early
+and late arrival, ``func`` mode, in ps). The partitions' clock pins lead their
+registers by the partitions' own insertion delay of about 204 ps.
+
+====================================  ============  ============  ============  ============
+Group, ``clk``                        t29 SS mean   t29 SS skew   t35 SS mean   t35 SS skew
+====================================  ============  ============  ============  ============
+top registers                         661.5         41.1          735.5         43.2
+port registers                        656.3         39.8          737.7         32.6
+per-partition copies                  664.3         36.3          735.6         38.4
+registers of all partitions           657.5         26.2          733.9         33.1
+partitions' clock pins                453.5         ..            529.9         14.8
+whole die                             ..            41.1          734.1         43.2
+====================================  ============  ============  ============  ============
+
+At FF the whole die of run t35 has a mean arrival of 454.6 ps and a skew of
+35.1 ps, and ``pclk`` reaches its 88 registers within 1.1 ps. The tree of t35
+is some 75 ps later than that of t29 at every group, so the balance between
+the partitions and the bands is kept. The hold buffers that the top needs and
+the trials to cut them are described in the record *Top clock tree and hold
+buffers*.
+
 5 Scan
 ======
 

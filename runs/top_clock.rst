@@ -274,16 +274,18 @@ The setup miss of section 3 comes from hold buffers that the repair on
 global routes placed against a tree that those routes time slower than
 the extraction does, on an input path that gets no common-clock credit.
 It is mended on the routed layout by the ECO stage (``flow/eco.tcl``), which
-times the extracted wires and repairs setup to 10 ps and hold to 5 ps. In
-run t32, the clean ``make signoff`` of ``092e2ac``, the stage took the top
-from -4.9 ps to +10.3 ps setup with hold at +9.5 ps, rerouting 1,880 nets
-with no router violation, and flat timing across both levels read +17.0 ps
-setup at SS and +8.0 ps hold at FF in ``func``, with ``scan_out[15]`` met.
+times the extracted wires and repairs setup, and hold where it misses its
+margin. At a margin of 10 ps the stage took the top from -4.9 ps to
++10.3 ps (run t32), with flat timing at +17.0 ps setup (SS) and +8.0 ps hold
+(FF) and ``scan_out[15]`` met, but sign-off's own extraction then read
+-0.26 ps at ``grid_in_valid[1]`` (record *Clean sign-off runs*). With a
+margin of 40 ps and no hold padding of ends that meet hold, the stage
+reaches +39.9 ps and +7.7 ps (run t35).
 
 6.2 Hold repair on extracted wires (run t33)
 --------------------------------------------
 
-Run t33 tried the first step of section 4.2 on the layout of t32's commit:
+Run t33 tried the first step of section 4.2 on the layout of run t32:
 no hold repair in the tree and route stages, and all of it in the ECO stage
 on extracted wires. It was made with 4 threads, so its placement and tree
 differ from t32's, and it has had no sign-off run. Its figures are listed
@@ -307,7 +309,7 @@ A third of the hold buffers go, and setup gains 15 ps, so the hold margin
 of the route stage was spent on a tree that the global routes time too
 slow. The tree of t33 came out with more skew, which its different
 placement may explain and which was not traced. The change stays out of
-release 1.0, whose layout is that of t32, until it has a whole sign-off run.
+release 1.0 until it has a whole sign-off run.
 
 6.3 Still open
 --------------
