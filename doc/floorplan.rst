@@ -225,9 +225,11 @@ the traffic out:
 
 * The register behind each grid and soft-symbol input stands at its pin.
 * Every register stage that drives partition pins has a copy for each
-  partition: the configuration bus stands at the west pins, and the soft
-  symbols and the broadcast stand in the north band above the north pins,
-  from where the south row's wires cross the north row.
+  partition. Each partition's copy of the configuration bus stands at that
+  partition's own ``cfg_*`` pins on its west edge, in the channel or band
+  to its west. The copies of the soft symbols and the broadcast stand in the
+  north band above the partition's north pins, from where the south row's
+  wires cross the north row.
 * The registers that take the outputs of partitions 0 to 2 stand in the
   north-east corner, so that those outputs cross the die in the north band.
   The south row's outputs leave low on the partitions' east edges and cross
@@ -398,12 +400,13 @@ that faces the logic. The partition holds five clock gates (FIR, correlator,
 skew-buffer writes and reads, joint solve) and the top sixteen.
 
 The clock arrivals measured flat across both levels by ``make clock-report``
-are listed below for run t29 and for the release run t35 (midpoint of early
-and late arrival, ``func`` mode, in ps). The partitions' clock pins lead their
+are listed below for run t29 and for the release run t36 (midpoint of early
+and late arrival, ``func`` mode, in ps). Run t35 built the same layout and
+gave the same figures. The partitions' clock pins lead their
 registers by the partitions' own insertion delay of about 204 ps.
 
 ====================================  ============  ============  ============  ============
-Group, ``clk``                        t29 SS mean   t29 SS skew   t35 SS mean   t35 SS skew
+Group, ``clk``                        t29 SS mean   t29 SS skew   t36 SS mean   t36 SS skew
 ====================================  ============  ============  ============  ============
 top registers                         661.5         41.1          735.5         43.2
 port registers                        656.3         39.8          737.7         32.6
@@ -413,8 +416,8 @@ partitions' clock pins                453.5         ..            529.9         
 whole die                             ..            41.1          734.1         43.2
 ====================================  ============  ============  ============  ============
 
-At FF the whole die of run t35 has a mean arrival of 454.6 ps and a skew of
-35.1 ps, and ``pclk`` reaches its 88 registers within 1.1 ps. The tree of t35
+At FF the whole die of run t36 has a mean arrival of 454.6 ps and a skew of
+35.1 ps, and ``pclk`` reaches its 88 registers within 1.1 ps. The tree of t36
 is some 75 ps later than that of t29 at every group, so the balance between
 the partitions and the bands is kept. The hold buffers that the top needs and
 the trials to cut them are described in the record *Top clock tree and hold
