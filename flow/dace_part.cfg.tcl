@@ -115,6 +115,7 @@ set scan_stitch       $::env(FLOW_DIR)/scan_stitch.tcl
 set scan_chain_count  12
 set scan_chain_clocks {clk {0 1 2 3 4 5 6 7 8 9 10 11}}
 set scan_chain_limit  1000
+set scan_chain_by_gate 0
 set keep_flops        {}
 set sync_first_stages {}
 

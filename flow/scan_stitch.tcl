@@ -56,6 +56,55 @@ proc clock_source {net} {
   return $result
 }
 
+# Clock gate that a net hangs from, through buffers and inverters, or
+# an empty name where the net comes from a port without a gate
+proc clock_gate_of {net} {
+  global gate_of_net
+  set name [$net getName]
+  if {[info exists gate_of_net($name)]} {
+    return $gate_of_net($name)
+  }
+  set gate {}
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne {}} {
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gate [$driver getName]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set gate [clock_gate_of [[$driver findITerm A] getNet]]
+    }
+  }
+  set gate_of_net($name) $gate
+  return $gate
+}
+
+# A serpentine of L lanes over a band W wide and H long runs about
+# L * H along the lanes and n * W / 3L across them. That is least at
+# L = sqrt(n * W / 3H), rounded here to an even count, so that the
+# serpentine ends on the side where it starts.
+proc serpentine {members along_index out_index outward} {
+  set members [lsort -real -index $along_index $members]
+  set width [expr {[lindex $members end $along_index] - [lindex $members 0 $along_index]}]
+  set outs  [lsort -real [lmap entry $members {lindex $entry $out_index}]]
+  set span  [expr {max([lindex $outs end] - [lindex $outs 0], 1.0)}]
+  set lanes [expr {2 * max(1, round(sqrt([llength $members] * $width / (3.0 * $span)) / 2))}]
+  set order {}
+  set lane_first 0
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set lane_last [expr {($lane + 1) * [llength $members] / $lanes}]
+    set lane_members [lrange $members $lane_first [expr {$lane_last - 1}]]
+    set lane_first $lane_last
+    set direction [expr {$lane % 2 ? ($outward eq "-increasing" ? "-decreasing" : "-increasing") : $outward}]
+    lappend order {*}[lsort -real $direction -index $out_index $lane_members]
+  }
+  return $order
+}
+
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} {
@@ -77,7 +126,8 @@ foreach inst [$block getInsts] {
   # Falling-edge flops lead their chain, so that no bit passes two
   # flops in one cycle.
   set falling [expr {($edge eq "L") ^ $inverted}]
-  dict lappend scan_flops $port [list $inst $falling]
+  set gate [clock_gate_of [[$inst findITerm CLK] getNet]]
+  dict lappend scan_flops $port [list $inst $falling $gate]
 }
 
 # ---------------------------------------------------------------------
@@ -96,6 +146,7 @@ if {[lsort -integer $listed] ne [lsort -integer -unique $listed]
 
 set die        [$block getDieArea]
 set chain_list {}
+set gate_crossings 0
 dict for {port flops} $scan_flops {
   set chains [dict get $scan_chain_clocks $port]
   set count  [llength $chains]
@@ -133,9 +184,9 @@ dict for {port flops} $scan_flops {
   # Entries of {inst x y falling}, in microns
   set entries {}
   foreach flop $flops {
-    lassign $flop inst falling
+    lassign $flop inst falling gate
     lassign [$inst getLocation] x y
-    lappend entries [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $falling]
+    lappend entries [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $falling $gate]
   }
   set entries [lsort -real -index $along_index $entries]
   set chains  [lmap pin [lsort -real -index $along_index $pin_along] {lindex $pin 0}]
@@ -153,23 +204,29 @@ dict for {port flops} $scan_flops {
       error "chain [lindex $chains $band] of $port has no flops"
     }
 
-    # A serpentine of L lanes over a band W wide and H long runs about
-    # L * H along the lanes and n * W / 3L across them. That is least at
-    # L = sqrt(n * W / 3H), rounded here to an even count.
-    set width [expr {[lindex $members end $along_index] - [lindex $members 0 $along_index]}]
-    set outs  [lsort -real [lmap entry $members {lindex $entry $out_index}]]
-    set span  [expr {max([lindex $outs end] - [lindex $outs 0], 1.0)}]
-    set lanes [expr {2 * max(1, round(sqrt([llength $members] * $width / (3.0 * $span)) / 2))}]
-    set order {}
-    set lane_first 0
-    for {set lane 0} {$lane < $lanes} {incr lane} {
-      set lane_last [expr {($lane + 1) * [llength $members] / $lanes}]
-      set lane_members [lrange $members $lane_first [expr {$lane_last - 1}]]
-      set lane_first $lane_last
-      set direction [expr {$lane % 2 ? ($outward eq "-increasing" ? "-decreasing" : "-increasing") : $outward}]
-      lappend order {*}[lsort -real $direction -index $out_index $lane_members]
+    # With scan_chain_by_gate, the flops of one clock gate follow each
+    # other in the chain, each gate's flops in a serpentine of their own
+    # and the gates in order along the band. A shift from a flop under
+    # one gate into a flop under another crosses the gates' tree
+    # branches, whose common path ends above the gates, and needs hold
+    # buffers that a shift within one branch does not.
+    set groups {}
+    foreach entry $members {
+      set group_key [expr {$scan_chain_by_gate ? [lindex $entry 4] : {}}]
+      dict lappend groups $group_key $entry
     }
-
+    set placed_groups {}
+    dict for {gate group} $groups {
+      set along 0.0
+      foreach entry $group {
+        set along [expr {$along + [lindex $entry $along_index] / [llength $group]}]
+      }
+      lappend placed_groups [list $along $group]
+    }
+    set order {}
+    foreach placed [lsort -real -index 0 $placed_groups] {
+      lappend order {*}[serpentine [lindex $placed 1] $along_index $out_index $outward]
+    }
     set order [concat [lsearch -all -inline -index 3 $order 1] \
                       [lsearch -all -inline -index 3 $order 0]]
 
@@ -199,9 +256,15 @@ dict for {port flops} $scan_flops {
       lappend order $kept
     }
 
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      if {[lindex $order $index 4] ne [lindex $order [expr {$index - 1}] 4]} {
+        incr gate_crossings
+      }
+    }
     lappend chain_list [list [lindex $chains $band] $port [lmap entry $order {lindex $entry 0}]]
   }
 }
+puts "scan chains: $gate_crossings links join flops of different clock gates"
 
 # ---------------------------------------------------------------------
 # Stitch

@@ -56,6 +56,17 @@ t28  top    GDS                 +25.7     0         +3.4       no overflow      
 t29  top    GDS                 -9.2      0         +8.5       no overflow         0    495.1 x 659.9  76         M9 over the channels
 t30  top    GDS                 +10.0     0         +9.5       no overflow         0    495.1 x 659.9  76         Top power grid, ECO
 t31  top    GDS                 +10.3     0         +9.5       no overflow         0    495.1 x 659.9  76         M9 pitch 6.804 um
+p8   part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         ECO stage, clean run
+t32  top    GDS                 +21.6     0         +9.5       no overflow         0    495.1 x 659.9  76         ECO margin 10 ps
+t33  top    trial: GDS          +24.9     0         +6.5       no overflow         0    495.1 x 659.9  76         hold repair in ECO only
+t34  top    GDS                 +21.6     0         ..         no overflow         0    495.1 x 659.9  76         ECO margin 40 ps
+p9   part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         clean run
+t35  top    GDS                 +39.9     0         +7.7       no overflow         0    495.1 x 659.9  76         ECO hold where missed
+p10  part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         Release run
+t36  top    GDS                 +39.9     0         +7.7       no overflow         0    495.1 x 659.9  76         Release run
+p11  part   trial: GDS          +19.2     0         +8.1       no overflow         0    98.9 x 297.0   55         chains by clock gate
+t37  top    trial: GDS          +40.2     0         +8.9       no overflow         0    495.1 x 659.9  76         chains by clock gate
+t38  top    trial: GDS          +40.8     0         +8.4       no overflow         0    495.1 x 659.9  76         Top clock tree
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -99,3 +110,16 @@ made on ``c22c757`` and ``b17140e`` with the partition of run p7, and their
 slacks are those of the extracted layout after the ECO stage, which both
 runs reached from -4.8 and -4.9 ps on the routed layout.
 
+Runs p8 to t36 are clean ``make signoff`` runs and one trial, described in
+the record *Clean sign-off runs*. The clean runs were each made in a fresh
+clone with an empty build folder: p8 and t32 on ``b7c2832``, t34 on ``3a578ae``, p9 and t35
+on ``f22097b`` and p10 and t36 on ``6513cd6``. Run t33 was a trial on the
+working tree after ``3a578ae`` with four threads, in which the hold repair
+was left to the ECO stage on the extracted wires. Their slacks are those of
+the router's final report on the extracted layout. The hold slack of run t34
+was not recorded.
+
+Runs p11 to t38 were trials on the working tree after ``6513cd6`` with 8
+threads, in which the scan chains keep each clock gate's flops together (the
+record *Top clock tree and hold buffers*, section 6.3). Run p11 is the
+partition of run t37, and run t38 used the partition of run p10.

@@ -311,9 +311,56 @@ slow. The tree of t33 came out with more skew, which its different
 placement may explain and which was not traced. The change stays out of
 release 1.0 until it has a whole sign-off run.
 
-6.3 Still open
+6.3 Shift chains kept within a clock gate (runs t37 and t38)
+-----------------------------------------------------------
+
+The second step of section 4.2 was built into the scan stitch. With
+``scan_chain_by_gate`` set, the flops of each band that hang from one clock
+gate (or from none) follow each other in the chain, each group in a
+serpentine of its own and the groups in order along the band. The stitch
+now reports the links that join flops of different gates. Run t37 set it at
+both levels, and run t38 at the top alone, with the partition of the
+release run. Both were made on the working tree after ``6513cd6`` with 8
+threads, like the release run t36, and neither has had a sign-off run. The
+figures are listed below. Run t37's top was built twice, since the flat
+timing step found it out of date after the first build, and its figures
+are those of the second build, on which the flat checks ran.
+
+=========================================  ============  ============  ============
+Figure                                     t36           t37           t38
+=========================================  ============  ============  ============
+Chain links across clock gates, top        3,081         ..            74
+Hold buffers of the top, after the tree    7,631         4,700         5,088
+Hold buffers of the top, on global routes  6,166         3,299         3,868
+Hold buffers of the top, in all            13,797        7,999         8,956
+Hold buffers of the partition              1,972         2,294         1,972
+Partition setup, extracted (ps)            +22.9         +19.2         +22.9
+Top setup before the ECO (ps)              -4.9          +26.8         -3.9
+Top setup, extracted, final (ps)           +39.9         +40.2         +40.8
+Top hold, extracted, final (ps)            +7.7          +8.9          +8.4
+Flat ``func`` setup at SS (ps)             +22.9         +19.2         +22.9
+Flat ``func`` hold at FF (ps)              +7.7          +8.1          +8.0
+Mean ``clk`` arrival, whole die, SS (ps)   734.1         642.3         736.0
+Skew, whole die, SS / FF (ps)              43.2 / 35.1   42.6 / 39.2   43.5 / 30.1
+Clock pin slew, top (ps)                   45.3          55.4          54.7
+=========================================  ============  ============  ============
+
+At the top the links across gates fall from 3,081 to 74 and the hold
+buffers by 4,841 in t38, a third, close to the estimate of section 4.2. Setup,
+hold, flat timing and the tree's balance are unchanged within a few ps,
+and the shift through all 110 chains of t38's final netlists passes. In the
+partition (487 links across its five gates) the change cost 322 hold
+buffers and 3.7 ps of setup in run t37, for reasons that were not traced,
+so the partition keeps the stitch by location alone.
+
+The setting is committed off at the top, where the stitch then gives
+the release layout exactly (the final DEFs of both levels match run t36's
+byte for byte). It is to be turned on with a whole sign-off run of its own.
+
+6.4 Still open
 --------------
 
 The port-register offset of section 4.1 is not built: both ways tried
 failed (section 4.3), and the tree builder has no setting that aims a group
-of sinks at an offset. Shift chains still cross clock gates' trees.
+of sinks at an offset. The hold repair on extracted wires of run t33 and the
+gate-wise chains of run t38 are not in the release.
