@@ -1,0 +1,598 @@
+#!/usr/bin/env python3
+# =====================================================================
+# prove.py   equivalence proofs of the sign-off's surviving mutants
+# =====================================================================
+#
+# Usage: prove.py PROOF [--work DIR] [--mutation NAME] [--expect pass|fail]
+#        prove.py --all [--work DIR]
+#        prove.py --list
+#
+# A proof is one or more steps. Each step copies the RTL files it needs
+# from rtl/ into a scratch folder, removes their assertions (the sign-off
+# reads the RTL without them), writes a second copy of the mutated module
+# with the mutation applied and _mut added to its name, and runs SymbiYosys
+# or Yosys on a harness from tests/mutants/harness. A lemma step has no
+# mutated copy: it states a fact of the design as written.
+#
+# A step passes only on a proved result: "DONE (PASS" from sby in prove
+# mode, or in bmc mode for a check whose bound is complete by itself (it
+# starts from a free state), and "Equivalence successfully proven" from
+# Yosys. A counterexample refutes the step. Anything else, a timeout, an
+# undecided engine or a tool error, is an error, and fails the proof too.
+#
+# --mutation adds another mutation to the proof's own in every step that
+# mutates the same module (a lemma step takes it into the RTL copy
+# itself). With --expect fail the run passes only if a
+# step is refuted, which shows that the harness catches a mutant that the
+# testbench catches. --all runs every proof and every such self-test.
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+HARNESS = os.path.join(ROOT, "tests", "mutants", "harness")
+RTL = os.path.join(ROOT, "rtl")
+MODELS = os.path.join(ROOT, "sim", "models")
+
+# ---------------------------------------------------------------------
+# Mutations, as text edits of one RTL file. Each names the sign-off's
+# description (mutants/mutants.csv of the mutants check, seed 0).
+# ---------------------------------------------------------------------
+
+MUTATIONS = {
+    # dace_part mutant 8: "rtl/part_cfg.sv:35: rst stuck at 0 as the
+    # condition of 'bus_wr <= 1'b0;', in the logic of u_part_cfg.bus_wr"
+    "part-8": ("part_cfg.sv", "part_cfg", [(
+        "    if (rst) begin\n"
+        "      bus_wr <= 1'b0;\n"
+        "    end else begin\n"
+        "      bus_wr <= cfg_wr;\n"
+        "    end\n",
+        "    bus_wr <= cfg_wr;\n")]),
+
+    # dace_part mutant 102: "rtl/occ_despread.sv:44:
+    # u_occ_despread.take_odd inverted as the condition of 'if (take_odd)
+    # begin', in the logic of u_occ_despread.ls_last"
+    "part-102": ("occ_despread.sv", "occ_despread", [(
+        "    if (take_odd) begin\n"
+        "      ls_first <= dd_first;\n"
+        "      ls_last  <= dd_last;\n",
+        "    if (!take_odd) begin\n"
+        "      ls_last  <= dd_last;\n"
+        "    end\n"
+        "    if (take_odd) begin\n"
+        "      ls_first <= dd_first;\n")]),
+
+    # dace_part mutant 107: "rtl/part_egress.sv:65:
+    # u_part_egress.sample[1] inverted (Yosys's $dff, pin Q, bit 1 of 15)"
+    "part-107": ("part_egress.sv", "part_egress", [
+        ("  logic [14:0] sample;\n",
+         "  logic [14:0] sample;\n"
+         "  logic [14:0] sample_q;\n"
+         "  assign sample = sample_q ^ 15'd2;\n"),
+        ("      sample         <= '0;\n", "      sample_q       <= '0;\n", 3),
+        ("      sample       <= sample + 15'd1;\n", "      sample_q     <= sample + 15'd1;\n")]),
+
+    # dace_top mutant 91: "rtl/joint_solve.sv:155:
+    # u_part6.u_joint_solve.step_active stuck at 1" (the register's
+    # output, for every reader)
+    "top-91": ("joint_solve.sv", "joint_solve", [
+        ("  logic         step_active;\n",
+         "  logic         step_active;\n"
+         "  logic         step_active_q;\n"
+         "  assign step_active = 1'b1;\n"),
+        ("      step_active <= 1'b0;\n", "      step_active_q <= 1'b0;\n", 2),
+        ("      step_active <= 1'b1;\n", "      step_active_q <= 1'b1;\n")]),
+
+    # dace_top mutant 107: "rtl/soft_skew.sv:104: bit 5 of a constant
+    # inverted in 'if (rst) begin', in the logic of
+    # u_part3.u_soft_skew.write_word (Yosys's $mux, pin B, bit 5 of 8)"
+    "top-107": ("soft_skew.sv", "soft_skew", [(
+        "      write_word <= '0;\n",
+        "      write_word <= 8'h20;\n")]),
+
+    # dace_top mutant 108: "rtl/est_fir.sv:121: u_part4.rst stuck at
+    # 0 as the condition of 'if (rst) begin', in the logic of
+    # u_part4.u_est_fir.flush_left". flush_left moves to a block of its
+    # own with the same priority, less the reset.
+    "top-108": ("est_fir.sv", "est_fir", [
+        ("      warm          <= '0;\n"
+         "      flush_left    <= '0;\n",
+         "      warm          <= '0;\n"),
+        ("      beat          <= '0;\n"
+         "      flush_left    <= flush_left - 3'd1;\n",
+         "      beat          <= '0;\n"),
+        ("      warm          <= warm_next;\n"
+         "      flush_left    <= head[129] ? 3'(AHEAD) : 3'd0;\n",
+         "      warm          <= warm_next;\n"),
+        ("  // =====================================================================\n"
+         "  // Operand select\n",
+         "  always_ff @(posedge fir_clk) begin\n"
+         "    if (take_flush) begin\n"
+         "      flush_left <= flush_left - 3'd1;\n"
+         "    end else if (take_queue && head[128]) begin\n"
+         "    end else if (take_queue) begin\n"
+         "      flush_left <= head[129] ? 3'(AHEAD) : 3'd0;\n"
+         "    end\n"
+         "  end\n"
+         "\n"
+         "  // =====================================================================\n"
+         "  // Operand select\n")]),
+
+    # est_fir reading ls_last only with ls_valid: not a mutant of the
+    # sign-off, the second step of proof part-102
+    "fir-masked": ("est_fir.sv", "est_fir", [(
+        "queue[entry] <= {ls_last, ls_first, ls_data};",
+        "queue[entry] <= {ls_last & ls_valid, ls_first, ls_data};")]),
+
+    # Mutants that the partition's testbench catches, for the self-tests
+
+    # dace_part mutant 0: "rtl/occ_despread.sv:40: u_occ_despread.take_odd
+    # stuck at 0 in 'ls_valid <= 1'b0;', in the logic of ls_valid"
+    "part-0": ("occ_despread.sv", "occ_despread", [(
+        "      ls_valid <= take_odd;\n",
+        "      ls_valid <= 1'b0;\n")]),
+
+    # dace_part mutant 4: "rtl/part_ingress.sv:66: u_part_ingress.ig_valid
+    # inverted" (the register's output, for every reader)
+    "part-4": ("part_ingress.sv", "part_ingress", [
+        ("  logic running;\n",
+         "  logic running;\n"
+         "  logic ig_valid_q;\n"
+         "  assign ig_valid = ~ig_valid_q;\n"),
+        ("      ig_valid  <= 1'b0;\n", "      ig_valid_q <= 1'b0;\n", 2),
+        ("      ig_valid  <= 1'b1;\n", "      ig_valid_q <= 1'b1;\n")]),
+
+    # dace_part mutant 6: "rtl/part_egress.sv:65:
+    # u_part_egress.grid_out_sop stuck at 0"
+    "part-6": ("part_egress.sv", "part_egress", [
+        ("  logic [14:0] sample;\n",
+         "  logic [14:0] sample;\n"
+         "  logic        grid_out_sop_q;\n"
+         "  assign grid_out_sop = 1'b0;\n"),
+        ("      grid_out_sop   <= 1'b0;\n", "      grid_out_sop_q <= 1'b0;\n", 2),
+        ("      grid_out_sop   <= 1'b1;\n", "      grid_out_sop_q <= 1'b1;\n"),
+        ("      grid_out_sop <= 1'b0;\n", "      grid_out_sop_q <= 1'b0;\n")]),
+
+    # dace_part mutant 101: "rtl/est_fir.sv:192: u_est_fir.product_valid
+    # stuck at 1" (the register's output, for every reader)
+    "part-101": ("est_fir.sv", "est_fir", [
+        ("  logic              product_valid;\n",
+         "  logic              product_valid;\n"
+         "  logic              product_valid_q;\n"
+         "  assign product_valid = 1'b1;\n"),
+        ("      product_valid <= 1'b0;\n", "      product_valid_q <= 1'b0;\n"),
+        ("      product_valid <= select_valid;\n", "      product_valid_q <= select_valid;\n")]),
+
+    # dace_part mutant 31: "rtl/part_egress.sv:95: u_part_egress.est_out_sow
+    # stuck at 1"
+    "part-31": ("part_egress.sv", "part_egress", [
+        ("  logic [14:0] sample;\n",
+         "  logic [14:0] sample;\n"
+         "  logic        est_out_sow_q;\n"
+         "  assign est_out_sow = 1'b1;\n"),
+        ("    est_out_sow       <= eb_sow;\n", "    est_out_sow_q     <= eb_sow;\n")]),
+
+    # dace_part mutant 17: "rtl/joint_solve.sv:168: bit 4 of a constant
+    # inverted in 'if (fire) begin', in the logic of u_joint_solve.step"
+    "part-17": ("joint_solve.sv", "joint_solve", [(
+        "      step       <= '0;\n",
+        "      step       <= 6'd16;\n")]),
+
+    # dace_part mutant 1: "rtl/soft_skew.sv:90: rst stuck at 1 as the
+    # condition of 'if (rst) begin', in the logic of u_soft_skew.in_pass"
+    "part-1": ("soft_skew.sv", "soft_skew", [
+        ("      in_pass <= 1'b1;\n", "      in_pass <= 1'b0;\n"),
+        ("      in_pass <= (sample != LAST_SAMPLE);\n", "      in_pass <= 1'b0;\n")]),
+
+    # dace_part mutant 22: "rtl/est_fir.sv:102: u_est_fir.beat[1] stuck at
+    # 0 in 'beat == 3'd7', in the logic of u_est_fir.advance"
+    "part-22": ("est_fir.sv", "est_fir", [(
+        "  assign advance   = ~busy | (beat == 3'd7);\n",
+        "  assign advance   = ~busy | ((beat & 3'b101) == 3'd7);\n")]),
+
+    # dace_part mutant 76, drawn but not run by the sign-off, which has no
+    # part_cfg mutant that the testbench catches: "rtl/part_cfg.sv:64: u_part_cfg.bus_wr stuck at
+    # 0 as the condition of 'end else if (bus_wr) begin', in the logic of
+    # u_part_cfg.reg_nid"
+    "part-76": ("part_cfg.sv", "part_cfg", [(
+        "      if (bus_addr == REG_DMRS_NID) begin\n",
+        "      if (1'b0) begin\n")]),
+
+    # dace_part mutant 94: "rtl/joint_solve.sv:113: 'ig_valid & ig_sow'
+    # inverted in 'ig_valid & ig_sow & (slot_next == 2'(slot))', in the
+    # logic of u_joint_solve.slot_count"
+    "part-94": ("joint_solve.sv", "joint_solve", [(
+        "      if (ig_valid & ig_sow & (slot_next == 2'(slot))) begin\n"
+        "        slot_count[slot]  <= 9'd2;\n"
+        "        slot_refine[slot] <= ig_refine;\n"
+        "        slot_half[slot]   <= ig_half;\n"
+        "      end else if (slot_busy[slot]) begin\n"
+        "        slot_count[slot] <= slot_count[slot] + 9'd1;\n"
+        "      end\n",
+        "      if (ig_valid & ig_sow & (slot_next == 2'(slot))) begin\n"
+        "        slot_refine[slot] <= ig_refine;\n"
+        "        slot_half[slot]   <= ig_half;\n"
+        "      end\n"
+        "      if (~(ig_valid & ig_sow) & (slot_next == 2'(slot))) begin\n"
+        "        slot_count[slot]  <= 9'd2;\n"
+        "      end else if (slot_busy[slot]) begin\n"
+        "        slot_count[slot] <= slot_count[slot] + 9'd1;\n"
+        "      end\n")]),
+}
+
+# ---------------------------------------------------------------------
+# Steps
+# ---------------------------------------------------------------------
+
+
+class Sby:
+    """A SymbiYosys run of a harness over RTL copies and a mutated copy.
+
+    mode bmc is taken as a proof only with free_start, where every
+    register of the design starts free and the harness checks a property
+    within the bound from that start.
+    """
+
+    def __init__(self, name, harness, top, rtl, mutation, engine, mode="prove", depth=None,
+                 multiclock=False, models=(), support=(), memory_map=False, free_start=False,
+                 timeout=900):
+        self.name = name
+        self.harness = harness
+        self.top = top
+        self.rtl = list(rtl)
+        self.mutation = mutation
+        self.engine = engine
+        self.mode = mode
+        self.depth = depth
+        self.multiclock = multiclock
+        self.models = list(models)
+        self.support = list(support)
+        self.memory_map = memory_map
+        self.free_start = free_start
+        self.timeout = timeout
+
+
+class YosysEquiv:
+    """Yosys equiv_make / equiv_induct of a module against a mutated copy."""
+
+    def __init__(self, name, top, rtl, mutation, models=(), timeout=900):
+        self.name = name
+        self.top = top
+        self.rtl = list(rtl)
+        self.mutation = mutation
+        self.models = list(models)
+        self.timeout = timeout
+
+
+FRONT = ["dace_pkg.sv", "part_ingress.sv", "part_cfg.sv", "dmrs_descramble.sv", "occ_despread.sv"]
+FIR = ["dace_pkg.sv", "clock_gate.sv", "est_fir.sv"]
+ICG = ["ICGx1_ASAP7_75t_R.sv"]
+SOLVE = ["clock_gate.sv", "joint_solve.sv"]
+
+PROOFS = {
+    "part-8": [
+        Sby("cfg_in_top", "part8_cfg.sv", "part8_cfg",
+            ["dace_pkg.sv", "reset_sync.sv", "cfg_bus.sv", "part_cfg.sv"], "part-8",
+            engine="abc pdr", multiclock=True),
+    ],
+    "part-102": [
+        Sby("ls_stream", "part102_front.sv", "part102_front", FRONT, "part-102",
+            engine="abc pdr"),
+        YosysEquiv("fir_reads_ls_last_with_valid", "est_fir", FIR, "fir-masked", models=ICG),
+    ],
+    "part-107": [
+        Sby("egress", "part107_egress.sv", "part107_egress",
+            ["dace_pkg.sv", "part_egress.sv"], "part-107",
+            engine="smtbmc yices", depth=3),
+    ],
+    "top-91": [
+        Sby("shared", "top91_shared.sv", "top91_shared", ["dace_pkg.sv"] + SOLVE, "top-91",
+            engine="smtbmc yices", depth=2, multiclock=True, models=ICG),
+        Sby("schedule", "top91_schedule.sv", "top91_schedule",
+            ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "joint_solve.sv", "sram_64x256.sv",
+             "est_bank.sv"], None,
+            engine="abc pdr", multiclock=True, models=ICG, support=["fakeram_stub.sv"]),
+        Sby("solve", "top91_solve.sv", "top91_solve", ["dace_pkg.sv"] + SOLVE, "top-91",
+            engine="smtbmc yices", mode="bmc", depth=84, multiclock=True, models=ICG,
+            free_start=True),
+    ],
+    "top-107": [
+        Sby("skew", "top107_skew.sv", "top107_skew",
+            ["dace_pkg.sv", "clock_gate.sv", "sram_256x128.sv", "soft_skew.sv"], "top-107",
+            engine="abc pdr", multiclock=True, models=ICG, support=["fakeram_stub.sv"]),
+    ],
+    "top-108": [
+        Sby("reset_two_edges", "reset_two_edges.sv", "reset_two_edges",
+            ["reset_sync.sv"], None, engine="abc pdr", multiclock=True),
+        Sby("first_after_reset", "first_after_reset.sv", "first_after_reset", FRONT, None,
+            engine="abc pdr"),
+        Sby("fir", "top108_fir.sv", "top108_fir", FIR, "top-108",
+            engine="smtbmc yices", depth=4, multiclock=True, models=ICG, memory_map=True),
+    ],
+}
+
+# Each harness against a mutant that the partition's testbench catches:
+# (proof, mutation, the step expected to be refuted)
+SELF_TESTS = [
+    ("part-8", "part-76", "cfg_in_top"),
+    ("part-102", "part-0", "ls_stream"),
+    ("part-102", "part-22", "fir_reads_ls_last_with_valid"),
+    ("part-107", "part-31", "egress"),
+    ("top-91", "part-17", "solve"),
+    ("top-91", "part-94", "shared"),
+    ("top-107", "part-1", "skew"),
+    ("top-108", "part-101", "fir"),
+]
+
+
+# ---------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------
+
+ASSERTION = re.compile(r"\bassert\b[^;]*;")
+
+
+def module_of(keys):
+    return MUTATIONS[keys if isinstance(keys, str) else keys[0]][1]
+
+
+def edited(keys):
+    """The RTL file of the mutations' module with each mutation applied in turn."""
+    keys = [keys] if isinstance(keys, str) else list(keys)
+    path, module = MUTATIONS[keys[0]][:2]
+    edits = [edit for key in keys for edit in MUTATIONS[key][2]]
+    key = "+".join(keys)
+    with open(os.path.join(RTL, path)) as f:
+        text = f.read()
+    for edit in edits:
+        old, new = edit[0], edit[1]
+        expected = edit[2] if len(edit) > 2 else 1
+        count = text.count(old)
+        if count != expected:
+            raise SystemExit(f"mutation {key}: {path} holds {count} copies of {old!r}, not {expected}")
+        text = text.replace(old, new)
+    return path, module, text
+
+
+def copy_rtl(name, dest, lemma_mutation=None):
+    """Copy one RTL file without its assertions; a lemma's mutation is taken in place."""
+    if lemma_mutation and MUTATIONS[lemma_mutation][0] == name:
+        text = edited(lemma_mutation)[2]
+    else:
+        with open(os.path.join(RTL, name)) as f:
+            text = f.read()
+    # The sign-off reads the RTL without its assertions, and free inputs
+    # would break some of them
+    text = ASSERTION.sub("/* assertion removed */;", text)
+    with open(os.path.join(dest, name), "w") as f:
+        f.write(text)
+
+
+def mutate(keys, dest):
+    """Write NAME_mut.sv, a copy of the mutated module with _mut added."""
+    path, module, text = edited(keys)
+    key = keys if isinstance(keys, str) else "+".join(keys)
+    text = ASSERTION.sub("/* assertion removed */;", text)
+    text, renamed = re.subn(rf"^module {module}\b", f"module {module}_mut", text, flags=re.M)
+    if renamed != 1:
+        raise SystemExit(f"mutation {key}: module {module} not found in {path}")
+    out = f"{module}_mut.sv"
+    with open(os.path.join(dest, out), "w") as f:
+        f.write(text)
+    return out
+
+
+def run(cmd, cwd, log, timeout):
+    start = time.time()
+    with open(log, "w") as f:
+        try:
+            proc = subprocess.run(cmd, cwd=cwd, stdout=f, stderr=subprocess.STDOUT, timeout=timeout,
+                                  env=os.environ | {"TMPDIR": "/tmp"})
+            status = proc.returncode
+        except subprocess.TimeoutExpired:
+            status = "timeout"
+    return status, time.time() - start
+
+
+def prepare(step, work, mutation, lemma_mutation):
+    src = os.path.join(work, step.name)
+    shutil.rmtree(src, ignore_errors=True)
+    os.makedirs(src)
+    files = []
+    for name in step.models:
+        shutil.copy(os.path.join(MODELS, name), src)
+        files.append(name)
+    for name in getattr(step, "support", []):
+        shutil.copy(os.path.join(HARNESS, name), src)
+        files.append(name)
+    for name in step.rtl:
+        copy_rtl(name, src, lemma_mutation)
+        files.append(name)
+    if mutation:
+        files.append(mutate(mutation, src))
+    return src, files
+
+
+# Verdicts of a step
+PROVED, REFUTED, ERROR = "PROVED", "REFUTED", "ERROR"
+
+
+def sby_step(step, work, mutation, lemma_mutation):
+    src, files = prepare(step, work, mutation, lemma_mutation)
+    shutil.copy(os.path.join(HARNESS, step.harness), src)
+    files.append(step.harness)
+
+    options = [f"mode {step.mode}"]
+    if step.multiclock:
+        options.append("multiclock on")
+    if step.depth:
+        options.append(f"depth {step.depth}")
+    script = ["plugin -i slang",
+              f"read_slang --top {step.top} " + " ".join(files),
+              f"prep -top {step.top}"]
+    if step.memory_map:
+        script.append("memory_map")
+    if not step.free_start:
+        script.append("setundef -zero -init")
+    config = ("[options]\n" + "\n".join(options) + "\n\n"
+              "[engines]\n" + step.engine + "\n\n"
+              "[script]\n" + "\n".join(script) + "\n\n"
+              "[files]\n" + "\n".join(files) + "\n")
+    with open(os.path.join(src, "proof.sby"), "w") as f:
+        f.write(config)
+    log = os.path.join(src, "sby.log")
+    status, seconds = run(["sby", "-f", "proof.sby"], src, log, step.timeout)
+    with open(log) as f:
+        text = f.read()
+    if status == 0 and "DONE (PASS" in text and (step.mode == "prove" or step.free_start):
+        verdict = PROVED
+    elif status != "timeout" and "DONE (FAIL" in text and re.search(r"Assert failed|BMC failed|returned FAIL", text, re.I):
+        verdict = REFUTED
+    else:
+        verdict = ERROR
+    summary = [line.split("] ", 1)[-1] for line in text.splitlines()
+               if "summary:" in line or "DONE" in line or "Assert failed" in line]
+    if status == "timeout":
+        summary.append(f"timed out after {step.timeout} s")
+    return verdict, seconds, log, summary[-4:]
+
+
+def equiv_step(step, work, mutation, lemma_mutation):
+    src, files = prepare(step, work, mutation, lemma_mutation)
+    gold, gate = step.top, step.top + "_mut"
+    script = "\n".join([
+        "plugin -i slang",
+        f"read_slang --top {gold} --top {gate} " + " ".join(files),
+        "proc",
+        "memory -nomap",
+        "memory_map",
+        "opt_clean",
+        "async2sync",
+        f"equiv_make {gold} {gate} equiv",
+        "hierarchy -top equiv",
+        "equiv_simple -seq 2",
+        "equiv_induct -seq 2",
+        "equiv_status -assert",
+    ]) + "\n"
+    with open(os.path.join(src, "equiv.ys"), "w") as f:
+        f.write(script)
+    log = os.path.join(src, "yosys.log")
+    status, seconds = run(["yosys", "-s", "equiv.ys"], src, log, step.timeout)
+    with open(log) as f:
+        text = f.read()
+    # equiv_induct gives no counterexample: cells that stay unproven after
+    # the induction refute the step only for the self-test
+    if status == 0 and "Equivalence successfully proven!" in text:
+        verdict = PROVED
+    elif status != "timeout" and re.search(r"Found \d+ unproven \$equiv cells", text):
+        verdict = REFUTED
+    else:
+        verdict = ERROR
+    summary = [line.strip() for line in text.splitlines()
+               if "$equiv cells" in line or "proven" in line][-2:]
+    return verdict, seconds, log, summary
+
+
+def run_proof(proof, work_root, mutation=None, quiet=False):
+    """[(step, verdict, seconds)] up to the first step that does not prove."""
+    tag = proof + (f".with.{mutation}" if mutation else "")
+    work = os.path.join(os.path.abspath(work_root), tag)
+    os.makedirs(work, exist_ok=True)
+    results = []
+    for step in PROOFS[proof]:
+        own, lemma = step.mutation, None
+        # The self-test's mutant goes on top of the proof's own, so that the
+        # harness's relations between the copies still name real registers
+        if mutation and own and module_of(own) == module_of(mutation):
+            own = [own, mutation]
+        elif mutation and not own and any(MUTATIONS[mutation][0] == name for name in step.rtl):
+            lemma = mutation
+        if isinstance(step, Sby):
+            verdict, seconds, log, summary = sby_step(step, work, own, lemma)
+        else:
+            verdict, seconds, log, summary = equiv_step(step, work, own, lemma)
+        results.append((step.name, verdict, seconds, os.path.relpath(log, ROOT), summary))
+        if not quiet:
+            print(f"{tag} {step.name}: {verdict} in {seconds:.0f} s ({os.path.relpath(log, ROOT)})")
+            for line in summary:
+                print("    " + line)
+            sys.stdout.flush()
+        if verdict != PROVED:
+            break
+    return results
+
+
+def run_all(work_root):
+    """Every proof, then every self-test. True when all proofs pass and all self-tests fail."""
+    record, good = {"proofs": {}, "self_tests": []}, True
+    for proof in PROOFS:
+        start = time.time()
+        results = run_proof(proof, work_root)
+        passed = len(results) == len(PROOFS[proof]) and all(r[1] == PROVED for r in results)
+        good &= passed
+        seconds = time.time() - start
+        print(f"{proof}: {'EQUIVALENT' if passed else 'NOT PROVED'} ({seconds:.0f} s)\n")
+        record["proofs"][proof] = {"passed": passed, "seconds": round(seconds, 1),
+                                   "steps": [{"step": r[0], "verdict": r[1], "seconds": round(r[2], 1),
+                                              "log": r[3], "summary": r[4]} for r in results]}
+    for proof, mutation, expected in SELF_TESTS:
+        start = time.time()
+        results = run_proof(proof, work_root, mutation)
+        last = results[-1]
+        failed = last[1] == REFUTED and last[0] == expected and all(r[1] == PROVED for r in results[:-1])
+        good &= failed
+        seconds = time.time() - start
+        print(f"{proof} with {mutation}: {'refuted, as expected' if failed else 'NOT REFUTED as expected'} "
+              f"({seconds:.0f} s)\n")
+        record["self_tests"].append({"proof": proof, "mutation": mutation, "step": last[0], "verdict": last[1],
+                                     "as_expected": failed, "seconds": round(seconds, 1), "summary": last[4]})
+    with open(os.path.join(os.path.abspath(work_root), "summary.json"), "w") as f:
+        json.dump(record, f, indent=1)
+    proofs_passed = sum(entry["passed"] for entry in record["proofs"].values())
+    tests_failed = sum(entry["as_expected"] for entry in record["self_tests"])
+    print(f"proofs: {proofs_passed} passed, {len(PROOFS) - proofs_passed} failed")
+    print(f"self-tests: {tests_failed} refuted as expected, {len(SELF_TESTS) - tests_failed} not")
+    return good
+
+
+def main():
+    parser = argparse.ArgumentParser(description="equivalence proofs of surviving mutants")
+    parser.add_argument("proof", nargs="?")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "mutants"))
+    parser.add_argument("--mutation", help="run the steps with this mutation instead")
+    parser.add_argument("--expect", choices=["pass", "fail"], default="pass")
+    parser.add_argument("--all", action="store_true", help="every proof and every self-test")
+    parser.add_argument("--list", action="store_true")
+    args = parser.parse_args()
+
+    if args.all:
+        return 0 if run_all(args.work) else 1
+    if args.list or not args.proof:
+        for name, steps in PROOFS.items():
+            print(name, " ".join(s.name for s in steps))
+        return 0
+    if args.proof not in PROOFS:
+        raise SystemExit(f"no proof {args.proof}; --list names them")
+    if args.mutation and args.mutation not in MUTATIONS:
+        raise SystemExit(f"no mutation {args.mutation}")
+
+    results = run_proof(args.proof, args.work, args.mutation)
+    tag = args.proof + (f".with.{args.mutation}" if args.mutation else "")
+    proved = len(results) == len(PROOFS[args.proof]) and all(r[1] == PROVED for r in results)
+    if args.expect == "pass":
+        print(f"{tag}: {'EQUIVALENT' if proved else 'NOT PROVED'}")
+        return 0 if proved else 1
+    refuted = results[-1][1] == REFUTED
+    print(f"{tag}: {'refuted, as expected' if refuted else 'NOT REFUTED, where a failure was expected'}")
+    return 0 if refuted else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
