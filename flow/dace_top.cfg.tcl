@@ -167,7 +167,7 @@ set scan_stitch       $::env(FLOW_DIR)/scan_stitch.tcl
 set scan_chain_count  14
 set scan_chain_clocks {clk {0 1 2 3 4 5 6 7 8 9 10 11 12} pclk {13}}
 set scan_chain_limit  1000
-set scan_chain_by_gate 0
+set scan_chain_by_gate 1
 set keep_flops        {{^u_core_reset[./]} {^u_apb_reset[./]}}
 set sync_first_stages {{^u_cfg_cdc[./]u_\w+_sync[./]stage1}}
 
