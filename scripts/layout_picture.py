@@ -31,11 +31,14 @@ BLOCK = pya.LayerInfo(1000, 0, "BLOCK")
 
 # Drawn in order, the last on top. The DEF reader puts the special
 # wiring on datatype 5, so the straps are coloured apart from the
-# signal routing on the same layer.
+# signal routing on the same layer. The M8 and M9 straps cover a third
+# of the die, so they go under the routing.
 STYLES = [
     # source   group      legend            fill         width  dither
     ("31/0",   "Cells",   "standard cells", 0x484848,    0,     "solid"),
     ("1000/0", None,      None,             BLOCK_FILL,  0,     "solid"),
+    ("26/5",   "Straps",  "M8",             0x8c6428,    0,     "solid"),
+    ("28/5",   "Straps",  "M9",             0x8c3434,    0,     "solid"),
     ("14/0",   "Routing", "M2",             0x2c4ca0,    0,     "solid"),
     ("16/0",   "Routing", "M3",             0x2c8060,    0,     "solid"),
     ("18/0",   "Routing", "M4",             0x3c8cc8,    0,     "solid"),
@@ -44,8 +47,6 @@ STYLES = [
     ("24/0",   "Routing", "M7",             0xa050b8,    0,     "solid"),
     ("20/5",   "Straps",  "M5",             0xe8e8e8,    1,     "solid"),
     ("22/5",   "Straps",  "M6",             0xf0e060,    1,     "solid"),
-    ("26/5",   "Straps",  "M8",             0x8c6428,    0,     "solid"),
-    ("28/5",   "Straps",  "M9",             0x8c3434,    0,     "solid"),
     ("1000/0", None,      None,             BLOCK_FRAME, 2,     "hollow"),
 ]
 
