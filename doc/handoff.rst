@@ -125,13 +125,14 @@ but the result moves slightly with the libraries loaded. The FF files are
 identical to the layouts' ``final.spef``, which the final step extracts with
 all three corners loaded and FF read last. The SS and TT files differ from
 them in the node values of a few nets, with the same total capacitance on
-every net. The counts are given below.
+every net. The counts of the release run's views (runs p10 and t36) are
+given below.
 
 =============  =====  =====================  =====================
 Level          Nets   Nets that differ, SS   Nets that differ, TT
 =============  =====  =====================  =====================
 ``dace_part``  59633  35                     27
-``dace_top``   95446  24                     20
+``dace_top``   98247  44                     41
 =============  =====  =====================  =====================
 
 The top's files hold the top's own wires. The partition's wires are in its own
@@ -223,27 +224,28 @@ group. The limit is the top's hold margin
 4.2 Results
 -----------
 
-The slacks below come from ``make handoff liberty-check`` at commit
-``85cdebd``, with the hand-off scripts in the work tree and not yet committed.
-A positive difference means that the Liberty view reads better than flat
-timing.
+The slacks below come from ``make handoff liberty-check`` on the release
+run (p10 and t36, commit ``6513cd6``). A positive difference means that the
+Liberty view reads better than flat timing.
 
 =========  ===========  ===========  ==========  ==========  ==========  ==========
 Group      Setup, view  Setup, flat  Difference  Hold, view  Hold, flat  Difference
            SS (ps)      SS (ps)      (ps)        FF (ps)     FF (ps)     (ps)
 =========  ===========  ===========  ==========  ==========  ==========  ==========
-grid_in    213.5        213.5        0.0         59.9        59.9        0.0
-soft_in    184.8        184.8        0.0         81.5        81.5        0.0
-bcast      192.3        192.3        0.0         80.4        80.4        0.0
-cfg        212.7        212.6        0.1         122.3       122.3       0.0
-rst_n      323.7        323.7        0.0         161.6       161.7       -0.1
-grid_out   197.1        197.9        -0.8        32.3        32.3        0.0
-est_out    199.3        199.6        -0.3        32.6        32.7        -0.1
-scan       61.6         62.0         -0.4        59.8        59.9        -0.1
+grid_in    227.2        227.1        0.1         38.2        38.2        0.0
+soft_in    178.2        178.1        0.1         62.5        62.5        0.0
+bcast      164.4        164.4        0.0         63.7        63.7        0.0
+cfg        214.8        214.8        0.0         104.6       104.6       0.0
+rst_n      239.6        239.6        0.0         158.0       158.0       0.0
+grid_out   171.4        172.0        -0.6        28.3        28.3        0.0
+est_out    159.2        159.5        -0.3        29.8        29.8        0.0
+scan       66.3         66.8         -0.5        45.6        45.6        0.0
 =========  ===========  ===========  ==========  ==========  ==========  ==========
 
-The view and the flat netlist agree within 1 ps at every group, and the
-view is never more than 0.1 ps optimistic. The scan group holds ``scan_in``
+The view and the flat netlist agree within 0.6 ps at every group, and the
+view is never more than 0.1 ps optimistic. The first run of the check, at
+commit ``85cdebd`` on the layouts of that time, agreed within 1 ps as well.
+The scan group holds ``scan_in``
 and ``scan_out``, whose paths run between the top's scan ports and the
 partition's first and last scan flops. ``scan_en`` is held at 0 in func mode
 and has no paths.

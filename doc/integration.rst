@@ -13,10 +13,15 @@ Antigorite-DACE is delivered as one hard block, ``dace_top``, of 495.072 um
 by 659.880 um on ASAP7 (RVT and LVT cells only). It holds eight copies of the
 hardened partition ``dace_part``, one per antenna of each of two carriers, and
 its own logic in four bands around them. The core clock ``clk`` runs at
-900 MHz (1.111 ns) and the APB clock ``pclk`` at 150 MHz (6.666 ns). The block
-is not signed off yet. The items that touch integration are listed in
-section 11, and every figure below names the run that made it. The ports,
-registers and protocols are defined in the interface description.
+900 MHz (1.111 ns) and the APB clock ``pclk`` at 150 MHz (6.666 ns). The
+ports, registers and protocols are defined in the interface description.
+
+Both levels are signed off. The release run is the clean ``make signoff`` of
+commit ``6513cd6``, run p10 for the partition and run t36 for the top, which
+ended in SIGNOFF PASS at both levels with every one of the project's own
+checks passed. Every figure below names its run, which is the release run
+unless the text says otherwise. The items that remain open at the release
+are listed in section 11.
 
 2 Placement and abutment
 ========================
@@ -59,7 +64,7 @@ partition  98.928 x 297.000        0.864, 2.160 to 98.064, 294.840         R0 in
 =========  ======================  ======================================  =============
 
 The top is 1.333 times as tall as it is wide, and its die area is
-326,688 um2 (``runs/signoff.csv``).
+326,688 um2 (run t36, ``runs/signoff.csv``).
 
 2.3 Partitions inside the top
 -----------------------------
@@ -90,7 +95,7 @@ between columns and 9.816 um between rows (floorplan description, section
 ========
 
 The layers that each level uses are listed below. The top uses every layer
-from M1 to M9 over its area, with its supply grid on M8 and M9 and the
+from M1 to M9 over its area, with its supply grid on M7 to M9 and the
 micro-bumps on M9, so no chip wire can cross it. Its LEF closes M1 to M7
 over the whole die (*Antigorite-DACE hand-off views*, section 3.2).
 
@@ -101,14 +106,15 @@ partition  M2 to M6            M4 to M6    rails M1, M2, straps M5, M6          
                                                                                 (north), M6 (east), supply
                                                                                 on its M6 straps
 top        M2 to M7            M4 to M7    rails M1, M2 and straps M5, M6 in    signals M4 (west, east),
-                                           the bands, straps M8, M9 over the    M5 (north, south), supply
-                                           whole die                            on its M8 and M9 straps
+                                           the bands, straps M7, M8, M9 over    M5 (north, south), supply
+                                           the whole die                        on its M8 and M9 straps
 =========  ==================  ==========  ===================================  ===========================
 
 Each partition's abstract closes M1 to M6 over its outline, so the top's
-signals cross a partition on M7 alone, north to south, and meet it only at
-its pins. The top's M8 and M9 supply straps run over the partitions and
-reach their M6 supply straps through via stacks.
+signals cross a partition on M7 alone, north to south between the M7 supply
+straps, and meet it only at its pins. The top's M7 straps run over the
+partitions and join their M6 supply straps through via arrays, with M8 and
+M9 above them.
 
 4 Clocks
 ========
@@ -140,28 +146,53 @@ tester clock can drive both ports. ``scan_en`` selects the mode, 0 for
 4.2 Insertion delay and skew
 ----------------------------
 
-The clock figures recorded so far are listed below, at the slow corner.
+The clock arrivals of the release layout are listed below, measured flat
+across both levels by ``make clock-report`` on run t36 with the partition of
+run p10, in ``func`` mode. A register's arrival is the midpoint of its early
+and late arrival, the mean is taken over the group, and the skew is the
+spread between the earliest and the latest midpoint, all in ps.
 
-=======================================  ==============================  ==================================
-Figure                                   Value                           Run
-=======================================  ==============================  ==================================
-``clk`` port to the partitions' pins     633 ps                          t28
-``clk`` port to the top's registers      599 to 786 ps                   t28
-clock-pin slew at a register, top        55.3 ps                         t28
-partition ``clk`` pin to its registers   269.4 to 284.9 ps, skew 15.5    p2, a trial on the earlier outline
-                                         ps                              of 85.1 um by 237.6 um
-clock-pin slew at a register, partition  49.1 ps                         p7
-``pclk`` port to its registers           not recorded                    next top run
-=======================================  ==============================  ==================================
+=========================================  ======  =======  =======  =======  =======
+Group                                      Pins    SS mean  SS skew  FF mean  FF skew
+=========================================  ======  =======  =======  =======  =======
+``clk``, the top's registers               12,015  735.5    43.2     454.5    35.1
+``clk``, the top's port registers          1,856   737.7    32.6     454.1    23.4
+``clk``, per-partition copies              2,193   735.6    38.4     453.0    33.0
+``clk``, registers of all partitions       74,912  733.9    33.1     454.7    27.8
+``clk``, partitions' clock pins            8       529.9    14.8     332.5    12.7
+``clk``, whole die                         86,927  734.1    43.2     454.6    35.1
+``pclk``, its registers                    88      66.6     1.0      37.6     1.1
+``pclk``, its port registers               79      66.6     0.9      37.5     1.0
+=========================================  ======  =======  =======  =======  =======
 
-The partition's insertion delay in its final outline has not been recorded,
-and the next partition run will record it from its clock-tree stage, as the
-next top run will for ``pclk``. The record of run t29 gives no clock
-figures. The top's tree balances the partitions against its own registers
-through the partitions' timing views, which carry their internal latency.
-The port budgets of section 5 count from the mean clock arrival at the
-block's registers, so the neighbours' registers should be clocked at about
-that arrival.
+The partitions' clock pins lead their registers by the partition's own
+insertion delay, 204 ps at SS and 122 ps at FF. The top's tree balances the
+partitions against its own registers through the partitions' timing views,
+which carry that latency, and the two means agree within 2 ps at both
+corners. Each partition's 9,364 registers have a mean of 725.9 to 741.2 ps
+and a skew of 17.8 ps at SS (447.4 to 461.0 ps and 14.2 ps at FF).
+
+Sign-off times each level on its own extraction, which reads the top's tree
+about 5 % slower than the router's. Its clock figures are listed below. The
+port budgets of section 5 count from the mean arrival at the port registers
+in sign-off's timing, so the neighbours' registers should be clocked at
+about that arrival.
+
+=============================================  ==========  ==========  ==============
+Figure                                         Partition   Top         Limit
+=============================================  ==========  ==========  ==============
+``clk``, mean arrival at port registers, SS    213.8 ps    773.8 ps    ..
+``clk``, mean arrival at port registers, TT    158.3 ps    592.8 ps    ..
+``clk``, mean arrival at port registers, FF    127.0 ps    487.6 ps    ..
+``clk``, largest offset from that mean, SS     8.5 ps      22.3 ps     55.6 ps in
+                                                                       ``func``
+``pclk``, mean arrival at port registers, SS   ..          66.5 ps     ..
+``clk``, skew over all registers, SS           15.5 ps     44.4 ps     ..
+clock-pin slew at a register, TT               32.8 ps     37.7 ps     60 ps
+clock-pin slew at a register, worst corner,    49.1 ps     45.3 ps     ..
+router's final report
+Run                                            p10         t36
+=============================================  ==========  ==========  ==============
 
 5 Port timing
 =============
@@ -201,31 +232,69 @@ wires. Scan port 13 counts from ``pclk``, every other scan port from ``clk``.
 5.2 Results
 -----------
 
-The timing results at the ports and inside the block are listed below. Setup
-is read at the slow corner and hold at the fast corner, on extracted
-parasitics.
+The timing results of both levels are listed below. Setup is read at the
+slow corner and hold at the fast corner, on extracted parasitics, and each
+figure is the worst of the two modes.
 
 ==================================  ==============================================  =================
 Check                               Result                                          Run
 ==================================  ==============================================  =================
-top, setup                          -9.2 ps by the flow, -9.8 ps at sign-off, at    t29
-                                    one end only (``soft_in_pass`` to
-                                    ``u_soft_port.g_carrier[1].port_pass_q[1]``)
-top, setup, before the M9 change    +25.7 ps by the flow, +33.3 ps at sign-off      t28
-top, hold                           +8.5 ps                                         t29
-partition, setup                    +22.9 ps by the flow, +29.9 ps at sign-off      p7
-partition, hold                     +8.0 ps by the flow, +7.4 ps at sign-off        p7
-flat, ``func`` setup                -2.6 ps at ``scan_out[15]``, whose 20 %         t28, flat timing
-                                    budget is also timed in ``func``
-flat, ``func`` hold                 +8.6 ps (slow), +2.0 ps (fast)                  t28, flat timing
-flat, ``shift``                     met                                             t28, flat timing
+top, setup                          +42.1 ps at sign-off, +39.9 ps by the router,   t36
+                                    at ``soft_in_data[153]``
+top, hold                           +7.7 ps at sign-off and by the router, on a     t36
+                                    scan path inside ``u_inv_bcast``
+partition, setup                    +29.9 ps at sign-off, +22.9 ps by the router    p10
+partition, hold                     +7.4 ps at sign-off (``scan_in[4]``), +8.0 ps   p10
+                                    by the router
+flat, ``func``                      +22.9 ps setup (SS), +7.7 ps hold (FF)          t36, flat timing
+flat, ``shift``                     +6,455.8 ps setup (SS), +7.7 ps hold (FF)       t36, flat timing
 ==================================  ==============================================  =================
 
-In run t29 the top's only failing end is carrier 1's ``soft_in_pass``
-input, which misses the 610 ps budget by 9.8 ps. The partitions' own port
-budgets (720 ps west, 630 ps north, 610 ps east, constraints description
-section 4.3) are met in run p7. The top's setup slack excludes paths inside
-the partitions, which flat timing covers.
+The top's setup slack excludes paths inside the partitions, which flat timing
+covers. The setup miss of run t29 at carrier 1's ``soft_in_pass`` input
+(-9.8 ps) was closed by the ECO stage on the routed layout (record *Top
+clock tree and hold buffers*, section 6.1).
+
+The worst slack at each group of the top's ports is listed below, from
+sign-off's timing of run t36 in ``func`` mode.
+
+=============================  ==========  ============  ==========
+Ports                          Budget      Setup (SS)    Hold (FF)
+=============================  ==========  ============  ==========
+``grid_in_*``                  445 ps      +56.6 ps      +31.4 ps
+``soft_in_*``                  610 ps      +42.1 ps      +30.6 ps
+``grid_out_*``                 500 ps      +161.5 ps     +65.9 ps
+``est_out_*``                  500 ps      +152.7 ps     +71.7 ps
+``apb_*`` inputs               3,000 ps    +3,144.6 ps   +10.2 ps
+``apb_*`` outputs              3,000 ps    +3,370.4 ps   +59.6 ps
+``scan_in``                    222 ps      +146.1 ps     +16.9 ps
+``scan_out``                   222 ps      +112.6 ps     +77.3 ps
+=============================  ==========  ============  ==========
+
+In ``shift`` mode the scan ports keep at least +7,223.8 ps of setup at SS
+and the same hold as in ``func``. The resets meet their one-period bound
+with +1,099.8 ps (``rst_n``) and +6,655.8 ps (``presetn``) at SS.
+
+The partition's ports are listed below against its own budgets
+(constraints description, section 4.3), from sign-off's timing of run p10
+in ``func`` mode.
+
+=========  ================  ========  ============  ==========
+Edge       Ports             Budget    Setup (SS)    Hold (FF)
+=========  ================  ========  ============  ==========
+west       ``grid_in_*``     720 ps    +139.4 ps     +15.7 ps
+west       ``cfg_*``         720 ps    +139.8 ps     +21.1 ps
+west       ``rst_n``         720 ps    +145.4 ps     +33.1 ps
+north      ``soft_in_*``     630 ps    +184.9 ps     +32.2 ps
+north      ``bcast_*``       630 ps    +194.1 ps     +34.1 ps
+east       ``grid_out_*``    610 ps    +273.1 ps     +51.9 ps
+east       ``est_out_*``     610 ps    +277.9 ps     +54.3 ps
+scan       ``scan_in``       222 ps    +642.8 ps     +7.4 ps
+scan       ``scan_out``      222 ps    +509.9 ps     +69.5 ps
+=========  ================  ========  ============  ==========
+
+The top's side of each partition route is covered by section 9.2, which
+compares the partition's Liberty with flat timing at these pins.
 
 6 Resets
 ========
@@ -308,23 +377,35 @@ points.
 
 The grid that carries the supply from the bumps to the cells is listed
 below. Offsets count from the core's lower left corner to the centre of
-the first strap of a pair, and over a partition from its origin.
+the first strap of a pair, and in a partition from its core's corner.
 
 =======  =========  =========  ========  =========  ========  ===================================
 Layer    Level      Width um   Gap um    Pitch um   Offset    Joined to
 =======  =========  =========  ========  =========  ========  ===================================
-M9       top        1.600      1.600     13.608     4.880     the bumps, M8, M6 of bands and
-                                                              partitions
-M8       top        1.600      3.800     10.800     3.892     M9 (6.052 from a partition's origin)
-M6       partition  0.288      0.096     5.400      1.000     M5, and the partition's supply pins
+M9       top        1.600      1.600     6.804      4.880     the bumps, M8
+M8       top        1.600      3.800     10.800     3.892     M7, M9
+M7       top        0.544      2.656     13.608     5.408     M6 of bands and partitions, M8
+M6       partition  0.288      0.096     5.400      1.000     M5, the top's M7, the partition's
+                                                              supply pins
 M5       partition  0.120      0.072     2.700      1.000     M2 rails, M6, the SRAMs' M4 pins
 =======  =========  =========  ========  =========  ========  ===================================
 
-Every crossing of an M9 strap with an M6 strap of its net carries a via
-stack (V6 to V8). The M9 pitch is an eighth of the column pitch of the
-partitions, so a VDD and VSS pair of M9 straps stands over the middle of
-each channel between columns. The bands have their own M1, M2, M5 and M6
+Every M7 strap stands under the middle of an M9 strap of its net, and each
+layer joins the next through a via array of its own. The M9 pitch is a
+sixteenth of the partitions' column pitch (108.864 um), so a VDD and VSS
+pair of M9 straps stands over the middle of each channel between columns,
+and two or three straps of each net lie under every bump pad. M8 runs
+unbroken across the partitions. The bands have their own M1, M2, M5 and M6
 grid (floorplan description, section 3.2).
+
+The M6-to-M7 arrays use a cut pitch of 0.340 by 0.080 um and the M8-to-M9
+arrays one of 0.114 um, and the M7 straps take the landings, so the via
+stacks meet the deck's V6 spacing and M7 width rules. The DRC deck found no
+judged marker at either level (runs p10 and t36). At the top it ran on 660
+of the die's 3,300 windows, as the sign-off configuration draws them, and
+the 384,097 markers in the 16 rules that the kit's stock blocks also break
+were not judged (32,852 markers in 10 such rules on 60 of 300 windows in
+the partition).
 
 7.3 Static drop
 ---------------
@@ -332,45 +413,52 @@ grid (floorplan description, section 3.2).
 The block's static drop limit of 3 % of the 0.7 V supply (21 mV) is shared
 as 1.0 % inside each partition (7 mV, from its M6 pins down) and 2.0 % at the
 top (14 mV, from the bumps to the partitions' pins and the bands' cells).
-The results are listed below. They rest on the power of section 7.4 and are
-estimates.
+The worst drop on each rail is listed below, from sign-off's static analysis
+with ideal supplies at the partition's M6 pins or at the bumps' 299 feed
+points on M9 for each rail. The results rest on the power of section 7.4 and
+are estimates.
 
-=========  =====================  ======================================  ======
-Level      Share                  Result                                  Run
-=========  =====================  ======================================  ======
-partition  1.0 %                  0.40 % (2.8 mV)                         p7
-top        2.0 %                  4.8 % on VSS (west band), 3.6 % on VDD  t29
-                                  (channel between columns 1 and 2)
-=========  =====================  ======================================  ======
+=========  ======  ====  ================  ============================================  =====
+Level      Share   Rail  Result            Worst point                                   Run
+=========  ======  ====  ================  ============================================  =====
+partition  1.0 %   VDD   0.40 % (2.8 mV)   an SRAM clock buffer at the north edge        p10
+partition  1.0 %   VSS   0.19 % (1.4 mV)   an SRAM clock buffer at the north edge        p10
+top        2.0 %   VDD   1.32 % (9.3 mV)   a leaf clock buffer in the north-east corner  t36
+top        2.0 %   VSS   1.09 % (7.7 mV)   over partition 7                              t36
+=========  ======  ====  ================  ============================================  =====
 
-Over most of the die the top's drop stays under 0.3 %. The misses lie where
-the bands' grid joins M9 through few stacks. With bumps 40 um apart the
-figures were 4.6 % and 3.3 %, so the bump pitch is not the cause (First pass
-to GDS, section 4).
+Both levels are within their shares. Run t29 read 4.8 % on VSS and 3.6 % on
+VDD at the top, where the bands' grid joined M9 through few stacks. The M7
+straps, the unbroken M8 and the halved M9 pitch closed this (record *Top
+power grid*).
 
 7.4 Power
 ---------
 
-The power figures come from sign-off's power check of each level, on the
-final netlist with extracted parasitics, running the testbench's sustained
-workload (``+test=workload``, three passes on both carriers with a soft lead
-of 500 cycles) at 1.111 ns. They are listed below, from ``runs/signoff.csv``.
+The power figures come from sign-off's power check of each level at TT, on
+the final netlist with extracted parasitics, running the testbench's
+sustained workload (``+test=workload``, three passes on both carriers with a
+soft lead of 500 cycles) at 1.111 ns. The activity comes from a simulation
+without cell delays, so glitch power is left out. The figures are listed
+below, from ``runs/signoff.csv`` and the power reports of the two runs.
 
-=====================================  ==========  =====================================
+=====================================  ==========  =====
 Item                                   Power       Run
-=====================================  ==========  =====================================
-one partition (``u_part0`` measured)   39.2 mW     p7, whole sign-off run
-the top's own cells                    41.2 mW     t28, whole sign-off run
-the block, 8 partitions and the top    354 mW      sum of the two rows above
-=====================================  ==========  =====================================
+=====================================  ==========  =====
+one partition (``u_part0`` measured)   39.16 mW    p10
+the five SRAMs of a partition          21.26 mW    p10
+the top's own cells                    41.34 mW    t36
+the block, 8 partitions and the top    354.64 mW   t36
+=====================================  ==========  =====
 
-The top's figure covers its own cells. The partitions are not in it, since
-the partition's run had not been given to the top's run (``signoff/pending``,
-levels). The block's figure is the sum of the two runs, about 0.51 A at
-0.7 V. Each partition's five SRAMs are
-counted at the fixed figures of ``signoff/dace_part.limits.toml`` (2.0 mW for
-each ``fakeram_256x128`` and 1.2 mW for each ``fakeram7_64x256``, 8.4 mW a
-partition), not from their views, so all three figures are estimates.
+The top's sign-off figure of 354.64 mW is the whole block. It counts each of
+the eight partitions at the 39.16 mW of run p10 and adds the top's own cells
+(18.68 mW internal, 22.62 mW switching and 0.05 mW leakage). That is about
+0.51 A at 0.7 V. The SRAMs count with the power of their typical views
+(12.86 mW for a partition's five) plus the fixed figures of
+``signoff/dace_part.limits.toml`` (2.0 mW for each ``fakeram_256x128`` and
+1.2 mW for each ``fakeram7_64x256``, 8.4 mW a partition), so all figures
+are estimates.
 
 8 Scan
 ======
@@ -378,15 +466,23 @@ partition), not from their views, so all three figures are estimates.
 Every flop is a scan flop except the four flops of the two reset
 synchronizers, which are on no chain. The chains are stitched by location
 after global placement (``flow/scan_stitch.tcl``) and never mix clocks. The
-110 chain ports are listed below, with the lengths of runs p7 and t28.
+110 chain ports are listed below, with the lengths of the release run
+(p10 and t36).
 
-=========================  ====================================  ========  ===========
+=========================  ====================================  ========  ===================
 ``scan_in``, ``scan_out``  Chain                                 Clock     Flops
-=========================  ====================================  ========  ===========
-0 to 12                    the top's own                         ``clk``   924 or 925
+=========================  ====================================  ========  ===================
+0 to 11                    the top's own                         ``clk``   924
+12                         the top's own                         ``clk``   925
 13                         the top's own                         ``pclk``  86
-``14 + 12p + i``           chain ``i`` of partition ``p``        ``clk``   780 or 781
-=========================  ====================================  ========  ===========
+``14 + 12p + i``           chain ``i`` of partition ``p``        ``clk``   781 for ``i`` = 0,
+                                                                           3, 6 and 9, 780
+                                                                           for the others
+=========================  ====================================  ========  ===================
+
+The scan shift simulation of the release netlists passed through the 12
+chains of the partition (909 shifts) and the 110 chains of the top with the
+partitions inside (1,053 shifts), with no wrong bit.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10.0 ns. ``scan_en``
 also holds every clock gate open, through the gates' test enable. The scan
@@ -405,11 +501,68 @@ chained flops only in capture.
 9 Hand-off views
 ================
 
+9.1 Views
+---------
+
 The views for chip integration (GDS, LEF, Liberty and parasitics at three
 corners, netlists, constraints by mode, pin table and pin order) are written
-from the signed-off layouts of both levels. They are listed, with the
-``make handoff`` command that rebuilds them, in *Antigorite-DACE hand-off
-views*.
+by ``make handoff`` from the signed-off layouts of both levels. They are
+described, with the command that rebuilds them, in *Antigorite-DACE hand-off
+views*. The views of the release run are listed below with their sizes in
+bytes, from the hand-off manifest, which names commit ``6513cd6`` with the
+sign-off's own record (``runs/signoff.csv``) as its only local change.
+
+==========================================  ===============  ===============
+View                                        ``dace_part``    ``dace_top``
+==========================================  ===============  ===============
+GDS (``LEVEL.gds``)                         71,739,922       231,377,172
+LEF (``LEVEL.lef``)                         78,243           368,452
+Liberty, SS                                 1,129,843        5,698,840
+Liberty, TT                                 1,144,137        5,791,865
+Liberty, FF                                 1,158,194        5,575,737
+parasitics, SS                              57,254,233       241,524,237
+parasitics, TT                              57,254,232       241,524,233
+parasitics, FF                              57,254,237       241,524,274
+netlist, logic cells (``LEVEL.v``)          6,973,929        10,391,397
+netlist, physical (``LEVEL_physical.v``)    10,496,847       24,746,709
+constraints, ``func``                       202,709          973,045
+constraints, ``shift``                      202,735          973,231
+pin table (``LEVEL_pins.csv``)              20,743           102,511
+pin order (``LEVEL.pins``)                  3,244            7,432
+total                                       264,913,248      1,010,579,135
+==========================================  ===============  ===============
+
+With the library set-up script (2,055 bytes) and the router's logs
+(32,761 bytes), the folder holds 1,275,527,199 bytes. The partition's LEF
+and Liberty views are the ones on which the top was laid out and signed off.
+
+9.2 The partition's Liberty against flat timing
+-----------------------------------------------
+
+``make liberty-check`` times the top in ``func`` mode twice, once with the
+partition's hand-off Liberty and once flat with its hand-off netlist and
+parasitics, and reports the worst slack through each group of partition
+pins over all eight instances (*Antigorite-DACE hand-off views*, section 4).
+The results for the release views are listed below, setup at SS and hold
+at FF, in ps. A positive difference means that the Liberty view reads
+better than flat timing.
+
+=========  ==============  ===========  ==========  ==============  ==========  ==========
+Group      Setup, Liberty  Setup, flat  Difference  Hold, Liberty   Hold, flat  Difference
+=========  ==============  ===========  ==========  ==============  ==========  ==========
+grid_in    227.2           227.1        +0.1        38.2            38.2        0.0
+soft_in    178.2           178.1        +0.1        62.5            62.5        0.0
+bcast      164.4           164.4        0.0         63.7            63.7        0.0
+cfg        214.8           214.8        0.0         104.6           104.6       0.0
+rst_n      239.6           239.6        0.0         158.0           158.0       0.0
+grid_out   171.4           172.0        -0.6        28.3            28.3        0.0
+est_out    159.2           159.5        -0.3        29.8            29.8        0.0
+scan       66.3            66.8         -0.5        45.6            45.6        0.0
+=========  ==============  ===========  ==========  ==============  ==========  ==========
+
+The Liberty view and flat timing agree within 0.6 ps at every group, and the
+view is never more than 0.1 ps optimistic, against the check's limit of
+5 ps. TT and the ``shift`` mode are not compared.
 
 10 Figures on the SRAMs' typical views
 ======================================
@@ -424,7 +577,8 @@ Figure                                      Why it is an estimate
 partition setup and hold                    paths to and from the SRAMs use the derated
                                             typical view at every corner
 flat timing across both levels              includes the same SRAM paths
-partition and block power                   the SRAMs are counted at fixed figures
+partition and block power                   the SRAMs count with their typical views and
+                                            fixed figures
 static drop at both levels                  computed at that power
 ==========================================  ============================================
 
@@ -435,14 +589,23 @@ end at registers and pass through no SRAM.
 11 Open items
 =============
 
-The items below are open at the time of writing and bear on integration.
-Each stands in ``signoff/pending`` with its figure.
+``signoff/pending`` is empty at the release. The items below remain open
+and bear on integration.
 
-* The top's static drop exceeds its 2.0 % share (section 7.3).
-* The top misses setup by 9.8 ps at carrier 1's ``soft_in_pass`` (run t29),
-  and flat timing misses by 2.6 ps at ``scan_out[15]`` in ``func`` (run t28).
-  Both need an ECO stage on the routed layout, which has not been written.
-* The deck found 21,478 V6 spacing and 1,906 M7 width markers in the top's
-  M6 to M9 via stacks (run t28), so the top's GDS is not clean.
-* The top's RTL check has not been run on the layout of run t29, and the
-  partition's passing run has not been given to the top's run.
+* Hold buffers and clock structure of the top. The layout flow placed
+  13,797 hold buffers at the top, 7,631 after the tree and 6,166 on the
+  global routes, and the port-register offset of the clock tree is not built
+  (record *Top clock tree and hold buffers*, sections 4 and 6). Scan chains
+  that keep the flops of each clock gate together brought the top to 8,956
+  hold buffers in trial t38 (same record, section 6.3). They come after the
+  release, with a sign-off run of their own.
+* Surviving mutants. Top mutants 91 and 107 and partition mutant 110 have no
+  equivalence proof and stay survivors. The other four survivors of the
+  release run (partition 8, 102 and 107, top 108) are proved equivalent
+  (record *Proofs of the surviving mutants*).
+* Four-state reset simulation. A register that lacks its reset, but whose
+  unknown reset input selects a branch that loads a known value, still
+  comes out known, so that simulation cannot find the missing reset there
+  (specification, section 12).
+* SRAM views. The figures that rest on the SRAMs' typical-only views are
+  estimates (section 10).
