@@ -138,6 +138,18 @@ Density in the rows left free (%)        ..          40
 The check of the placed partition allows 57 %, which leaves room for the
 repair of a later netlist but not for a return to the dense outline.
 
+1.6 Routed layout
+-----------------
+
+The routed partition of the release run p10 is shown below, drawn from its
+final DEF by ``make pictures``. The five SRAMs stand along the east side,
+the estimate banks in the south, the grid delay line in the middle and the
+skew buffers in the north. The M5 and M6 straps cross the whole core, and
+the logic fills the west of the core and the rows around the macros.
+
+.. image:: images/dace_part_routed.png
+   :width: 300
+
 2 Top
 =====
 
