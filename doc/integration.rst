@@ -599,10 +599,10 @@ and bear on integration.
   that keep the flops of each clock gate together brought the top to 8,956
   hold buffers in trial t38 (same record, section 6.3). They come after the
   release, with a sign-off run of their own.
-* Surviving mutants. Top mutants 91 and 107 and partition mutant 110 have no
-  equivalence proof and stay survivors. The other four survivors of the
-  release run (partition 8, 102 and 107, top 108) are proved equivalent
-  (record *Proofs of the surviving mutants*).
+* Surviving mutants. Top mutants 91 and 107 have no whole equivalence proof
+  and stay survivors. The other five survivors of the release run
+  (partition 8, 102, 107 and 110, top 108) are proved equivalent (record
+  *Proofs of the surviving mutants*).
 * Four-state reset simulation. A register that lacks its reset, but whose
   unknown reset input selects a branch that loads a known value, still
   comes out known, so that simulation cannot find the missing reset there

@@ -312,7 +312,7 @@ placement may explain and which was not traced. The change stays out of
 release 1.0 until it has a whole sign-off run.
 
 6.3 Shift chains kept within a clock gate (runs t37 and t38)
------------------------------------------------------------
+------------------------------------------------------------
 
 The second step of section 4.2 was built into the scan stitch. With
 ``scan_chain_by_gate`` set, the flops of each band that hang from one clock

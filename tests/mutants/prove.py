@@ -18,7 +18,8 @@
 # mode, or in bmc mode for a check whose bound is complete by itself (it
 # starts from a free state), and "Equivalence successfully proven" from
 # Yosys. A counterexample refutes the step. Anything else, a timeout, an
-# undecided engine or a tool error, is an error, and fails the proof too.
+# undecided engine, a tool error or a step not written yet, is an error,
+# and fails the proof too.
 #
 # --mutation adds another mutation to the proof's own in every step that
 # mutates the same module (a lemma step takes it into the RTL copy
@@ -125,6 +126,15 @@ MUTATIONS = {
          "  // =====================================================================\n"
          "  // Operand select\n")]),
 
+    # dace_part mutant 110: "rtl/est_bank.sv:283: bit 3 of a constant
+    # inverted in 'if (rst) begin', in the logic of u_est_bank.read_index
+    # (Yosys's $mux, pin B, bit 3 of 4)"
+    "part-110": ("est_bank.sv", "est_bank", [(
+        "      read_index  <= '0;\n"
+        "    end else if (active && offset == 8'd18) begin\n",
+        "      read_index  <= 4'd8;\n"
+        "    end else if (active && offset == 8'd18) begin\n")]),
+
     # est_fir reading ls_last only with ls_valid: not a mutant of the
     # sign-off, the second step of proof part-102
     "fir-masked": ("est_fir.sv", "est_fir", [(
@@ -205,6 +215,34 @@ MUTATIONS = {
         "      if (bus_addr == REG_DMRS_NID) begin\n",
         "      if (1'b0) begin\n")]),
 
+    # dace_part mutant 97, drawn before 110 in the control draw and not a
+    # survivor: "rtl/est_bank.sv:73: bit 8 of the value after
+    # 'start_count <= start_count - 9'd1;' stuck at 1 in 'start_count <=
+    # START_DELAY;', in the logic of u_est_bank.start_count (Yosys's $mux,
+    # pin A, bit 8 of 9)"
+    "part-97": ("est_bank.sv", "est_bank", [(
+        "    end else if (start_count != 9'd0) begin\n"
+        "      start_count <= start_count - 9'd1;\n"
+        "    end\n",
+        "    end else if (start_count != 9'd0) begin\n"
+        "      start_count <= (start_count - 9'd1) | 9'h100;\n"
+        "    end else begin\n"
+        "      start_count <= start_count | 9'h100;\n"
+        "    end\n")]),
+
+    # dace_part mutant 100, same draw and not a survivor either:
+    # "rtl/est_bank.sv:282: u_est_bank.read_index[2] stuck at 0 (Yosys's
+    # $dff, pin Q, bit 2 of 4)" (the register's output, for every
+    # reader). It shows only once a read sequence runs, past the
+    # induction depth of the part-110 harness.
+    "part-100": ("est_bank.sv", "est_bank", [
+        ("  logic [3:0] read_index;\n",
+         "  logic [3:0] read_index;\n"
+         "  logic [3:0] read_index_q;\n"
+         "  assign read_index = {read_index_q[3], 1'b0, read_index_q[1:0]};\n"),
+        ("read_index  <= ", "read_index_q  <= ", 3),
+        ("read_index <= read_index + 4'd1;", "read_index_q <= read_index + 4'd1;")]),
+
     # dace_part mutant 94: "rtl/joint_solve.sv:113: 'ig_valid & ig_sow'
     # inverted in 'ig_valid & ig_sow & (slot_next == 2'(slot))', in the
     # logic of u_joint_solve.slot_count"
@@ -271,6 +309,16 @@ class YosysEquiv:
         self.timeout = timeout
 
 
+class Missing:
+    """A step of the proof that is not written yet. It always fails."""
+
+    def __init__(self, name, claim):
+        self.name = name
+        self.claim = claim
+        self.mutation = None
+        self.rtl = []
+
+
 FRONT = ["dace_pkg.sv", "part_ingress.sv", "part_cfg.sv", "dmrs_descramble.sv", "occ_despread.sv"]
 FIR = ["dace_pkg.sv", "clock_gate.sv", "est_fir.sv"]
 ICG = ["ICGx1_ASAP7_75t_R.sv"]
@@ -292,6 +340,11 @@ PROOFS = {
             ["dace_pkg.sv", "part_egress.sv"], "part-107",
             engine="smtbmc yices", depth=3),
     ],
+    "part-110": [
+        Sby("bank", "part110_bank.sv", "part110_bank",
+            ["dace_pkg.sv", "sram_64x256.sv", "est_bank.sv"], "part-110",
+            engine="smtbmc z3", depth=2, support=["fakeram_stub.sv"], memory_map=True),
+    ],
     "top-91": [
         Sby("shared", "top91_shared.sv", "top91_shared", ["dace_pkg.sv"] + SOLVE, "top-91",
             engine="smtbmc yices", depth=2, multiclock=True, models=ICG),
@@ -306,7 +359,11 @@ PROOFS = {
     "top-107": [
         Sby("skew", "top107_skew.sv", "top107_skew",
             ["dace_pkg.sv", "clock_gate.sv", "sram_256x128.sv", "soft_skew.sv"], "top-107",
-            engine="abc pdr", multiclock=True, models=ICG, support=["fakeram_stub.sv"]),
+            engine="smtbmc z3", depth=8, multiclock=True, models=ICG, support=["fakeram_stub.sv"]),
+        Missing("same_data", "SRAMs written 32 words apart return equal data for every word written "
+                "since the reset"),
+        Missing("unset_tag_unused", "a grid pass that reads from a tag unset since the reset gets no "
+                "broadcast at the top"),
     ],
     "top-108": [
         Sby("reset_two_edges", "reset_two_edges.sv", "reset_two_edges",
@@ -325,6 +382,7 @@ SELF_TESTS = [
     ("part-102", "part-0", "ls_stream"),
     ("part-102", "part-22", "fir_reads_ls_last_with_valid"),
     ("part-107", "part-31", "egress"),
+    ("part-110", "part-97", "bank"),
     ("top-91", "part-17", "solve"),
     ("top-91", "part-94", "shared"),
     ("top-107", "part-1", "skew"),
@@ -514,13 +572,16 @@ def run_proof(proof, work_root, mutation=None, quiet=False):
             own = [own, mutation]
         elif mutation and not own and any(MUTATIONS[mutation][0] == name for name in step.rtl):
             lemma = mutation
-        if isinstance(step, Sby):
+        if isinstance(step, Missing):
+            verdict, seconds, log, summary = ERROR, 0.0, None, [f"not written: {step.claim}"]
+        elif isinstance(step, Sby):
             verdict, seconds, log, summary = sby_step(step, work, own, lemma)
         else:
             verdict, seconds, log, summary = equiv_step(step, work, own, lemma)
-        results.append((step.name, verdict, seconds, os.path.relpath(log, ROOT), summary))
+        log = log and os.path.relpath(log, ROOT)
+        results.append((step.name, verdict, seconds, log, summary))
         if not quiet:
-            print(f"{tag} {step.name}: {verdict} in {seconds:.0f} s ({os.path.relpath(log, ROOT)})")
+            print(f"{tag} {step.name}: {verdict} in {seconds:.0f} s ({log or 'no log'})")
             for line in summary:
                 print("    " + line)
             sys.stdout.flush()

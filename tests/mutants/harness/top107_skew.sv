@@ -51,8 +51,23 @@ module top107_skew (
     end
   end
 
+  // Before the first reset the copies are the same in every register,
+  // for the mutation only changes a reset value
+  logic same;
+  assign same = a.read_slot == b.read_slot && a.port_valid == b.port_valid && a.port_sop == b.port_sop
+                && a.port_pass == b.port_pass && a.port_data == b.port_data && a.in_pass == b.in_pass
+                && a.sample == b.sample && a.pending == b.pending && a.hold_low == b.hold_low
+                && a.hold_high == b.hold_high && a.drain == b.drain && a.sop_delay == b.sop_delay
+                && a.late_phase == b.late_phase && a.write_word == b.write_word && a.tag1 == b.tag1
+                && a.tag2 == b.tag2 && a.tag3 == b.tag3 && a.read_word == b.read_word
+                && a.u_write_gate.u_icg.enable_latch == b.u_write_gate.u_icg.enable_latch
+                && a.u_read_gate.u_icg.enable_latch == b.u_read_gate.u_icg.enable_latch;
+
   always_comb begin
+    assert (armed || same);
     if (armed) begin
+      // A late write takes the write slot after the read slot
+      assert (!(a.pending && a.read_slot));
       assert (b.write_word == a.write_word + 8'd32);
       assert (b.tag1 == (set[1] ? a.tag1 + 8'd32 : a.tag1));
       assert (b.tag2 == (set[2] ? a.tag2 + 8'd32 : a.tag2));
