@@ -67,6 +67,8 @@ t36  top    GDS                 +39.9     0         +7.7       no overflow      
 p11  part   trial: GDS          +19.2     0         +8.1       no overflow         0    98.9 x 297.0   55         chains by clock gate
 t37  top    trial: GDS          +40.2     0         +8.9       no overflow         0    495.1 x 659.9  76         chains by clock gate
 t38  top    trial: GDS          +40.8     0         +8.4       no overflow         0    495.1 x 659.9  76         Top clock tree
+p12  part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         Release 1.0
+t39  top    GDS                 +40.8     0         +8.4       no overflow         0    495.1 x 659.9  76         Release 1.0
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -123,3 +125,8 @@ Runs p11 to t38 were trials on the working tree after ``6513cd6`` with 8
 threads, in which the scan chains keep each clock gate's flops together (the
 record *Top clock tree and hold buffers*, section 6.3). Run p11 is the
 partition of run t37, and run t38 used the partition of run p10.
+
+Runs p12 and t39 are the clean ``make signoff`` of commit ``81571f3``, which
+turns the top's stitch by clock gate on. Their layouts equal those of p10
+and t38 byte for byte (record *Clean sign-off runs*, section 4).
+

@@ -33,8 +33,10 @@ p9,    ``f22097b``  partition SIGNOFF PASS with the lock (28        the same com
 t35                 checks) and every own check passed; the top's   with a later documentation
                     sign-off run did not end, because the machine   commit
                     stopped during it
-p10,   ``6513cd6``  SIGNOFF PASS at both levels with the lock       release 1.0
-t36                 compared, and all 11 own checks passed
+p10,   ``6513cd6``  SIGNOFF PASS at both levels with the lock       scan chains by clock gate at the
+t36                 compared, and all 11 own checks passed          top (trial t38)
+p12,   ``81571f3``  SIGNOFF PASS at both levels with the lock       release 1.0
+t39                 compared, and all 11 own checks passed
 =====  ===========  ==============================================  =================================
 
 The partition's layout is the same in all of them (its ECO stage finds
@@ -65,8 +67,8 @@ The checks of the top that ended before the run was stopped all passed:
 lock, size, structure, placement, crossings, design, equiv, bench, grid,
 parasitics, electrical, corners, coverage, macros, gatesim, power and lvs.
 
-3 Release run p10 and t36
-=========================
+3 Run p10 and t36
+=================
 
 Commit ``6513cd6`` differs from ``f22097b`` only in a document, and its
 layouts equal run p9's and t35's. ``make signoff`` took 86 minutes: 68 s
@@ -114,3 +116,48 @@ ASAP7 blocks also break were not judged. The IR drop and the power rest on
 the SRAMs' typical-only views, so they are estimates. The survivors of the
 mutation check are described in the record *Proofs of the surviving
 mutants*.
+
+4 Release run p12 and t39
+=========================
+
+Commit ``81571f3`` turns on the top's scan stitch by clock gate (record *Top
+clock tree and hold buffers*, section 6.3). Its partition is byte for byte
+that of p10, and its top that of trial t38. ``make signoff`` took 93
+minutes: 79 s and 345 s for the layouts, 18 minutes for the partition's
+sign-off and 67 for the top's, of which the DRC deck took all but a few. The
+closing lines are listed below.
+
+.. code-block:: text
+
+   SIGNOFF PASS dace_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 4027 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS dace_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff checks: 11 passed, 0 failed
+
+The partition's figures equal those of p10 (section 3). The top's are
+listed below beside t36's.
+
+=====================================  ===============  ===============
+Figure of ``dace_top``                 t36              t39
+=====================================  ===============  ===============
+Setup slack, worst corner and mode     +42.1 ps         +32.7 ps
+Hold slack, worst corner and mode      +7.7 ps          +8.5 ps
+Static IR drop (estimate)              1.32 %, 9.3 mV   1.32 %, 9.3 mV
+Power, sustained workload (estimate)   354.64 mW        353.28 mW
+Cell area of the top's own cells       12,469 um2       11,836 um2
+Placed cells of the top                92,684           86,511
+Hold buffers placed by the flow        13,797           8,956
+Clock latency and skew, SS             773.8, 44.4 ps   773.8, 45.3 ps
+Clock pin slew                         37.7 ps          36.3 ps
+Utilization                            76.5 %           76.3 %
+Flat ``func``, SS setup / FF hold      +22.9 / +7.7 ps  +22.9 / +8.0 ps
+Flat ``shift``, SS setup / FF hold     +6,455.8 / +7.7  +6,458.5 / +8.0
+=====================================  ===============  ===============
+
+The top loses 9.4 ps of sign-off setup against t36 and stays 32.7 ps clear.
+Its DRC deck ran on the same 660 windows and left 389,377 markers in the 16
+rules that stock blocks break, none judged. The scan shift passed through
+all 110 chains of the final netlists, whose lengths are those of t36.
+

@@ -319,10 +319,9 @@ The second step of section 4.2 was built into the scan stitch. With
 gate (or from none) follow each other in the chain, each group in a
 serpentine of its own and the groups in order along the band. The stitch
 now reports the links that join flops of different gates. Run t37 set it at
-both levels, and run t38 at the top alone, with the partition of the
-release run. Both were made on the working tree after ``6513cd6`` with 8
-threads, like the release run t36, and neither has had a sign-off run. The
-figures are listed below. Run t37's top was built twice, since the flat
+both levels, and run t38 at the top alone, with the partition of run p10.
+Both were trials on the working tree after ``6513cd6`` with 8 threads, like
+run t36. The figures are listed below. Run t37's top was built twice, since the flat
 timing step found it out of date after the first build, and its figures
 are those of the second build, on which the flat checks ran.
 
@@ -353,14 +352,17 @@ partition (487 links across its five gates) the change cost 322 hold
 buffers and 3.7 ps of setup in run t37, for reasons that were not traced,
 so the partition keeps the stitch by location alone.
 
-The setting is committed off at the top, where the stitch then gives
-the release layout exactly (the final DEFs of both levels match run t36's
-byte for byte). It is to be turned on with a whole sign-off run of its own.
+With the setting off, the stitch gives the layout of run t36 exactly (the
+final DEFs of both levels match byte for byte). Commit ``81571f3`` then
+turned it on at the top, and its clean run t39, whose layout equals t38's,
+passed sign-off at both levels with +32.7 ps of setup and +8.5 ps of hold
+at the top (record *Clean sign-off runs*, section 4). It is part of
+release 1.0.
 
 6.4 Still open
 --------------
 
 The port-register offset of section 4.1 is not built: both ways tried
 failed (section 4.3), and the tree builder has no setting that aims a group
-of sinks at an offset. The hold repair on extracted wires of run t33 and the
-gate-wise chains of run t38 are not in the release.
+of sinks at an offset. The hold repair on extracted wires of run t33 is not
+in the release.
