@@ -141,7 +141,7 @@ repair of a later netlist but not for a return to the dense outline.
 1.6 Routed layout
 -----------------
 
-The routed partition of the release run p10 is shown below, drawn from its
+The routed partition of the release run p12 is shown below, drawn from its
 final DEF by ``make pictures``. The five SRAMs stand along the east side,
 the estimate banks in the south, the grid delay line in the middle and the
 skew buffers in the north. The M5 and M6 straps cross the whole core, and
@@ -412,28 +412,30 @@ that faces the logic. The partition holds five clock gates (FIR, correlator,
 skew-buffer writes and reads, joint solve) and the top sixteen.
 
 The clock arrivals measured flat across both levels by ``make clock-report``
-are listed below for run t29 and for the release run t36 (midpoint of early
-and late arrival, ``func`` mode, in ps). Run t35 built the same layout and
-gave the same figures. The partitions' clock pins lead their
-registers by the partitions' own insertion delay of about 204 ps.
+are listed below for run t29 and for the release run t39 (midpoint of early
+and late arrival, ``func`` mode, in ps). Trial t38 built the same layout as
+t39. The partitions' clock pins lead their registers by the partitions' own
+insertion delay of about 204 ps.
 
 ====================================  ============  ============  ============  ============
-Group, ``clk``                        t29 SS mean   t29 SS skew   t36 SS mean   t36 SS skew
+Group, ``clk``                        t29 SS mean   t29 SS skew   t39 SS mean   t39 SS skew
 ====================================  ============  ============  ============  ============
-top registers                         661.5         41.1          735.5         43.2
-port registers                        656.3         39.8          737.7         32.6
-per-partition copies                  664.3         36.3          735.6         38.4
-registers of all partitions           657.5         26.2          733.9         33.1
-partitions' clock pins                453.5         ..            529.9         14.8
-whole die                             ..            41.1          734.1         43.2
+top registers                         661.5         41.1          743.4         37.3
+port registers                        656.3         39.8          739.4         36.9
+per-partition copies                  664.3         36.3          744.8         29.0
+registers of all partitions           657.5         26.2          734.8         39.1
+partitions' clock pins                453.5         ..            531.1         20.1
+whole die                             ..            41.1          736.0         43.5
 ====================================  ============  ============  ============  ============
 
-At FF the whole die of run t36 has a mean arrival of 454.6 ps and a skew of
-35.1 ps, and ``pclk`` reaches its 88 registers within 1.1 ps. The tree of t36
-is some 75 ps later than that of t29 at every group, so the balance between
-the partitions and the bands is kept. The hold buffers that the top needs and
-the trials to cut them are described in the record *Top clock tree and hold
-buffers*.
+At FF the whole die of run t39 has a mean arrival of 450.9 ps and a skew of
+30.1 ps, and ``pclk`` reaches its 88 registers within 0.8 ps. The tree of t39
+is 77 to 83 ps later than that of t29 at every group, and the top's registers
+stay within 9 ps of the partitions' registers at SS. The earlier release
+layout t36, whose top chains were stitched by location alone, gave
+734.1 ps and 43.2 ps for the whole die at SS. The hold buffers that the top
+needs and the trials to cut them are described in the record *Top clock tree
+and hold buffers*.
 
 5 Scan
 ======

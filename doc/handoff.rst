@@ -49,11 +49,11 @@ when a layout is missing. ``make handoff-part`` and ``make handoff-top`` write
 the views of one level.
 
 The router runs one session for each view and corner, at 4 threads
-(``HANDOFF_THREADS``). The whole hand-off took 65 s from an empty folder, and
-the Liberty check another 20 s. The folder occupies 1.3 GB, most of it in the
-top's GDS and SPEF files. The manifest is written on every call, and fails on
-a file that no rule writes any more, so a view left over from an earlier
-hand-off must be deleted by hand.
+(``HANDOFF_THREADS``). The hand-off of the release run took about 56 s from
+an empty folder, and the Liberty check another 20 s. The folder occupies
+1.3 GB, most of it in the top's GDS and SPEF files. The manifest is written
+on every call, and fails on a file that no rule writes any more, so a view
+left over from an earlier hand-off must be deleted by hand.
 
 3 View details
 ==============
@@ -125,14 +125,14 @@ but the result moves slightly with the libraries loaded. The FF files are
 identical to the layouts' ``final.spef``, which the final step extracts with
 all three corners loaded and FF read last. The SS and TT files differ from
 them in the node values of a few nets, with the same total capacitance on
-every net. The counts of the release run's views (runs p10 and t36) are
+every net. The counts of the release run's views (runs p12 and t39) are
 given below.
 
 =============  =====  =====================  =====================
 Level          Nets   Nets that differ, SS   Nets that differ, TT
 =============  =====  =====================  =====================
 ``dace_part``  59633  35                     27
-``dace_top``   98247  44                     41
+``dace_top``   92092  30                     24
 =============  =====  =====================  =====================
 
 The top's files hold the top's own wires. The partition's wires are in its own
@@ -225,27 +225,27 @@ group. The limit is the top's hold margin
 -----------
 
 The slacks below come from ``make handoff liberty-check`` on the release
-run (p10 and t36, commit ``6513cd6``). A positive difference means that the
+run (p12 and t39, commit ``81571f3``). A positive difference means that the
 Liberty view reads better than flat timing.
 
 =========  ===========  ===========  ==========  ==========  ==========  ==========
 Group      Setup, view  Setup, flat  Difference  Hold, view  Hold, flat  Difference
            SS (ps)      SS (ps)      (ps)        FF (ps)     FF (ps)     (ps)
 =========  ===========  ===========  ==========  ==========  ==========  ==========
-grid_in    227.2        227.1        0.1         38.2        38.2        0.0
-soft_in    178.2        178.1        0.1         62.5        62.5        0.0
-bcast      164.4        164.4        0.0         63.7        63.7        0.0
-cfg        214.8        214.8        0.0         104.6       104.6       0.0
-rst_n      239.6        239.6        0.0         158.0       158.0       0.0
-grid_out   171.4        172.0        -0.6        28.3        28.3        0.0
-est_out    159.2        159.5        -0.3        29.8        29.8        0.0
-scan       66.3         66.8         -0.5        45.6        45.6        0.0
+grid_in    229.1        229.1        0.0         65.7        65.7        0.0
+soft_in    207.6        207.6        0.0         72.9        73.0        -0.1
+bcast      203.3        203.2        0.1         82.3        82.3        0.0
+cfg        208.3        208.3        0.0         126.1       126.1       0.0
+rst_n      282.1        282.0        0.1         154.2       154.2       0.0
+grid_out   172.8        173.2        -0.4        31.2        31.2        0.0
+est_out    195.9        196.1        -0.2        34.9        34.9        0.0
+scan       76.7         77.4         -0.7        63.8        63.5        0.3
 =========  ===========  ===========  ==========  ==========  ==========  ==========
 
-The view and the flat netlist agree within 0.6 ps at every group, and the
-view is never more than 0.1 ps optimistic. The first run of the check, at
-commit ``85cdebd`` on the layouts of that time, agreed within 1 ps as well.
-The scan group holds ``scan_in``
+The view and the flat netlist agree within 0.7 ps at every group, and the
+view is never more than 0.3 ps optimistic, at the scan group's hold. The
+earlier runs of the check, at commit ``85cdebd`` and on the layouts of runs
+p10 and t36, agreed within 1 ps as well. The scan group holds ``scan_in``
 and ``scan_out``, whose paths run between the top's scan ports and the
 partition's first and last scan flops. ``scan_en`` is held at 0 in func mode
 and has no paths.

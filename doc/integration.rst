@@ -17,11 +17,14 @@ its own logic in four bands around them. The core clock ``clk`` runs at
 ports, registers and protocols are defined in the interface description.
 
 Both levels are signed off. The release run is the clean ``make signoff`` of
-commit ``6513cd6``, run p10 for the partition and run t36 for the top, which
+commit ``81571f3``, run p12 for the partition and run t39 for the top, which
 ended in SIGNOFF PASS at both levels with every one of the project's own
-checks passed. Every figure below names its run, which is the release run
-unless the text says otherwise. The items that remain open at the release
-are listed in section 11.
+checks passed. It differs from the earlier release run (p10 and t36 of commit
+``6513cd6``) only in the top's scan chains, which keep the flops of each
+clock gate together (record *Top clock tree and hold buffers*, section 6.3).
+The partition's layout is the same as that of p10. Every figure below names
+its run, which is the release run unless the text says otherwise. The items
+that remain open at the release are listed in section 11.
 
 2 Placement and abutment
 ========================
@@ -64,7 +67,7 @@ partition  98.928 x 297.000        0.864, 2.160 to 98.064, 294.840         R0 in
 =========  ======================  ======================================  =============
 
 The top is 1.333 times as tall as it is wide, and its die area is
-326,688 um2 (run t36, ``runs/signoff.csv``).
+326,688 um2 (run t39, ``runs/signoff.csv``).
 
 2.3 Partitions inside the top
 -----------------------------
@@ -147,30 +150,30 @@ tester clock can drive both ports. ``scan_en`` selects the mode, 0 for
 ----------------------------
 
 The clock arrivals of the release layout are listed below, measured flat
-across both levels by ``make clock-report`` on run t36 with the partition of
-run p10, in ``func`` mode. A register's arrival is the midpoint of its early
+across both levels by ``make clock-report`` on run t39 with the partition of
+run p12, in ``func`` mode. A register's arrival is the midpoint of its early
 and late arrival, the mean is taken over the group, and the skew is the
 spread between the earliest and the latest midpoint, all in ps.
 
 =========================================  ======  =======  =======  =======  =======
 Group                                      Pins    SS mean  SS skew  FF mean  FF skew
 =========================================  ======  =======  =======  =======  =======
-``clk``, the top's registers               12,015  735.5    43.2     454.5    35.1
-``clk``, the top's port registers          1,856   737.7    32.6     454.1    23.4
-``clk``, per-partition copies              2,193   735.6    38.4     453.0    33.0
-``clk``, registers of all partitions       74,912  733.9    33.1     454.7    27.8
-``clk``, partitions' clock pins            8       529.9    14.8     332.5    12.7
-``clk``, whole die                         86,927  734.1    43.2     454.6    35.1
-``pclk``, its registers                    88      66.6     1.0      37.6     1.1
-``pclk``, its port registers               79      66.6     0.9      37.5     1.0
+``clk``, the top's registers               12,015  743.4    37.3     454.9    27.3
+``clk``, the top's port registers          1,856   739.4    36.9     451.9    20.5
+``clk``, per-partition copies              2,193   744.8    29.0     454.7    27.3
+``clk``, registers of all partitions       74,912  734.8    39.1     450.3    29.0
+``clk``, partitions' clock pins            8       531.1    20.1     328.6    14.7
+``clk``, whole die                         86,927  736.0    43.5     450.9    30.1
+``pclk``, its registers                    88      68.0     1.0      38.1     0.8
+``pclk``, its port registers               79      68.0     1.0      38.1     0.8
 =========================================  ======  =======  =======  =======  =======
 
 The partitions' clock pins lead their registers by the partition's own
 insertion delay, 204 ps at SS and 122 ps at FF. The top's tree balances the
 partitions against its own registers through the partitions' timing views,
-which carry that latency, and the two means agree within 2 ps at both
-corners. Each partition's 9,364 registers have a mean of 725.9 to 741.2 ps
-and a skew of 17.8 ps at SS (447.4 to 461.0 ps and 14.2 ps at FF).
+which carry that latency, and the two means agree within 9 ps at SS and
+5 ps at FF. Each partition's 9,364 registers have a mean of 723.4 to
+744.7 ps and a skew of 17.8 ps at SS (442.7 to 457.5 ps and 14.2 ps at FF).
 
 Sign-off times each level on its own extraction, which reads the top's tree
 about 5 % slower than the router's. Its clock figures are listed below. The
@@ -182,16 +185,16 @@ about that arrival.
 Figure                                         Partition   Top         Limit
 =============================================  ==========  ==========  ==============
 ``clk``, mean arrival at port registers, SS    213.8 ps    773.8 ps    ..
-``clk``, mean arrival at port registers, TT    158.3 ps    592.8 ps    ..
-``clk``, mean arrival at port registers, FF    127.0 ps    487.6 ps    ..
-``clk``, largest offset from that mean, SS     8.5 ps      22.3 ps     55.6 ps in
+``clk``, mean arrival at port registers, TT    158.3 ps    588.6 ps    ..
+``clk``, mean arrival at port registers, FF    127.0 ps    482.2 ps    ..
+``clk``, largest offset from that mean, SS     8.5 ps      29.4 ps     55.6 ps in
                                                                        ``func``
-``pclk``, mean arrival at port registers, SS   ..          66.5 ps     ..
-``clk``, skew over all registers, SS           15.5 ps     44.4 ps     ..
-clock-pin slew at a register, TT               32.8 ps     37.7 ps     60 ps
-clock-pin slew at a register, worst corner,    49.1 ps     45.3 ps     ..
+``pclk``, mean arrival at port registers, SS   ..          68.0 ps     ..
+``clk``, skew over all registers, SS           15.5 ps     45.3 ps     ..
+clock-pin slew at a register, TT               32.8 ps     36.3 ps     60 ps
+clock-pin slew at a register, worst corner,    49.1 ps     54.7 ps     ..
 router's final report
-Run                                            p10         t36
+Run                                            p12         t39
 =============================================  ==========  ==========  ==============
 
 5 Port timing
@@ -239,15 +242,16 @@ figure is the worst of the two modes.
 ==================================  ==============================================  =================
 Check                               Result                                          Run
 ==================================  ==============================================  =================
-top, setup                          +42.1 ps at sign-off, +39.9 ps by the router,   t36
-                                    at ``soft_in_data[153]``
-top, hold                           +7.7 ps at sign-off and by the router, on a     t36
-                                    scan path inside ``u_inv_bcast``
-partition, setup                    +29.9 ps at sign-off, +22.9 ps by the router    p10
-partition, hold                     +7.4 ps at sign-off (``scan_in[4]``), +8.0 ps   p10
+top, setup                          +32.7 ps at sign-off (``soft_in_data[133]``),   t39
+                                    +40.8 ps by the router
+top, hold                           +8.5 ps at sign-off (``grid_in_sop[1]``),       t39
+                                    +8.4 ps by the router, on a scan path
+                                    inside ``u_inv_bcast``
+partition, setup                    +29.9 ps at sign-off, +22.9 ps by the router    p12
+partition, hold                     +7.4 ps at sign-off (``scan_in[4]``), +8.0 ps   p12
                                     by the router
-flat, ``func``                      +22.9 ps setup (SS), +7.7 ps hold (FF)          t36, flat timing
-flat, ``shift``                     +6,455.8 ps setup (SS), +7.7 ps hold (FF)       t36, flat timing
+flat, ``func``                      +22.9 ps setup (SS), +8.0 ps hold (FF)          t39, flat timing
+flat, ``shift``                     +6,458.5 ps setup (SS), +8.0 ps hold (FF)       t39, flat timing
 ==================================  ==============================================  =================
 
 The top's setup slack excludes paths inside the partitions, which flat timing
@@ -256,27 +260,27 @@ covers. The setup miss of run t29 at carrier 1's ``soft_in_pass`` input
 clock tree and hold buffers*, section 6.1).
 
 The worst slack at each group of the top's ports is listed below, from
-sign-off's timing of run t36 in ``func`` mode.
+sign-off's timing of run t39 in ``func`` mode.
 
 =============================  ==========  ============  ==========
 Ports                          Budget      Setup (SS)    Hold (FF)
 =============================  ==========  ============  ==========
-``grid_in_*``                  445 ps      +56.6 ps      +31.4 ps
-``soft_in_*``                  610 ps      +42.1 ps      +30.6 ps
-``grid_out_*``                 500 ps      +161.5 ps     +65.9 ps
-``est_out_*``                  500 ps      +152.7 ps     +71.7 ps
-``apb_*`` inputs               3,000 ps    +3,144.6 ps   +10.2 ps
-``apb_*`` outputs              3,000 ps    +3,370.4 ps   +59.6 ps
-``scan_in``                    222 ps      +146.1 ps     +16.9 ps
-``scan_out``                   222 ps      +112.6 ps     +77.3 ps
+``grid_in_*``                  445 ps      +125.4 ps     +8.5 ps
+``soft_in_*``                  610 ps      +32.7 ps      +17.7 ps
+``grid_out_*``                 500 ps      +189.9 ps     +72.4 ps
+``est_out_*``                  500 ps      +147.3 ps     +76.3 ps
+``apb_*`` inputs               3,000 ps    +3,140.1 ps   +9.7 ps
+``apb_*`` outputs              3,000 ps    +3,341.3 ps   +65.4 ps
+``scan_in``                    222 ps      +160.5 ps     +44.9 ps
+``scan_out``                   222 ps      +102.4 ps     +106.4 ps
 =============================  ==========  ============  ==========
 
-In ``shift`` mode the scan ports keep at least +7,223.8 ps of setup at SS
+In ``shift`` mode the scan ports keep at least +7,213.6 ps of setup at SS
 and the same hold as in ``func``. The resets meet their one-period bound
-with +1,099.8 ps (``rst_n``) and +6,655.8 ps (``presetn``) at SS.
+with +1,098.2 ps (``rst_n``) and +6,656.2 ps (``presetn``) at SS.
 
 The partition's ports are listed below against its own budgets
-(constraints description, section 4.3), from sign-off's timing of run p10
+(constraints description, section 4.3), from sign-off's timing of run p12
 in ``func`` mode.
 
 =========  ================  ========  ============  ==========
@@ -401,9 +405,9 @@ grid (floorplan description, section 3.2).
 The M6-to-M7 arrays use a cut pitch of 0.340 by 0.080 um and the M8-to-M9
 arrays one of 0.114 um, and the M7 straps take the landings, so the via
 stacks meet the deck's V6 spacing and M7 width rules. The DRC deck found no
-judged marker at either level (runs p10 and t36). At the top it ran on 660
+judged marker at either level (runs p12 and t39). At the top it ran on 660
 of the die's 3,300 windows, as the sign-off configuration draws them, and
-the 384,097 markers in the 16 rules that the kit's stock blocks also break
+the 389,377 markers in the 16 rules that the kit's stock blocks also break
 were not judged (32,852 markers in 10 such rules on 60 of 300 windows in
 the partition).
 
@@ -421,10 +425,10 @@ are estimates.
 =========  ======  ====  ================  ============================================  =====
 Level      Share   Rail  Result            Worst point                                   Run
 =========  ======  ====  ================  ============================================  =====
-partition  1.0 %   VDD   0.40 % (2.8 mV)   an SRAM clock buffer at the north edge        p10
-partition  1.0 %   VSS   0.19 % (1.4 mV)   an SRAM clock buffer at the north edge        p10
-top        2.0 %   VDD   1.32 % (9.3 mV)   a leaf clock buffer in the north-east corner  t36
-top        2.0 %   VSS   1.09 % (7.7 mV)   over partition 7                              t36
+partition  1.0 %   VDD   0.40 % (2.83 mV)  an SRAM clock buffer at the north edge        p12
+partition  1.0 %   VSS   0.19 % (1.36 mV)  an SRAM clock buffer at the north edge        p12
+top        2.0 %   VDD   1.32 % (9.25 mV)  a leaf clock buffer in the north-east corner  t39
+top        2.0 %   VSS   1.09 % (7.64 mV)  over partition 7                              t39
 =========  ======  ====  ================  ============================================  =====
 
 Both levels are within their shares. Run t29 read 4.8 % on VSS and 3.6 % on
@@ -445,16 +449,16 @@ below, from ``runs/signoff.csv`` and the power reports of the two runs.
 =====================================  ==========  =====
 Item                                   Power       Run
 =====================================  ==========  =====
-one partition (``u_part0`` measured)   39.16 mW    p10
-the five SRAMs of a partition          21.26 mW    p10
-the top's own cells                    41.34 mW    t36
-the block, 8 partitions and the top    354.64 mW   t36
+one partition (``u_part0`` measured)   39.16 mW    p12
+the five SRAMs of a partition          21.26 mW    p12
+the top's own cells                    39.98 mW    t39
+the block, 8 partitions and the top    353.28 mW   t39
 =====================================  ==========  =====
 
-The top's sign-off figure of 354.64 mW is the whole block. It counts each of
-the eight partitions at the 39.16 mW of run p10 and adds the top's own cells
-(18.68 mW internal, 22.62 mW switching and 0.05 mW leakage). That is about
-0.51 A at 0.7 V. The SRAMs count with the power of their typical views
+The top's sign-off figure of 353.28 mW is the whole block. It counts each of
+the eight partitions at the 39.16 mW of run p12 and adds the top's own cells
+(17.48 mW internal, 22.46 mW switching and 0.05 mW leakage). That is about
+0.50 A at 0.7 V. The SRAMs count with the power of their typical views
 (12.86 mW for a partition's five) plus the fixed figures of
 ``signoff/dace_part.limits.toml`` (2.0 mW for each ``fakeram_256x128`` and
 1.2 mW for each ``fakeram7_64x256``, 8.4 mW a partition), so all figures
@@ -465,9 +469,11 @@ are estimates.
 
 Every flop is a scan flop except the four flops of the two reset
 synchronizers, which are on no chain. The chains are stitched by location
-after global placement (``flow/scan_stitch.tcl``) and never mix clocks. The
-110 chain ports are listed below, with the lengths of the release run
-(p10 and t36).
+after global placement (``flow/scan_stitch.tcl``) and never mix clocks. At
+the top the stitch also keeps the flops of each clock gate together
+(``scan_chain_by_gate``), and 74 links of its chains join flops of different
+gates in run t39. The 110 chain ports are listed below, with the lengths of
+the release run (p12 and t39).
 
 =========================  ====================================  ========  ===================
 ``scan_in``, ``scan_out``  Chain                                 Clock     Flops
@@ -509,31 +515,32 @@ corners, netlists, constraints by mode, pin table and pin order) are written
 by ``make handoff`` from the signed-off layouts of both levels. They are
 described, with the command that rebuilds them, in *Antigorite-DACE hand-off
 views*. The views of the release run are listed below with their sizes in
-bytes, from the hand-off manifest, which names commit ``6513cd6`` with the
+bytes, from the hand-off manifest, which names commit ``81571f3`` with the
 sign-off's own record (``runs/signoff.csv``) as its only local change.
 
 ==========================================  ===============  ===============
 View                                        ``dace_part``    ``dace_top``
 ==========================================  ===============  ===============
-GDS (``LEVEL.gds``)                         71,739,922       231,377,172
+GDS (``LEVEL.gds``)                         71,739,922       230,224,378
 LEF (``LEVEL.lef``)                         78,243           368,452
-Liberty, SS                                 1,129,843        5,698,840
-Liberty, TT                                 1,144,137        5,791,865
-Liberty, FF                                 1,158,194        5,575,737
-parasitics, SS                              57,254,233       241,524,237
-parasitics, TT                              57,254,232       241,524,233
-parasitics, FF                              57,254,237       241,524,274
-netlist, logic cells (``LEVEL.v``)          6,973,929        10,391,397
-netlist, physical (``LEVEL_physical.v``)    10,496,847       24,746,709
-constraints, ``func``                       202,709          973,045
-constraints, ``shift``                      202,735          973,231
+Liberty, SS                                 1,129,843        5,549,053
+Liberty, TT                                 1,144,137        5,503,343
+Liberty, FF                                 1,158,194        5,400,920
+parasitics, SS                              57,254,233       241,929,207
+parasitics, TT                              57,254,232       241,929,252
+parasitics, FF                              57,254,237       241,929,262
+netlist, logic cells (``LEVEL.v``)          6,973,929        9,895,866
+netlist, physical (``LEVEL_physical.v``)    10,496,847       24,161,882
+constraints, ``func``                       202,709          964,879
+constraints, ``shift``                      202,735          965,065
 pin table (``LEVEL_pins.csv``)              20,743           102,511
 pin order (``LEVEL.pins``)                  3,244            7,432
-total                                       264,913,248      1,010,579,135
+total                                       264,913,248      1,008,931,502
 ==========================================  ===============  ===============
 
-With the library set-up script (2,055 bytes) and the router's logs
-(32,761 bytes), the folder holds 1,275,527,199 bytes. The partition's LEF
+With the library set-up script (2,055 bytes), the router's logs
+(32,566 bytes) and the manifest itself (5,624 bytes), the folder holds
+1,273,884,995 bytes. The partition's LEF
 and Liberty views are the ones on which the top was laid out and signed off.
 
 9.2 The partition's Liberty against flat timing
@@ -550,19 +557,19 @@ better than flat timing.
 =========  ==============  ===========  ==========  ==============  ==========  ==========
 Group      Setup, Liberty  Setup, flat  Difference  Hold, Liberty   Hold, flat  Difference
 =========  ==============  ===========  ==========  ==============  ==========  ==========
-grid_in    227.2           227.1        +0.1        38.2            38.2        0.0
-soft_in    178.2           178.1        +0.1        62.5            62.5        0.0
-bcast      164.4           164.4        0.0         63.7            63.7        0.0
-cfg        214.8           214.8        0.0         104.6           104.6       0.0
-rst_n      239.6           239.6        0.0         158.0           158.0       0.0
-grid_out   171.4           172.0        -0.6        28.3            28.3        0.0
-est_out    159.2           159.5        -0.3        29.8            29.8        0.0
-scan       66.3            66.8         -0.5        45.6            45.6        0.0
+grid_in    229.1           229.1        0.0         65.7            65.7        0.0
+soft_in    207.6           207.6        0.0         72.9            73.0        -0.1
+bcast      203.3           203.2        +0.1        82.3            82.3        0.0
+cfg        208.3           208.3        0.0         126.1           126.1       0.0
+rst_n      282.1           282.0        +0.1        154.2           154.2       0.0
+grid_out   172.8           173.2        -0.4        31.2            31.2        0.0
+est_out    195.9           196.1        -0.2        34.9            34.9        0.0
+scan       76.7            77.4         -0.7        63.8            63.5        +0.3
 =========  ==============  ===========  ==========  ==============  ==========  ==========
 
-The Liberty view and flat timing agree within 0.6 ps at every group, and the
-view is never more than 0.1 ps optimistic, against the check's limit of
-5 ps. TT and the ``shift`` mode are not compared.
+The Liberty view and flat timing agree within 0.7 ps at every group, and the
+view is never more than 0.3 ps optimistic (scan hold), against the check's
+limit of 5 ps. TT and the ``shift`` mode are not compared.
 
 10 Figures on the SRAMs' typical views
 ======================================
@@ -592,13 +599,11 @@ end at registers and pass through no SRAM.
 ``signoff/pending`` is empty at the release. The items below remain open
 and bear on integration.
 
-* Hold buffers and clock structure of the top. The layout flow placed
-  13,797 hold buffers at the top, 7,631 after the tree and 6,166 on the
-  global routes, and the port-register offset of the clock tree is not built
-  (record *Top clock tree and hold buffers*, sections 4 and 6). Scan chains
-  that keep the flops of each clock gate together brought the top to 8,956
-  hold buffers in trial t38 (same record, section 6.3). They come after the
-  release, with a sign-off run of their own.
+* Hold buffers and clock structure of the top. The port-register offset of
+  the clock tree is not built, and the release holds 8,956 hold buffers at
+  the top, 5,088 after the tree and 3,868 on the global routes (record *Top
+  clock tree and hold buffers*, sections 4 and 6). The scan chains kept
+  within each clock gate brought this down from the 13,797 of run t36.
 * Surviving mutants. Top mutants 91 and 107 have no whole equivalence proof
   and stay survivors. The other five survivors of the release run
   (partition 8, 102, 107 and 110, top 108) are proved equivalent (record
