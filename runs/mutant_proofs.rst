@@ -68,11 +68,16 @@ part 107   egress                    k-induction, depth 3      proved    1 s
 part 110   bank                      k-induction (z3), depth   proved    2.5 s
                                      2
 top 91     shared                    k-induction, depth 2      proved    1 s
-top 91     schedule                  PDR, multiclock           **miss**  > 1,800 s
-top 91     solve                     bounded, free start       **miss**  > 1,800 s
-top 107    skew                      k-induction (z3), depth   proved    8 s
+top 91     solve_fire_ran to         78 bounded checks, free   proved    1 to 6 s
+           solve_37_idle             start, 1 cycle each                 each, 148 s
+                                                                         in all
+top 91     schedule                  PDR, multiclock           **miss**  > 900 s
+top 107    skew                      k-induction (z3), depth   proved    7 s
                                      8, multiclock
-top 107    same_data                 not written               **miss**  0 s
+top 107    same_data                 k-induction (z3), depth   proved    22 to 30 s
+                                     8, multiclock
+top 107    bcast_needs_inverse       k-induction, depth 16,    proved    1 s
+                                     multiclock
 top 107    unset_tag_unused          not written               **miss**  0 s
 top 108    reset_two_edges           PDR, multiclock           proved    0 s
 top 108    first_after_reset         PDR                       proved    3 s
@@ -80,10 +85,11 @@ top 108    fir                       k-induction, depth 4      proved    21 s
 =========  ========================  ========================  ========  ===========
 
 Five survivors are proved equivalent. Top mutants 91 and 107 are not, and
-stay survivors. Steps ``schedule`` and ``solve`` ran for 30 minutes
-without an answer, and ``prove.py`` now stops them at 900 s and fails
-them. Step ``skew`` used to be a miss of the same kind (PDR) and now
-proves. The two unwritten steps of top mutant 107 fail at once.
+stay survivors, each with one step missing. Step ``schedule`` of top
+mutant 91 gets no answer, and ``prove.py`` stops it at 900 s and fails
+it. Step ``unset_tag_unused`` of top mutant 107 is not written and fails
+at once. The steps of each mutant run in the order of the table, so the
+solve checks of top mutant 91 run before ``schedule``.
 
 3 Proofs
 ========
@@ -218,41 +224,73 @@ cycles after the fire (specification, section 5.2), and the next fire
 restarts the schedule, so the ports are not expected to show a
 difference.
 
-The planned proof has three steps.
+The proof has three parts.
 
 * ``shared`` (proved): the registers of the ungated clock (broadcast port,
   slots, amplitudes) stay equal in the two copies from a common start.
+* The solve checks (proved): 38 cycles after a fire, with neither another
+  fire nor a reset in between, ``js_ok`` agrees, and ``js_data`` agrees on
+  every layer whose ``js_ok`` bit is set.
 * ``schedule`` (miss): ingress, joint solve and estimate bank as wired in
   the partition, every input free. In every cycle in which the bank takes
   ``js_ok`` and ``js_data``, the last fire was 38 cycles before, with no
-  other fire or reset in between. PDR gave no answer in 30 minutes. The
+  other fire or reset in between. PDR gives no answer in 900 s. The
   invariant ties the ingress position in the pass, the three slot
   counters and the bank's window, offset and start counter together,
   across two passes that overlap in the bank. A k-induction with those
-  invariants written out was not attempted.
-* ``solve`` (miss): a bounded check from a free start (84 steps, two per
-  cycle) that 38 cycles after a fire ``js_ok`` agrees, and ``js_data`` on
-  every layer with its ``js_ok`` bit set. With two copies of the solve's
-  multipliers unrolled, yices had not finished in 30 minutes, and z3 took
-  more than a minute a step from step 5 on.
+  invariants written out has not been attempted. Within one pass they
+  follow from the delays: a window fires 287 cycles and starts in the
+  bank 325 cycles after its ``ig_sow``. At offset ``o`` of a full bank
+  window, ``since`` is ``o + 37`` up to offset 89, 127 (its saturated
+  value) up to offset 130 and ``o - 131`` after. The slot of the next
+  window is busy with count ``o + 158`` up to offset 130, and that of the
+  window after it with count ``o - 10`` from offset 12. In the half
+  window ``since`` is ``o + 37``, and before window 0 it is
+  ``37 - start_count`` from a start count of 37 down. These relations
+  follow from the constants of the RTL and are not yet checked by a tool.
+  The start of the next pass, which may follow the last sample with any
+  gap and restarts the bank's start counter during its last windows, is
+  not covered by them.
 
-A cheaper form of ``solve`` was tried and is not finished. It splits the
-38 cycles into one check per cycle. A property lists what is known of
-the two copies at each cycle after the fire: the step counters, the
-factor words loaded so far, the valid bit and the fields of each
-pipeline stage, the operand, product and sum registers, each work
-register from the first write of the new solve, and each layer of
-``js_data`` from its estimate. One check starts from any state with a
-fire, and check K starts from any state K cycles after a fire that
-satisfies the property, and shows it one cycle later. The solve clock
-gate is held open in both copies, which is exact inside the window
-because the design's gate is open from the fire to the load of
-``js_ok``. The fire check and checks 0, 2 and 4 passed in 2 to 8 s. Every
-check in which a pipeline stage holds an operation of the new solve
-(for example check 1) ran more than 5 minutes without an answer, even
-with the cycle and ``solve_ran`` fixed in each check. z3 does not merge
-the two copies' multipliers there. The harness was not added to
-``prove.py``, and the mutant stays a survivor.
+The solve is split into one check per cycle (``top91_window.sv``). A
+property lists what is known of the two copies at each cycle after the
+fire: the step counters, the factor words loaded so far, the valid bit
+and the fields of each pipeline stage, the operand, product and sum
+registers, each work register from the first write of the new solve,
+each layer of ``js_data`` from its estimate, and ``js_ok`` from its load.
+The check for the fire starts from any state with a fire, and check K
+starts from any state K cycles after a fire that satisfies the property
+and shows it one cycle later. Each runs once with a solve that runs and
+once with one that does not, 78 checks in all. Every register of the
+solve clock starts free, and those of the ungated clock start equal
+(``shared``).
+
+Two abstractions make each check close in seconds.
+
+* The eight partial products of stage 1 are cut in both copies and taken
+  from free inputs. A product of one copy equals that of the other
+  whenever their operands are equal, which real multipliers satisfy, so
+  the cut only adds behaviour. Without the cut, every check in which a
+  pipeline stage holds an operation of the new solve ran for more than 5
+  minutes, because the solver did not merge the two copies' multipliers.
+* The solve clock gate is held open in both copies. The mutant's gate is
+  always open. That of the design is shown open from the fire to the
+  load of ``js_ok`` (36 cycles after the fire), and on the edge after it
+  the property shows ``step_active`` low and no estimate in stage 5, so
+  the design's ``js_ok`` and ``js_data`` hold as they do behind a closed
+  gate.
+
+The property as first written gave three layers of ``js_data`` one cycle
+too early and had no term for ``js_ok``. Checks 28, 32, 35 and 37
+refuted it. The estimates of steps 19, 24, 28 and 31 reach ``js_data``
+25, 30, 34 and 37 cycles after the fire, and ``js_ok`` 37 cycles after.
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc yices) returned pass
+   DONE (PASS, rc=0)
+
+The mutant stays a survivor until ``schedule`` is proved.
 
 3.7 Top mutant 107 (miss)
 -------------------------
@@ -283,18 +321,61 @@ rather than 3 lets the self-test reach its counterexample.
    summary: successful proof by k-induction.
    DONE (PASS, rc=0)
 
-Two steps are still not written, and ``prove.py`` lists them as failing
-steps: ``same_data`` (SRAMs written 32 words apart return equal data for
-every word written since the reset) and ``unset_tag_unused`` (a pass
-reading from a tag unset since the reset gets no broadcast at the top).
+Step ``same_data`` (proved) carries the relation over to the data. The
+harness holds both copies of ``soft_skew`` with every input free, as in
+step ``skew``, and its relations are asserted again there because the
+induction needs them. Each SRAM macro is replaced by a model that keeps
+one word (``skew_ram_watch.sv``). The harness places the watched word of
+the design at a free address ``X`` and that of the mutant at ``X + 32``,
+and a read of any other word returns a free value, different in each
+copy. ``X`` is a free input held from the first edge on, because the
+front end ignores the ``anyconst`` attribute. The step proves that once the design has
+written ``X`` since the last reset, the two watched words are equal, and
+that a read of ``X`` from a tag set since the reset returns the same data
+to both copies. The same holds of the SRAM output register, of the read
+holding register and of ``soft_x`` wherever their word came from such a
+read, through ghost bits that follow the word down the pipeline. As
+``X`` is free, this covers every word of the ring. z3 proves it at depth
+8 (four cycles, multiclock) in 22 to 30 s.
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc z3) returned pass for basecase
+   summary: engine_0 (smtbmc z3) returned pass for induction
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+Step ``bcast_needs_inverse`` (proved) is a lemma on ``inv_bcast`` as
+written, with every input free. Per carrier, a ghost records each pass
+number whose inverse was taken into the queue since the last reset. A
+broadcast starts only at a slot (``slot & match``) whose pass has such an
+inverse, and every valid queue entry carries such a pass. yices proves it
+by k-induction at depth 16 in 1 s.
+
+Step ``unset_tag_unused`` stays a miss and fails at once. It must still
+show three links that no harness covers yet.
+
+* An inverse of pass ``p`` at the top since the reset needs a soft ``sop``
+  of pass ``p`` at the partition's ``soft_skew`` since its reset
+  (``soft_port``, ``gram_acc`` and ``gram_inv``, with the two reset paths).
+* A window of a grid pass without a broadcast leaves ``soft_x`` unused,
+  so the estimate bank keeps the DMRS estimate (``corr``, ``joint_solve``
+  and ``est_bank``).
+* A pass that reads from a tag set since the reset reads only words
+  written since the reset. This holds only under the lead of 7 to 499
+  cycles at the partition's pins (specification, sections 2.2 and 6.2),
+  which ``same_data`` does not assume. A read of a set tag's word before
+  its soft sample is written returns stale data in both copies, from
+  different words.
+
 The mutant stays a survivor.
 
 4 Self-tests
 ============
 
-Each harness was run with a mutant that the partition's testbench catches
-(release run, ``mutants.csv``) added to the proof's own mutation, and each
-was refuted. The results are listed below.
+Each harness was run with a mutant that the testbench catches
+(release run, ``mutants.csv``, unless noted) added to the proof's own
+mutation, and each was refuted. The results are listed below.
 
 =========  ============================================  ===================  ==========
 Proof      Mutant added                                  Step refuted         Evidence
@@ -308,12 +389,32 @@ part 107   31, ``est_out_sow`` stuck at 1                egress               ba
 part 110   97, ``start_count[8]`` stuck at 1 where it    bank                 step 1
            counts down
 top 91     94, slot count loads off ``ig_sow``           shared               step 1
+top 91     17, ``step`` starts at 16 at a fire           solve_fire_ran       step 1
 top 107    1, ``in_pass`` held in reset                  skew                 step 3
+top 107    15, ``rdata[57]`` of the lane 0 SRAM stuck    same_data            step 11
+           at 1
+top 107    24 of the top, the clock pin of one queue     bcast_needs\_...     step 7
+           entry's gate stuck at 1
 top 108    101, ``product_valid`` stuck at 1             fir                  base case
 =========  ============================================  ===================  ==========
 
-The two new self-tests took 1.9 s (part 110) and 1.3 s (top 107) of
-wall time, each run on its own.
+Each self-test of top mutants 91 and 107 reruns the steps before the
+one it refutes. On their own, the refuted steps took 1 s (solve, mutant
+17), 40 s (same_data, mutant 15) and 2 s (bcast_needs_inverse, mutant
+24) of wall time.
+
+The counterexample of mutant 15 needs a reset, a soft ``sop``, a write
+and a read from the tag, which is deeper than the induction of
+``same_data``. Its self-test therefore runs the harness as a bounded
+check from the zero state (``refute_depth``, 24 steps, yices), and only a
+counterexample counts. Mutant 15 lies in ``sram_256x128.sv`` and mutant
+24 in ``clock_gate.sv``. Each is written as an edit of the module that
+holds the instance (``soft_skew`` of the mutated copy, and
+``inv_bcast``), so that only the sign-off's instance changes. Mutant 24
+is a mutant of the top, which its testbench catches, because
+``inv_bcast`` is not in the partition. The verdicts of mutants 15 and 24
+are read from the ``mutants.csv`` files of release candidate run rc2,
+whose draw gives the same numbers as that of the release run.
 
 Mutant 6 (``grid_out_sop`` stuck at 0), tried first on part 107, only
 shows 348 cycles after a ``sop``, past the induction depth, so it gave an
@@ -325,23 +426,29 @@ Mutants 97 and 100 are taken as caught by the partition's testbench
 because the release run's control draw ran them before mutant 110 and
 neither is among its survivors. Neither can be equivalent: mutant 97
 never lets the window schedule start, and mutant 100 never ends a read
-sequence. The harness of the
-``solve`` step has no refuted self-test: the run with mutant 17 added was
-stopped in the ``schedule`` step, which does not finish either. The
-lemma steps reset_two_edges, first_after_reset and schedule have
-none of their own. The PDR and k-induction styles are refuted in the
-other harnesses. The other tool's self-test (mutant 107 with 31 added)
+sequence. The lemma steps reset_two_edges, first_after_reset and
+schedule have none of their own. The PDR and k-induction styles are
+refuted in the other harnesses. Of the 78 solve checks only the first
+is refuted. Each later check starts from the property that the check
+before it shows. The other tool's self-test (mutant 107 with 31 added)
 ended not equivalent.
 
 5 Open items
 ============
 
 * Top mutants 91 and 107 are not proved and stay survivors. Top 91
-  needs ``schedule`` and a finished per-cycle form of ``solve``. Top 107
-  needs ``same_data`` and ``unset_tag_unused``.
+  needs ``schedule``. Top 107 needs ``unset_tag_unused``, with its three
+  links (section 3.7).
+* The proof of top mutant 107 does not assume the soft lead. A read of a
+  set tag's word before that word is written since the reset is left to
+  ``unset_tag_unused``.
+* The solve checks of top mutant 91 leave one edge of the design's
+  closed clock gate to an argument (section 3.6).
 * The proof of top mutant 108 leaves ``f_data`` to an argument, and the
   proof of partition mutant 110 leaves the SRAM contents to an argument.
-* Every harness but the free-start check starts from zeros: a power-up
-  state other than zeros, before the first reset, is not covered.
+* Every harness but the solve checks of top mutant 91 starts from zeros:
+  a power-up state other than zeros, before the first reset, is not
+  covered.
 * The self-test mutants of part 110 are taken as caught from the draw
-  order, not read from the release run's ``mutants.csv``.
+  order, and those of ``same_data`` and ``bcast_needs_inverse`` from
+  run rc2, not read from the release run's ``mutants.csv``.

@@ -141,7 +141,35 @@ MUTATIONS = {
         "queue[entry] <= {ls_last, ls_first, ls_data};",
         "queue[entry] <= {ls_last & ls_valid, ls_first, ls_data};")]),
 
+    # Both copies of joint_solve for the solve steps of top mutant 91:
+    # the multipliers' outputs become wires that the harness drives, equal
+    # in the two copies whenever their operands are
+    "solve-cut": ("joint_solve.sv", "joint_solve", [
+        ("  logic signed [11:0] b_q_high;\n",
+         "  logic signed [11:0] b_q_high;\n"
+         "  wire  signed [29:0] cut_ii_low, cut_ii_high, cut_qq_low, cut_qq_high;\n"
+         "  wire  signed [29:0] cut_iq_low, cut_iq_high, cut_qi_low, cut_qi_high;\n"),
+        ("    product_ii_low  <= a_i1 * b_i_low;\n", "    product_ii_low  <= cut_ii_low;\n"),
+        ("    product_ii_high <= a_i1 * b_i_high;\n", "    product_ii_high <= cut_ii_high;\n"),
+        ("    product_qq_low  <= a_q1 * b_q_low;\n", "    product_qq_low  <= cut_qq_low;\n"),
+        ("    product_qq_high <= a_q1 * b_q_high;\n", "    product_qq_high <= cut_qq_high;\n"),
+        ("    product_iq_low  <= a_i1 * b_q_low;\n", "    product_iq_low  <= cut_iq_low;\n"),
+        ("    product_iq_high <= a_i1 * b_q_high;\n", "    product_iq_high <= cut_iq_high;\n"),
+        ("    product_qi_low  <= a_q1 * b_i_low;\n", "    product_qi_low  <= cut_qi_low;\n"),
+        ("    product_qi_high <= a_q1 * b_i_high;\n", "    product_qi_high <= cut_qi_high;\n"),
+    ]),
+
     # Mutants that the partition's testbench catches, for the self-tests
+
+    # dace_top mutant 24, caught by the top's testbench: "rtl/clock_gate.sv:12:
+    # u_inv_bcast.g_carrier[0].g_entry[0].u_gate.clk stuck at 1 at pin CLK
+    # of u_inv_bcast.g_carrier[1].g_entry[3].u_gate.u_icg". Only that
+    # instance's pin is tied.
+    "top-24": ("inv_bcast.sv", "inv_bcast", [(
+        "      clock_gate u_gate (\n"
+        "        .clk         (clk),\n",
+        "      clock_gate u_gate (\n"
+        "        .clk         ((c == 1 && i == 3) ? 1'b1 : clk),\n")]),
 
     # dace_part mutant 0: "rtl/occ_despread.sv:40: u_occ_despread.take_odd
     # stuck at 0 in 'ls_valid <= 1'b0;', in the logic of ls_valid"
@@ -200,6 +228,17 @@ MUTATIONS = {
     "part-1": ("soft_skew.sv", "soft_skew", [
         ("      in_pass <= 1'b1;\n", "      in_pass <= 1'b0;\n"),
         ("      in_pass <= (sample != LAST_SAMPLE);\n", "      in_pass <= 1'b0;\n")]),
+
+    # dace_part mutant 15: "rtl/sram_256x128.sv:28:
+    # u_soft_skew.u_soft_ram0.rdata[57] stuck at 1 (Yosys's $dff, pin Q,
+    # bit 57 of 96)". Applied at the instance's output in soft_skew, so
+    # that only the mutated copy's lane 0 macro is changed.
+    "part-15": ("soft_skew.sv", "soft_skew", [
+        ("  logic [127:0] ram_rdata [2];\n",
+         "  logic [127:0] ram_rdata [2];\n"
+         "  logic [127:0] ram0_rdata;\n"
+         "  assign ram_rdata[0] = ram0_rdata | (128'd1 << 57);\n"),
+        ("    .rdata (ram_rdata[0])\n", "    .rdata (ram0_rdata)\n")]),
 
     # dace_part mutant 22: "rtl/est_fir.sv:102: u_est_fir.beat[1] stuck at
     # 0 in 'beat == 3'd7', in the logic of u_est_fir.advance"
@@ -276,11 +315,20 @@ class Sby:
     mode bmc is taken as a proof only with free_start, where every
     register of the design starts free and the harness checks a property
     within the bound from that start.
+
+    refute_depth makes a self-test of this step a bounded check of that
+    depth from the start state, with refute_engine if given, for a step
+    whose induction depth is too short to reach the counterexample. Only
+    a counterexample counts.
+
+    common names an edit made to both copies, the module as written and
+    the mutated one, such as an abstraction of their data path. params
+    sets parameters of the harness.
     """
 
     def __init__(self, name, harness, top, rtl, mutation, engine, mode="prove", depth=None,
                  multiclock=False, models=(), support=(), memory_map=False, free_start=False,
-                 timeout=900):
+                 refute_depth=None, refute_engine=None, common=None, params=None, timeout=900):
         self.name = name
         self.harness = harness
         self.top = top
@@ -294,6 +342,10 @@ class Sby:
         self.support = list(support)
         self.memory_map = memory_map
         self.free_start = free_start
+        self.refute_depth = refute_depth
+        self.refute_engine = refute_engine or engine
+        self.common = common
+        self.params = dict(params or {})
         self.timeout = timeout
 
 
@@ -348,22 +400,33 @@ PROOFS = {
     "top-91": [
         Sby("shared", "top91_shared.sv", "top91_shared", ["dace_pkg.sv"] + SOLVE, "top-91",
             engine="smtbmc yices", depth=2, multiclock=True, models=ICG),
+    ] + [
+        Sby(f"solve_{'fire' if cycle < 0 else f'{cycle:02d}'}_{'ran' if ran else 'idle'}", "top91_window.sv",
+            "top91_window", ["dace_pkg.sv", "joint_solve.sv"], "top-91",
+            engine="smtbmc yices", mode="bmc", depth=2, support=["clock_gate_open.sv"], free_start=True,
+            common="solve-cut", params={"K": cycle, "D": 1, "RAN": ran})
+        for cycle in range(-1, 38) for ran in (1, 0)
+    ] + [
         Sby("schedule", "top91_schedule.sv", "top91_schedule",
             ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "joint_solve.sv", "sram_64x256.sv",
              "est_bank.sv"], None,
             engine="abc pdr", multiclock=True, models=ICG, support=["fakeram_stub.sv"]),
-        Sby("solve", "top91_solve.sv", "top91_solve", ["dace_pkg.sv"] + SOLVE, "top-91",
-            engine="smtbmc yices", mode="bmc", depth=84, multiclock=True, models=ICG,
-            free_start=True),
     ],
     "top-107": [
         Sby("skew", "top107_skew.sv", "top107_skew",
             ["dace_pkg.sv", "clock_gate.sv", "sram_256x128.sv", "soft_skew.sv"], "top-107",
             engine="smtbmc z3", depth=8, multiclock=True, models=ICG, support=["fakeram_stub.sv"]),
-        Missing("same_data", "SRAMs written 32 words apart return equal data for every word written "
-                "since the reset"),
-        Missing("unset_tag_unused", "a grid pass that reads from a tag unset since the reset gets no "
-                "broadcast at the top"),
+        Sby("same_data", "top107_data.sv", "top107_data",
+            ["dace_pkg.sv", "clock_gate.sv", "sram_256x128.sv", "soft_skew.sv"], "top-107",
+            engine="smtbmc z3", depth=8, multiclock=True, models=ICG, support=["skew_ram_watch.sv"],
+            refute_depth=24, refute_engine="smtbmc yices"),
+        Sby("bcast_needs_inverse", "top107_bcast.sv", "top107_bcast",
+            ["dace_pkg.sv", "clock_gate.sv", "inv_bcast.sv"], None,
+            engine="smtbmc yices", depth=16, multiclock=True, models=ICG),
+        Missing("unset_tag_unused", "soft_x read from a tag unset since the reset, or from a word of a "
+                "set tag not written since the reset, is never used: an inverse of a pass needs its soft "
+                "sop at the partition since the reset, a window without a broadcast leaves soft_x unused, "
+                "and the soft lead keeps reads behind writes"),
     ],
     "top-108": [
         Sby("reset_two_edges", "reset_two_edges.sv", "reset_two_edges",
@@ -383,9 +446,11 @@ SELF_TESTS = [
     ("part-102", "part-22", "fir_reads_ls_last_with_valid"),
     ("part-107", "part-31", "egress"),
     ("part-110", "part-97", "bank"),
-    ("top-91", "part-17", "solve"),
+    ("top-91", "part-17", "solve_fire_ran"),
     ("top-91", "part-94", "shared"),
     ("top-107", "part-1", "skew"),
+    ("top-107", "part-15", "same_data"),
+    ("top-107", "top-24", "bcast_needs_inverse"),
     ("top-108", "part-101", "fir"),
 ]
 
@@ -421,8 +486,10 @@ def edited(keys):
 
 def copy_rtl(name, dest, lemma_mutation=None):
     """Copy one RTL file without its assertions; a lemma's mutation is taken in place."""
-    if lemma_mutation and MUTATIONS[lemma_mutation][0] == name:
-        text = edited(lemma_mutation)[2]
+    keys = [lemma_mutation] if isinstance(lemma_mutation, str) else list(lemma_mutation or [])
+    keys = [key for key in keys if MUTATIONS[key][0] == name]
+    if keys:
+        text = edited(keys)[2]
     else:
         with open(os.path.join(RTL, name)) as f:
             text = f.read()
@@ -482,25 +549,28 @@ def prepare(step, work, mutation, lemma_mutation):
 PROVED, REFUTED, ERROR = "PROVED", "REFUTED", "ERROR"
 
 
-def sby_step(step, work, mutation, lemma_mutation):
+def sby_step(step, work, mutation, lemma_mutation, refuting=False):
     src, files = prepare(step, work, mutation, lemma_mutation)
     shutil.copy(os.path.join(HARNESS, step.harness), src)
     files.append(step.harness)
 
-    options = [f"mode {step.mode}"]
+    bounded = refuting and step.refute_depth
+    mode, depth = ("bmc", step.refute_depth) if bounded else (step.mode, step.depth)
+    options = [f"mode {mode}"]
     if step.multiclock:
         options.append("multiclock on")
-    if step.depth:
-        options.append(f"depth {step.depth}")
+    if depth:
+        options.append(f"depth {depth}")
+    params = "".join(f" -G {name}={value}" for name, value in step.params.items())
     script = ["plugin -i slang",
-              f"read_slang --top {step.top} " + " ".join(files),
+              f"read_slang --top {step.top}{params} " + " ".join(files),
               f"prep -top {step.top}"]
     if step.memory_map:
         script.append("memory_map")
     if not step.free_start:
         script.append("setundef -zero -init")
     config = ("[options]\n" + "\n".join(options) + "\n\n"
-              "[engines]\n" + step.engine + "\n\n"
+              "[engines]\n" + (step.refute_engine if bounded else step.engine) + "\n\n"
               "[script]\n" + "\n".join(script) + "\n\n"
               "[files]\n" + "\n".join(files) + "\n")
     with open(os.path.join(src, "proof.sby"), "w") as f:
@@ -509,7 +579,7 @@ def sby_step(step, work, mutation, lemma_mutation):
     status, seconds = run(["sby", "-f", "proof.sby"], src, log, step.timeout)
     with open(log) as f:
         text = f.read()
-    if status == 0 and "DONE (PASS" in text and (step.mode == "prove" or step.free_start):
+    if status == 0 and "DONE (PASS" in text and not bounded and (step.mode == "prove" or step.free_start):
         verdict = PROVED
     elif status != "timeout" and "DONE (FAIL" in text and re.search(r"Assert failed|BMC failed|returned FAIL", text, re.I):
         verdict = REFUTED
@@ -575,7 +645,12 @@ def run_proof(proof, work_root, mutation=None, quiet=False):
         if isinstance(step, Missing):
             verdict, seconds, log, summary = ERROR, 0.0, None, [f"not written: {step.claim}"]
         elif isinstance(step, Sby):
-            verdict, seconds, log, summary = sby_step(step, work, own, lemma)
+            refuting = isinstance(own, list) or lemma is not None
+            if step.common and own:
+                own = ([own] if isinstance(own, str) else own) + [step.common]
+            if step.common:
+                lemma = [key for key in (lemma, step.common) if key]
+            verdict, seconds, log, summary = sby_step(step, work, own, lemma, refuting)
         else:
             verdict, seconds, log, summary = equiv_step(step, work, own, lemma)
         log = log and os.path.relpath(log, ROOT)
