@@ -604,9 +604,9 @@ and bear on integration.
   the top, 5,088 after the tree and 3,868 on the global routes (record *Top
   clock tree and hold buffers*, sections 4 and 6). The scan chains kept
   within each clock gate brought this down from the 13,797 of run t36.
-* Surviving mutants. Top mutants 91 and 107 have no whole equivalence proof
-  and stay survivors. The other five survivors of the release run
-  (partition 8, 102, 107 and 110, top 108) are proved equivalent (record
+* Surviving mutants. Top mutant 107 has no whole equivalence proof and
+  stays a survivor. The other six survivors of the release run (partition
+  8, 102, 107 and 110, top 91 and 108) are proved equivalent (record
   *Proofs of the surviving mutants*).
 * Four-state reset simulation. A register that lacks its reset, but whose
   unknown reset input selects a branch that loads a known value, still

@@ -71,12 +71,15 @@ top 91     shared                    k-induction, depth 2      proved    1 s
 top 91     solve_fire_ran to         78 bounded checks, free   proved    1 to 6 s
            solve_37_idle             start, 1 cycle each                 each, 148 s
                                                                          in all
-top 91     schedule                  PDR, multiclock           **miss**  > 900 s
+top 91     schedule                  k-induction, depth 4,     proved    8 s
+                                     multiclock
 top 107    skew                      k-induction (z3), depth   proved    7 s
                                      8, multiclock
 top 107    same_data                 k-induction (z3), depth   proved    22 to 30 s
                                      8, multiclock
 top 107    bcast_needs_inverse       k-induction, depth 16,    proved    1 s
+                                     multiclock
+top 107    unran_solve_clears_ok     k-induction, depth 4,     proved    1 s
                                      multiclock
 top 107    unset_tag_unused          not written               **miss**  0 s
 top 108    reset_two_edges           PDR, multiclock           proved    0 s
@@ -84,11 +87,9 @@ top 108    first_after_reset         PDR                       proved    3 s
 top 108    fir                       k-induction, depth 4      proved    21 s
 =========  ========================  ========================  ========  ===========
 
-Five survivors are proved equivalent. Top mutants 91 and 107 are not, and
-stay survivors, each with one step missing. Step ``schedule`` of top
-mutant 91 gets no answer, and ``prove.py`` stops it at 900 s and fails
-it. Step ``unset_tag_unused`` of top mutant 107 is not written and fails
-at once. The steps of each mutant run in the order of the table, so the
+Six survivors are proved equivalent. Top mutant 107 is not, and stays a
+survivor with one step missing: ``unset_tag_unused`` is not written and
+fails at once. The steps of each mutant run in the order of the table, so the
 solve checks of top mutant 91 run before ``schedule``.
 
 3 Proofs
@@ -212,7 +213,7 @@ in the proof.
    summary: engine_0 (smtbmc yices) returned pass for induction
    summary: successful proof by k-induction.
 
-3.6 Top mutant 91 (miss)
+3.6 Top mutant 91
 ------------------------
 
 With ``step_active`` read as 1, the solve clock runs on every cycle, and
@@ -231,10 +232,17 @@ The proof has three parts.
 * The solve checks (proved): 38 cycles after a fire, with neither another
   fire nor a reset in between, ``js_ok`` agrees, and ``js_data`` agrees on
   every layer whose ``js_ok`` bit is set.
-* ``schedule`` (miss): ingress, joint solve and estimate bank as wired in
+* ``schedule`` (proved, k-induction with yices at depth 4, multiclock):
+  ingress, joint solve and estimate bank as wired in
   the partition, every input free. In every cycle in which the bank takes
   ``js_ok`` and ``js_data``, the last fire was 38 cycles before, with no
-  other fire or reset in between. PDR gives no answer in 900 s. The
+  other fire or reset in between. PDR gave no answer in 900 s. Ghost
+  registers hold the age and window number of the last four window
+  starts since the reset, and assertions tie the ingress position, the
+  three slots (busy up to age 287, count equal to age plus 1), the last
+  fire (age 288 on) and the bank (start count 325 minus the age of
+  window 0, offset equal to the age minus 325) to them. These make the
+  property inductive. The
   invariant ties the ingress position in the pass, the three slot
   counters and the bank's window, offset and start counter together,
   across two passes that overlap in the bank. A k-induction with those
@@ -290,7 +298,7 @@ refuted it. The estimates of steps 19, 24, 28 and 31 reach ``js_data``
    summary: engine_0 (smtbmc yices) returned pass
    DONE (PASS, rc=0)
 
-The mutant stays a survivor until ``schedule`` is proved.
+Top mutant 91 is equivalent.
 
 3.7 Top mutant 107 (miss)
 -------------------------
@@ -388,6 +396,9 @@ part 102   22, ``beat[1]`` stuck at 0 in ``advance``     fir_reads\_...       1 
 part 107   31, ``est_out_sow`` stuck at 1                egress               base case
 part 110   97, ``start_count[8]`` stuck at 1 where it    bank                 step 1
            counts down
+top 91     108 of the partition, ``start`` at a start    schedule             step 1
+           count of 0
+top 107    17, ``step`` starts at 16 at a fire           unran_solve\_...     step 1
 top 91     94, slot count loads off ``ig_sow``           shared               step 1
 top 91     17, ``step`` starts at 16 at a fire           solve_fire_ran       step 1
 top 107    1, ``in_pass`` held in reset                  skew                 step 3
@@ -413,8 +424,8 @@ holds the instance (``soft_skew`` of the mutated copy, and
 ``inv_bcast``), so that only the sign-off's instance changes. Mutant 24
 is a mutant of the top, which its testbench catches, because
 ``inv_bcast`` is not in the partition. The verdicts of mutants 15 and 24
-are read from the ``mutants.csv`` files of release candidate run rc2,
-whose draw gives the same numbers as that of the release run.
+are read from the ``mutants.csv`` files of runs p12 and t39, whose draw
+gives the same numbers as that of runs p10 and t36.
 
 Mutant 6 (``grid_out_sop`` stuck at 0), tried first on part 107, only
 shows 348 cycles after a ``sop``, past the induction depth, so it gave an
@@ -436,9 +447,12 @@ ended not equivalent.
 5 Open items
 ============
 
-* Top mutants 91 and 107 are not proved and stay survivors. Top 91
-  needs ``schedule``. Top 107 needs ``unset_tag_unused``, with its three
-  links (section 3.7).
+* Top mutant 107 is not proved and stays a survivor. It needs
+  ``unset_tag_unused`` (section 3.7). Step ``unran_solve_clears_ok``
+  shows that a solve without a broadcast leaves ``js_ok`` at 0 from 37
+  cycles after its fire until the next fire. A two-copy proof that the
+  bank never reads ``js_data`` of a layer with its ``js_ok`` bit clear
+  gave no induction answer in 900 s and is not in the proof.
 * The proof of top mutant 107 does not assume the soft lead. A read of a
   set tag's word before that word is written since the reset is left to
   ``unset_tag_unused``.
@@ -451,4 +465,5 @@ ended not equivalent.
   covered.
 * The self-test mutants of part 110 are taken as caught from the draw
   order, and those of ``same_data`` and ``bcast_needs_inverse`` from
-  run rc2, not read from the release run's ``mutants.csv``.
+  runs p12 and t39, as are those of ``schedule`` and
+  ``unran_solve_clears_ok`` (partition mutants 108 and 17).

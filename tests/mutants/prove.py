@@ -282,6 +282,12 @@ MUTATIONS = {
         ("read_index  <= ", "read_index_q  <= ", 3),
         ("read_index <= read_index + 4'd1;", "read_index_q <= read_index + 4'd1;")]),
 
+    # dace_part mutant 108: "rtl/est_bank.sv:66: bit 0 of a constant
+    # inverted in 'start_count == 9'd1', in the logic of u_est_bank.start"
+    "part-108": ("est_bank.sv", "est_bank", [(
+        "  assign start      = start_count == 9'd1;\n",
+        "  assign start      = start_count == 9'd0;\n")]),
+
     # dace_part mutant 94: "rtl/joint_solve.sv:113: 'ig_valid & ig_sow'
     # inverted in 'ig_valid & ig_sow & (slot_next == 2'(slot))', in the
     # logic of u_joint_solve.slot_count"
@@ -324,11 +330,18 @@ class Sby:
     common names an edit made to both copies, the module as written and
     the mutated one, such as an abstraction of their data path. params
     sets parameters of the harness.
+
+    refute_free makes a self-test of this step a bounded check from a
+    free start, with the harness's parameter FREE set: the harness then
+    assumes its invariants on the first cycle and shows them on the next
+    ones, the induction step of the proof in the form of a check. Only a
+    counterexample counts.
     """
 
     def __init__(self, name, harness, top, rtl, mutation, engine, mode="prove", depth=None,
                  multiclock=False, models=(), support=(), memory_map=False, free_start=False,
-                 refute_depth=None, refute_engine=None, common=None, params=None, timeout=900):
+                 refute_depth=None, refute_engine=None, common=None, params=None, timeout=900,
+                 refute_free=False):
         self.name = name
         self.harness = harness
         self.top = top
@@ -344,6 +357,7 @@ class Sby:
         self.free_start = free_start
         self.refute_depth = refute_depth
         self.refute_engine = refute_engine or engine
+        self.refute_free = refute_free
         self.common = common
         self.params = dict(params or {})
         self.timeout = timeout
@@ -410,7 +424,7 @@ PROOFS = {
         Sby("schedule", "top91_schedule.sv", "top91_schedule",
             ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "joint_solve.sv", "sram_64x256.sv",
              "est_bank.sv"], None,
-            engine="abc pdr", multiclock=True, models=ICG, support=["fakeram_stub.sv"]),
+            engine="smtbmc yices", depth=4, multiclock=True, models=ICG, support=["fakeram_stub.sv"]),
     ],
     "top-107": [
         Sby("skew", "top107_skew.sv", "top107_skew",
@@ -423,9 +437,12 @@ PROOFS = {
         Sby("bcast_needs_inverse", "top107_bcast.sv", "top107_bcast",
             ["dace_pkg.sv", "clock_gate.sv", "inv_bcast.sv"], None,
             engine="smtbmc yices", depth=16, multiclock=True, models=ICG),
+        Sby("unran_solve_clears_ok", "top107_unran.sv", "top107_unran", ["dace_pkg.sv"] + SOLVE, None,
+            engine="smtbmc yices", depth=4, multiclock=True, models=ICG, refute_free=True),
         Missing("unset_tag_unused", "soft_x read from a tag unset since the reset, or from a word of a "
                 "set tag not written since the reset, is never used: an inverse of a pass needs its soft "
-                "sop at the partition since the reset, a window without a broadcast leaves soft_x unused, "
+                "sop at the partition since the reset, the bank never reads js_data of a layer whose js_ok bit is clear "
+                "and corr results reach only their own window's solve, "
                 "and the soft lead keeps reads behind writes"),
     ],
     "top-108": [
@@ -448,9 +465,11 @@ SELF_TESTS = [
     ("part-110", "part-97", "bank"),
     ("top-91", "part-17", "solve_fire_ran"),
     ("top-91", "part-94", "shared"),
+    ("top-91", "part-108", "schedule"),
     ("top-107", "part-1", "skew"),
     ("top-107", "part-15", "same_data"),
     ("top-107", "top-24", "bcast_needs_inverse"),
+    ("top-107", "part-17", "unran_solve_clears_ok"),
     ("top-108", "part-101", "fir"),
 ]
 
@@ -554,20 +573,22 @@ def sby_step(step, work, mutation, lemma_mutation, refuting=False):
     shutil.copy(os.path.join(HARNESS, step.harness), src)
     files.append(step.harness)
 
-    bounded = refuting and step.refute_depth
-    mode, depth = ("bmc", step.refute_depth) if bounded else (step.mode, step.depth)
+    bounded = refuting and (step.refute_depth or step.refute_free)
+    mode, depth = ("bmc", step.refute_depth or step.depth) if bounded else (step.mode, step.depth)
+    free_start = step.free_start or (bounded and step.refute_free)
+    harness_params = dict(step.params, **({"FREE": 1} if bounded and step.refute_free else {}))
     options = [f"mode {mode}"]
     if step.multiclock:
         options.append("multiclock on")
     if depth:
         options.append(f"depth {depth}")
-    params = "".join(f" -G {name}={value}" for name, value in step.params.items())
+    params = "".join(f" -G {name}={value}" for name, value in harness_params.items())
     script = ["plugin -i slang",
               f"read_slang --top {step.top}{params} " + " ".join(files),
               f"prep -top {step.top}"]
     if step.memory_map:
         script.append("memory_map")
-    if not step.free_start:
+    if not free_start:
         script.append("setundef -zero -init")
     config = ("[options]\n" + "\n".join(options) + "\n\n"
               "[engines]\n" + (step.refute_engine if bounded else step.engine) + "\n\n"
