@@ -3,7 +3,7 @@
 # prove.py   equivalence proofs of the sign-off's surviving mutants
 # =====================================================================
 #
-# Usage: prove.py PROOF [--work DIR] [--mutation NAME] [--expect pass|fail]
+# Usage: prove.py PROOF [--step NAME] [--work DIR] [--mutation NAME] [--expect pass|fail]
 #        prove.py --all [--work DIR]
 #        prove.py --list
 #
@@ -25,7 +25,8 @@
 # mutates the same module (a lemma step takes it into the RTL copy
 # itself). With --expect fail the run passes only if a
 # step is refuted, which shows that the harness catches a mutant that the
-# testbench catches. --all runs every proof and every such self-test.
+# testbench catches. --all runs every proof, and every such self-test on
+# the one step that it names.
 
 import argparse
 import json
@@ -157,6 +158,19 @@ MUTATIONS = {
         ("    product_iq_high <= a_i1 * b_q_high;\n", "    product_iq_high <= cut_iq_high;\n"),
         ("    product_qi_low  <= a_q1 * b_i_low;\n", "    product_qi_low  <= cut_qi_low;\n"),
         ("    product_qi_high <= a_q1 * b_i_high;\n", "    product_qi_high <= cut_qi_high;\n"),
+    ]),
+
+    # Both copies of corr for step corr_window_agrees: the rounded
+    # products become wires that the harness drives, equal in the two
+    # copies whenever their operands are
+    "corr-cut": ("corr.sv", "corr", [
+        ("  logic signed [19:0] term_q [2][4];\n",
+         "  logic signed [19:0] term_q [2][4];\n"
+         "  wire         [159:0] cut_term_i, cut_term_q;\n"),
+        ("        term_i[lane][layer] <= sum_i[22:3];\n",
+         "        term_i[lane][layer] <= cut_term_i[20*(4*lane + layer) +: 20];\n"),
+        ("        term_q[lane][layer] <= sum_q[22:3];\n",
+         "        term_q[lane][layer] <= cut_term_q[20*(4*lane + layer) +: 20];\n"),
     ]),
 
     # Mutants that the partition's testbench catches, for the self-tests
@@ -308,6 +322,116 @@ MUTATIONS = {
         "      end else if (slot_busy[slot]) begin\n"
         "        slot_count[slot] <= slot_count[slot] + 9'd1;\n"
         "      end\n")]),
+
+    # dace_top mutant 6, caught by the top's testbench: "rtl/part_ingress.sv:67:
+    # u_part3.rst inverted as the condition of 'if (rst) begin', in the
+    # logic of u_part3.u_part_ingress.ig_sop". ig_sop moves to a block of
+    # its own with the condition inverted.
+    "top-6": ("part_ingress.sv", "part_ingress", [
+        ("      ig_sop    <= 1'b0;\n", "", 2),
+        ("      ig_sop <= 1'b0;\n", ""),
+        ("      ig_sop    <= 1'b1;\n", ""),
+        ("  always_ff @(posedge clk) begin\n"
+         "    ig_data <= port_data;\n",
+         "  always_ff @(posedge clk) begin\n"
+         "    if (!rst) begin\n"
+         "      ig_sop <= 1'b0;\n"
+         "    end else if (running) begin\n"
+         "      ig_sop <= 1'b0;\n"
+         "    end else if (start) begin\n"
+         "      ig_sop <= 1'b1;\n"
+         "    end else begin\n"
+         "      ig_sop <= 1'b0;\n"
+         "    end\n"
+         "  end\n"
+         "\n"
+         "  always_ff @(posedge clk) begin\n"
+         "    ig_data <= port_data;\n")]),
+
+    # dace_top mutant 32, caught by the top's testbench: "rtl/joint_solve.sv:85:
+    # bit 8 of a constant inverted in 'slot_count[slot] == BEAT0_COUNT', in
+    # the logic of u_part6.u_joint_solve.slot_fire (Yosys's $eq, pin B, bit 8
+    # of 9)". A slot fires at count 32 instead of 288.
+    "top-32": ("joint_solve.sv", "joint_solve", [(
+        "(slot_count[slot] == BEAT0_COUNT)",
+        "(slot_count[slot] == (BEAT0_COUNT ^ 9'h100))")]),
+
+    # dace_top mutant 93, caught by the top's testbench: "rtl/soft_skew.sv:63:
+    # '~in_pass' inverted, in the logic of u_part5.u_soft_skew.start"
+    "top-93": ("soft_skew.sv", "soft_skew", [(
+        "  assign start = port_valid & port_sop & (port_pass != 2'd0) & ~in_pass;\n",
+        "  assign start = port_valid & port_sop & (port_pass != 2'd0) & in_pass;\n")]),
+
+    # dace_top mutant 98, caught by the top's testbench: "rtl/gram_inv.sv:130:
+    # 'step == STEP_DONE - 7'd1' inverted, in the logic of
+    # g_carrier[0].u_gram_inv.inv_valid"
+    "top-98": ("gram_inv.sv", "gram_inv", [(
+        "      inv_valid <= busy & (step == STEP_DONE - 7'd1);\n",
+        "      inv_valid <= busy & !(step == STEP_DONE - 7'd1);\n")]),
+
+    # dace_top mutant 101, caught by the top's testbench: "rtl/inv_bcast.sv:82:
+    # bit 0 of a constant inverted in 'offset + 8'd1', in the logic of
+    # u_inv_bcast.g_carrier[0].offset_next". Only carrier 0 changes.
+    "top-101": ("inv_bcast.sv", "inv_bcast", [(
+        "          offset_next  = offset + 8'd1;\n",
+        "          offset_next  = offset + ((c == 0) ? 8'd0 : 8'd1);\n")]),
+
+    # dace_top mutant 106, caught by the top's testbench:
+    # "rtl/soft_skew.sv:214: u_part0.u_soft_skew.write_now stuck at 0"
+    # (the wire, for every reader)
+    "top-106": ("soft_skew.sv", "soft_skew", [(
+        "  assign write_now   = (take & odd & ~read_slot) | pending;\n",
+        "  assign write_now   = 1'b0;\n")]),
+
+    # dace_part mutant 5: "rtl/est_bank.sv:396: bit 0 of 'tag_layer[2]'
+    # stuck at 0, in the logic of u_est_bank.beat_mix (Yosys's $memrd_v2,
+    # pin DATA, bit 0 of 2)". The read is that of data_term_i for value 0,
+    # the only one the testbench saw differ (bits 15:0 of est_out_data).
+    "part-5": ("est_bank.sv", "est_bank", [(
+        "        data_term   = (comp == 0) ? data_term_i[tag_layer[2]] : data_term_q[tag_layer[2]];\n",
+        "        data_term   = (comp == 0) ? data_term_i[(value == 0) ? {tag_layer[2][1], 1'b0} : tag_layer[2]]\n"
+        "                                  : data_term_q[tag_layer[2]];\n")]),
+
+    # dace_part mutant 9: "rtl/corr.sv:113: u_corr.first_pipe[4] inverted
+    # in 'acc_q[layer] <= acc_q[layer] + 28'(term_q[0][layer]) +
+    # 28'(term_q[1][layer])', in the logic of u_corr.acc_q". The netlist
+    # changes layer 2 alone: it adds at a window start and holds after.
+    "part-9": ("corr.sv", "corr", [(
+        "        acc_q[layer] <= acc_q[layer] + 28'(term_q[0][layer]) + 28'(term_q[1][layer]);\n"
+        "      end\n",
+        "        if (layer != 2) begin\n"
+        "          acc_q[layer] <= acc_q[layer] + 28'(term_q[0][layer]) + 28'(term_q[1][layer]);\n"
+        "        end\n"
+        "      end\n"
+        "      if (layer == 2 && first_pipe[4]) begin\n"
+        "        acc_q[layer] <= acc_q[layer] + 28'(term_q[0][layer]) + 28'(term_q[1][layer]);\n"
+        "      end\n")]),
+
+    # dace_part mutant 106: "rtl/joint_solve.sv:417: u_joint_solve.issue
+    # inverted as the condition of 'if (issue) begin', in the logic of
+    # u_joint_solve.base_q1". base_q1 moves to a block of its own.
+    "part-106": ("joint_solve.sv", "joint_solve", [(
+        "      if (issue_conj) begin\n"
+        "        base_i1 <= work_i[issue_dest];\n"
+        "        base_q1 <= work_q[issue_dest];\n"
+        "      end else begin\n"
+        "        base_i1 <= corr_i[issue_dest];\n"
+        "        base_q1 <= corr_q[issue_dest];\n"
+        "      end\n"
+        "    end\n",
+        "      if (issue_conj) begin\n"
+        "        base_i1 <= work_i[issue_dest];\n"
+        "      end else begin\n"
+        "        base_i1 <= corr_i[issue_dest];\n"
+        "      end\n"
+        "    end\n"
+        "    if (!issue) begin\n"
+        "      if (issue_conj) begin\n"
+        "        base_q1 <= work_q[issue_dest];\n"
+        "      end else begin\n"
+        "        base_q1 <= corr_q[issue_dest];\n"
+        "      end\n"
+        "    end\n")]),
 }
 
 # ---------------------------------------------------------------------
@@ -434,16 +558,41 @@ PROOFS = {
             ["dace_pkg.sv", "clock_gate.sv", "sram_256x128.sv", "soft_skew.sv"], "top-107",
             engine="smtbmc z3", depth=8, multiclock=True, models=ICG, support=["skew_ram_watch.sv"],
             refute_depth=24, refute_engine="smtbmc yices"),
+        Sby("lead_reads_written", "top107_trail.sv", "top107_trail",
+            ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "sram_256x128.sv", "soft_skew.sv"], "top-107",
+            engine="smtbmc yices", depth=4, multiclock=True, models=ICG, support=["skew_ram_watch.sv"],
+            refute_depth=16),
+        Sby("corr_window_agrees", "top107_corr.sv", "top107_corr",
+            ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "corr.sv"], None,
+            engine="smtbmc z3", depth=4, multiclock=True, models=ICG, common="corr-cut", refute_free=True),
+        Sby("solve_reads_own_window", "top107_corrtime.sv", "top107_corrtime",
+            ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "corr.sv", "joint_solve.sv"], None,
+            engine="smtbmc yices", depth=4, multiclock=True, models=ICG, refute_free=True),
+    ] + [
+        Sby(f"solve_corr_agrees_{name}", "top107_solve.sv", "top107_solve", ["dace_pkg.sv"] + SOLVE, None,
+            engine="smtbmc yices", depth=4, multiclock=True, models=ICG, common="solve-cut",
+            params={"READS": reads}, refute_free=True, refute_depth=8)
+        for name, reads in (("running", 0), ("reads", 1))
+    ] + [
+        Sby("bank_ignores_unset_layers", "top107_bank.sv", "top107_bank",
+            ["dace_pkg.sv", "sram_64x256.sv", "est_bank.sv"], None,
+            engine="smtbmc z3", depth=2, support=["bank_ram_shared.sv"], memory_map=True, refute_free=True),
+        Sby("unran_solve_clears_ok", "top107_unran.sv", "top107_unran", ["dace_pkg.sv"] + SOLVE, None,
+            engine="smtbmc yices", depth=4, multiclock=True, models=ICG, refute_free=True),
+        Sby("soft_starts_agree", "top107_lockstep.sv", "top107_lockstep",
+            ["dace_pkg.sv", "clock_gate.sv", "sram_256x128.sv", "soft_port.sv", "gram_acc.sv", "soft_skew.sv"],
+            None, engine="smtbmc yices", depth=8, multiclock=True, models=ICG, support=["fakeram_stub.sv"]),
+        # The induction takes yices about a minute without --unroll, and gave
+        # no answer in 15 minutes with it
+        Sby("bcast_needs_early_soft", "top107_topinv.sv", "top107_topinv",
+            ["clock_gate.sv", "gram_acc.sv", "gram_inv.sv", "inv_bcast.sv"], None,
+            engine="smtbmc --nounroll yices", depth=4, multiclock=True, models=ICG, refute_free=True),
+        Sby("fire_takes_own_slot", "top107_cross.sv", "top107_cross",
+            ["dace_pkg.sv", "grid_port.sv", "clock_gate.sv", "inv_bcast.sv", "part_ingress.sv", "joint_solve.sv"],
+            None, engine="smtbmc yices", depth=2, multiclock=True, models=ICG, refute_depth=24),
         Sby("bcast_needs_inverse", "top107_bcast.sv", "top107_bcast",
             ["dace_pkg.sv", "clock_gate.sv", "inv_bcast.sv"], None,
             engine="smtbmc yices", depth=16, multiclock=True, models=ICG),
-        Sby("unran_solve_clears_ok", "top107_unran.sv", "top107_unran", ["dace_pkg.sv"] + SOLVE, None,
-            engine="smtbmc yices", depth=4, multiclock=True, models=ICG, refute_free=True),
-        Missing("unset_tag_unused", "soft_x read from a tag unset since the reset, or from a word of a "
-                "set tag not written since the reset, is never used: an inverse of a pass needs its soft "
-                "sop at the partition since the reset, the bank never reads js_data of a layer whose js_ok bit is clear "
-                "and corr results reach only their own window's solve, "
-                "and the soft lead keeps reads behind writes"),
     ],
     "top-108": [
         Sby("reset_two_edges", "reset_two_edges.sv", "reset_two_edges",
@@ -469,7 +618,18 @@ SELF_TESTS = [
     ("top-107", "part-1", "skew"),
     ("top-107", "part-15", "same_data"),
     ("top-107", "top-24", "bcast_needs_inverse"),
+    ("top-107", "top-106", "lead_reads_written"),
+    ("top-107", "part-9", "corr_window_agrees"),
+    ("top-107", "part-9", "solve_reads_own_window"),
+    ("top-107", "top-32", "solve_reads_own_window"),
+    ("top-107", "part-106", "solve_corr_agrees_running"),
+    ("top-107", "part-106", "solve_corr_agrees_reads"),
+    ("top-107", "part-5", "bank_ignores_unset_layers"),
     ("top-107", "part-17", "unran_solve_clears_ok"),
+    ("top-107", "top-93", "soft_starts_agree"),
+    ("top-107", "top-98", "bcast_needs_early_soft"),
+    ("top-107", "top-6", "fire_takes_own_slot"),
+    ("top-107", "top-101", "fire_takes_own_slot"),
     ("top-108", "part-101", "fir"),
 ]
 
@@ -649,13 +809,15 @@ def equiv_step(step, work, mutation, lemma_mutation):
     return verdict, seconds, log, summary
 
 
-def run_proof(proof, work_root, mutation=None, quiet=False):
-    """[(step, verdict, seconds)] up to the first step that does not prove."""
+def run_proof(proof, work_root, mutation=None, quiet=False, only=None):
+    """[(step, verdict, seconds)] up to the first step that does not prove, or of step only."""
     tag = proof + (f".with.{mutation}" if mutation else "")
     work = os.path.join(os.path.abspath(work_root), tag)
     os.makedirs(work, exist_ok=True)
     results = []
     for step in PROOFS[proof]:
+        if only and step.name != only:
+            continue
         own, lemma = step.mutation, None
         # The self-test's mutant goes on top of the proof's own, so that the
         # harness's relations between the copies still name real registers
@@ -701,9 +863,9 @@ def run_all(work_root):
                                               "log": r[3], "summary": r[4]} for r in results]}
     for proof, mutation, expected in SELF_TESTS:
         start = time.time()
-        results = run_proof(proof, work_root, mutation)
+        results = run_proof(proof, work_root, mutation, only=expected)
         last = results[-1]
-        failed = last[1] == REFUTED and last[0] == expected and all(r[1] == PROVED for r in results[:-1])
+        failed = last[1] == REFUTED and last[0] == expected
         good &= failed
         seconds = time.time() - start
         print(f"{proof} with {mutation}: {'refuted, as expected' if failed else 'NOT REFUTED as expected'} "
@@ -725,6 +887,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "mutants"))
     parser.add_argument("--mutation", help="run the steps with this mutation instead")
     parser.add_argument("--expect", choices=["pass", "fail"], default="pass")
+    parser.add_argument("--step", help="run this step of the proof alone")
     parser.add_argument("--all", action="store_true", help="every proof and every self-test")
     parser.add_argument("--list", action="store_true")
     args = parser.parse_args()
@@ -739,10 +902,13 @@ def main():
         raise SystemExit(f"no proof {args.proof}; --list names them")
     if args.mutation and args.mutation not in MUTATIONS:
         raise SystemExit(f"no mutation {args.mutation}")
+    if args.step and args.step not in [step.name for step in PROOFS[args.proof]]:
+        raise SystemExit(f"no step {args.step} in {args.proof}")
 
-    results = run_proof(args.proof, args.work, args.mutation)
+    results = run_proof(args.proof, args.work, args.mutation, only=args.step)
     tag = args.proof + (f".with.{args.mutation}" if args.mutation else "")
-    proved = len(results) == len(PROOFS[args.proof]) and all(r[1] == PROVED for r in results)
+    wanted = 1 if args.step else len(PROOFS[args.proof])
+    proved = len(results) == wanted and all(r[1] == PROVED for r in results)
     if args.expect == "pass":
         print(f"{tag}: {'EQUIVALENT' if proved else 'NOT PROVED'}")
         return 0 if proved else 1
