@@ -604,10 +604,11 @@ and bear on integration.
   the top, 5,088 after the tree and 3,868 on the global routes (record *Top
   clock tree and hold buffers*, sections 4 and 6). The scan chains kept
   within each clock gate brought this down from the 13,797 of run t36.
-* Surviving mutants. Top mutant 107 has no whole equivalence proof and
-  stays a survivor. The other six survivors of the release run (partition
-  8, 102, 107 and 110, top 91 and 108) are proved equivalent (record
-  *Proofs of the surviving mutants*).
+* Surviving mutants. The seven survivors of the release run (partition
+  8, 102, 107 and 110, top 91, 107 and 108) are proved equivalent (record
+  *Proofs of the surviving mutants*). Top mutant 107 is proved only for
+  inputs that keep the soft lead of 8 to 500 cycles (specification,
+  section 2.2).
 * Four-state reset simulation. A register that lacks its reset, but whose
   unknown reset input selects a branch that loads a known value, still
   comes out known, so that simulation cannot find the missing reset there

@@ -73,24 +73,41 @@ top 91     solve_fire_ran to         78 bounded checks, free   proved    1 to 6 
                                                                          in all
 top 91     schedule                  k-induction, depth 4,     proved    8 s
                                      multiclock
-top 107    skew                      k-induction (z3), depth   proved    7 s
+top 107    skew                      k-induction (z3), depth   proved    6 s
                                      8, multiclock
-top 107    same_data                 k-induction (z3), depth   proved    22 to 30 s
+top 107    same_data                 k-induction (z3), depth   proved    26 s
                                      8, multiclock
-top 107    bcast_needs_inverse       k-induction, depth 16,    proved    1 s
+top 107    lead_reads_written        k-induction, depth 4,     proved    30 s
                                      multiclock
+top 107    corr_window_agrees        k-induction (z3), depth   proved    15 s
+                                     4, multiclock
+top 107    solve_reads_own_window    k-induction, depth 4,     proved    42 s
+                                     multiclock
+top 107    solve_corr_agrees\_...    k-induction, depth 4,     proved    84 s and
+           (running, reads)          multiclock                          53 s
+top 107    bank_ignores_unset\_...   k-induction (z3), depth   proved    54 s
+                                     2
 top 107    unran_solve_clears_ok     k-induction, depth 4,     proved    1 s
                                      multiclock
-top 107    unset_tag_unused          not written               **miss**  0 s
+top 107    soft_starts_agree         k-induction, depth 8,     proved    1 s
+                                     multiclock
+top 107    bcast_needs_early_soft    k-induction, depth 4,     proved    64 s
+                                     multiclock
+top 107    fire_takes_own_slot       k-induction, depth 2,     proved    140 s
+                                     multiclock
+top 107    bcast_needs_inverse       k-induction, depth 16,    proved    2 s
+                                     multiclock
 top 108    reset_two_edges           PDR, multiclock           proved    0 s
 top 108    first_after_reset         PDR                       proved    3 s
 top 108    fir                       k-induction, depth 4      proved    21 s
 =========  ========================  ========================  ========  ===========
 
-Six survivors are proved equivalent. Top mutant 107 is not, and stays a
-survivor with one step missing: ``unset_tag_unused`` is not written and
-fails at once. The steps of each mutant run in the order of the table, so the
-solve checks of top mutant 91 run before ``schedule``.
+All seven survivors are proved equivalent, top mutant 107 under the soft
+lead of the specification (section 3.7). The steps of each mutant run in
+the order of the table, so the solve checks of top mutant 91 run before
+``schedule``. The wall times of top mutant 107 are those of one run of its
+proof beside other jobs, 520 s in all. Alone, in a run of ``prove.py
+--all`` that took 11.6 minutes with every self-test, it took 398 s.
 
 3 Proofs
 ========
@@ -300,83 +317,154 @@ refuted it. The estimates of steps 19, 24, 28 and 31 reach ``js_data``
 
 Top mutant 91 is equivalent.
 
-3.7 Top mutant 107 (miss)
--------------------------
+3.7 Top mutant 107
+------------------
 
 With the ring position reset to 32, the mutant writes every word 32 words
 further on and records every pass tag set since the reset 32 words
-further on, so it reads back the same samples. Only a grid refinement
-pass that reads from a tag no soft pass has set since the reset reads
-other (stale) words. Such a pass gets no broadcast and keeps the DMRS
-estimate (specification, section 3.2), so the soft symbols it reads are
-not used.
+further on, so it reads back the same samples. Only two kinds of read
+return other (stale) words: a grid refinement pass that reads from a tag
+that no soft pass has set since the reset, and a read of a word that has
+not been written since the reset. A pass of the first kind gets no
+broadcast and keeps the DMRS estimate (specification, section 3.2), and
+the soft lead rules out the second kind.
 
-Step ``skew`` (proved) states the address relation on ``soft_skew`` with
-the SRAM data cut out: from the first reset on, write addresses and
-recorded tags differ by 32, reads from such tags too, and every other
-register and SRAM pin agrees. PDR gave no answer in 30 minutes, and
-k-induction at depth 3 failed on unreachable states. Two strengthening
-invariants make it inductive: before the first reset the two copies
-agree in every register (the mutation changes only a reset value, and
-``hold_low``, ``hold_high``, ``port_data`` and ``late_phase`` have no
-reset), and a late write (``pending``) never falls on a read slot. With
-z3 at depth 8 (four cycles, multiclock) it proves in seconds. Depth 8
-rather than 3 lets the self-test reach its counterexample.
+This proof therefore assumes the soft lead, which no other proof needs.
+The specification (section 2.2) requires the soft samples of each window
+to reach the north ports 8 to 500 cycles ahead of the grid samples of the
+same window and pass. Both streams pass three registers before
+``u_part3`` uses them, so a soft ``sop`` at the pins on cycle ``s`` starts a
+pass in ``soft_skew`` on cycle ``s + 3``, and a grid ``sop`` on cycle ``g``
+shows as ``ig_sop`` on cycle ``g + 3``. Between two core resets, a grid
+refinement pass of number ``p`` whose ``ig_sop`` falls on cycle ``g`` then
+sees no start of a soft pass ``p`` in ``soft_skew`` on cycles ``g - 7`` to
+``g + 22,431``. Its own soft pass starts at least 8 cycles ahead, and the
+soft pass of the next grid pass of that number starts at most 500 cycles
+ahead of that grid pass, which comes 22,932 cycles after ``g`` at the
+earliest. Step ``lead_reads_written`` assumes the first part of this
+(cycles ``g - 7`` to ``g``), and the combination below uses the rest. The
+translation from the pins is an argument.
+
+The steps are listed below. Each has every other input free and starts
+from zeros (section 1).
+
+==========================  ================================================================
+Step                        Claim
+==========================  ================================================================
+skew                        After the first reset, ``b`` writes every word and records every
+                            tag set since the reset 32 words further on than ``a``, and reads
+                            32 words further on wherever it reads from such a tag.
+same_data                   A word written since the reset holds the same data in both
+                            copies, and a read of it from a tag set since the reset gives
+                            both copies the same ``soft_x``.
+lead_reads_written          With the lead, a refinement pass whose tag is set since the reset
+                            reads only words written since the reset, and every sample it
+                            gives ``corr`` comes from its own reads.
+corr_window_agrees          When every sample of a window agrees in two copies of ``corr``,
+                            the correlation loaded at the window's close agrees until the
+                            next load.
+solve_reads_own_window      A solve reads the correlation loaded at the close of the window
+                            that fired it, accumulated over exactly that window's samples.
+solve_corr_agrees_running,  Two copies of ``joint_solve`` that read equal correlations agree
+solve_corr_agrees_reads     on ``js_ok``, and on ``js_data`` in every layer with ``js_ok`` set,
+                            38 cycles after a fire.
+schedule (top mutant 91)    The bank takes ``js_ok`` and ``js_data`` 38 cycles after the last
+                            fire, with no fire or reset in between.
+bank_ignores_unset_layers   Two copies of ``est_bank`` whose ``js_data`` agree on the layers
+                            with ``js_ok`` set when they sample it have equal outputs.
+unran_solve_clears_ok       A solve without a broadcast leaves ``js_ok`` at 0 from 37 cycles
+                            after its fire until the next fire.
+fire_takes_own_slot         A solve that runs in ``u_part3`` on cycle ``f`` takes the broadcast
+                            that started on cycle ``f - 5`` for its own window and pass, and
+                            the broadcaster started that pass 2 cycles before its ``ig_sop``.
+bcast_needs_early_soft      A broadcast of carrier 0 needs a start of a Gram pass of its
+                            number since the reset, no later than 114 cycles after the
+                            broadcaster started the grid pass.
+soft_starts_agree           ``u_part3``'s skew buffer starts a soft pass one cycle after carrier
+                            0's Gram accumulator starts it, outside reset, and both levels are
+                            in reset on the same cycles.
+bcast_needs_inverse         A broadcast needs an inverse of its pass since the reset.
+==========================  ================================================================
+
+The steps combine as follows. Take a window of a grid pass of number
+``p`` in ``u_part3`` whose ``ig_sop`` falls on cycle ``g`` and no reset
+between that and the bank's sample of the window's solve.
+
+* Pass 0: the fire is not a refinement fire, so no solve runs and
+  ``js_ok`` is 0 in both copies at the bank's sample (unran and schedule).
+* Tag of ``p`` set since the reset at ``g``: by the lead every sample of
+  the pass comes from a word written since the reset (lead_reads_written)
+  and agrees in both copies (same_data). The correlation that a solve of
+  the window reads therefore agrees (corr_window_agrees and
+  solve_reads_own_window), so ``js_ok`` and ``js_data`` on its set layers
+  agree 38 cycles after the fire (solve_corr_agrees), when the bank takes
+  them (schedule).
+* Tag of ``p`` not set since the reset at ``g``: suppose a solve of the
+  window runs. Its broadcast is for pass ``p``, and the broadcaster started
+  the pass on cycle ``g - 2`` (fire_takes_own_slot), so carrier 0's Gram
+  accumulator started a pass ``p`` since the reset on a cycle no later
+  than ``g + 112`` (bcast_needs_early_soft), and the skew buffer one
+  cycle later (soft_starts_agree). As the tag is not set at ``g``, that
+  start falls between ``g`` and ``g + 113``, which the lead rules out.
+  So no solve of the window runs, and ``js_ok`` is 0 in both copies at the
+  bank's sample.
+
+In each case ``js_ok`` agrees, and ``js_data`` agrees on its set layers,
+whenever the bank samples them, so every output of the two banks agrees
+(bank_ignores_unset_layers). Before the first reset both copies are equal
+in every register (skew). In ``u_part3``, ``soft_x`` reaches only ``corr``,
+whose results reach only ``joint_solve``, whose results reach only
+``est_bank``, so the partition's and the top's outputs agree too. Top
+mutant 107 is equivalent under the soft lead.
+
+The proof of each step, in the order of the table:
+
+* ``lead_reads_written`` holds both copies of ``soft_skew`` with the
+  watched words of ``same_data``, and takes the grid pass from a
+  ``part_ingress`` with free grid inputs. A ghost count of the words written
+  since the reset (saturating at 256) and the distance between the write
+  position and the pass's read position (``2 read_word + 8`` at most
+  ``sample`` on a read slot) make it inductive. Without the 8-cycle lead a
+  bounded check finds a read of word 0 before it is written, 7 cycles in.
+  Samples on a reset cycle or up to 3 cycles before one are not claimed,
+  and ``corr`` drops every window that a reset cuts.
+* ``corr_window_agrees`` and ``solve_corr_agrees`` cut the products of both
+  copies (edits ``corr-cut`` and ``solve-cut``): each product is a free
+  input, equal in the two copies whenever its operands are. A solve reads
+  the correlations into an operation's base at 14 of its steps, and only
+  the reads at steps 0, 2, 5 and 6 reach a result
+  (``solve_corr_agrees_reads`` assumes agreement at those four alone).
+* ``solve_reads_own_window`` names each window by a ghost count of window
+  starts, follows the name through the slots and through ``corr``'s close
+  pipelines, and shows that a running solve reads the register loaded 114
+  cycles (full window) or 198 cycles (half window) before its fire, from
+  an accumulation that starts at the window's first sample and ends at its
+  last. A full window's solve ends 17 cycles before the next load of
+  ``corr_full``.
+* ``bank_ignores_unset_layers`` feeds the bank macros of both copies one
+  free word for each bank and cycle, and proves their pins equal in every
+  cycle. That equal pins then give equal words is an argument.
+* ``soft_starts_agree`` holds ``soft_port``, carrier 0's ``gram_acc``, the skew
+  buffer of ``u_part3`` and both reset paths register for register. A Gram
+  start on the first reset cycle loads the pass tag but produces no Gram
+  window, and no skew start follows it.
+* ``bcast_needs_early_soft`` holds ``gram_acc``, ``gram_inv`` and ``inv_bcast``
+  of carrier 0 with the Gram and inverse data cut (no data steers their
+  control). Its invariants bound the age of the first start of each pass
+  number from below at every stage that holds a window. The bound of 114
+  cycles is tight: the half window 136 closes 84 cycles early, and with 113
+  the induction fails on the claim at that window. For windows 0 to 135 the
+  bound is 30 cycles.
+* ``fire_takes_own_slot`` holds ``grid_port``, ``inv_bcast``, both reset
+  paths, ``part_ingress`` and ``joint_solve`` of ``u_part3``. It also shows
+  that ``bcast_valid_q`` is high exactly 5 to 8 cycles after a broadcast
+  starts, so a solve never takes beat 1, 2 or 3 as its beat 0.
 
 .. code-block:: text
 
-   summary: engine_0 (smtbmc z3) returned pass for induction
+   summary: engine_0 (smtbmc yices) returned pass for induction
    summary: successful proof by k-induction.
    DONE (PASS, rc=0)
-
-Step ``same_data`` (proved) carries the relation over to the data. The
-harness holds both copies of ``soft_skew`` with every input free, as in
-step ``skew``, and its relations are asserted again there because the
-induction needs them. Each SRAM macro is replaced by a model that keeps
-one word (``skew_ram_watch.sv``). The harness places the watched word of
-the design at a free address ``X`` and that of the mutant at ``X + 32``,
-and a read of any other word returns a free value, different in each
-copy. ``X`` is a free input held from the first edge on, because the
-front end ignores the ``anyconst`` attribute. The step proves that once the design has
-written ``X`` since the last reset, the two watched words are equal, and
-that a read of ``X`` from a tag set since the reset returns the same data
-to both copies. The same holds of the SRAM output register, of the read
-holding register and of ``soft_x`` wherever their word came from such a
-read, through ghost bits that follow the word down the pipeline. As
-``X`` is free, this covers every word of the ring. z3 proves it at depth
-8 (four cycles, multiclock) in 22 to 30 s.
-
-.. code-block:: text
-
-   summary: engine_0 (smtbmc z3) returned pass for basecase
-   summary: engine_0 (smtbmc z3) returned pass for induction
-   summary: successful proof by k-induction.
-   DONE (PASS, rc=0)
-
-Step ``bcast_needs_inverse`` (proved) is a lemma on ``inv_bcast`` as
-written, with every input free. Per carrier, a ghost records each pass
-number whose inverse was taken into the queue since the last reset. A
-broadcast starts only at a slot (``slot & match``) whose pass has such an
-inverse, and every valid queue entry carries such a pass. yices proves it
-by k-induction at depth 16 in 1 s.
-
-Step ``unset_tag_unused`` stays a miss and fails at once. It must still
-show three links that no harness covers yet.
-
-* An inverse of pass ``p`` at the top since the reset needs a soft ``sop``
-  of pass ``p`` at the partition's ``soft_skew`` since its reset
-  (``soft_port``, ``gram_acc`` and ``gram_inv``, with the two reset paths).
-* A window of a grid pass without a broadcast leaves ``soft_x`` unused,
-  so the estimate bank keeps the DMRS estimate (``corr``, ``joint_solve``
-  and ``est_bank``).
-* A pass that reads from a tag set since the reset reads only words
-  written since the reset. This holds only under the lead of 7 to 499
-  cycles at the partition's pins (specification, sections 2.2 and 6.2),
-  which ``same_data`` does not assume. A read of a set tag's word before
-  its soft sample is written returns stale data in both copies, from
-  different words.
-
-The mutant stays a survivor.
 
 4 Self-tests
 ============
@@ -406,13 +494,44 @@ top 107    15, ``rdata[57]`` of the lane 0 SRAM stuck    same_data            st
            at 1
 top 107    24 of the top, the clock pin of one queue     bcast_needs\_...     step 7
            entry's gate stuck at 1
+top 107    106 of the top, ``write_now`` stuck at 0      lead_reads\_...      step 5
+top 107    9, layer 2 of ``acc_q`` adds at a window      corr_window\_...     step 1
+           start and holds after
+top 107    9, as above                                   solve_reads\_...     step 1
+top 107    32 of the top, a slot fires at count 32       solve_reads\_...     step 1
+top 107    106, ``base_q1`` loads without an issue       solve_corr\_...      step 3
+                                                         (both steps)
+top 107    5, ``tag_layer[2]`` bit 0 stuck at 0 in one   bank_ignores\_...    step 1
+           read of ``data_term_i``
+top 107    93 of the top, ``~in_pass`` inverted in the   soft_starts\_...     step 5
+           skew buffer's start
+top 107    98 of the top, ``inv_valid`` on every step    bcast_needs_early\_  step 1
+           but the last
+top 107    6 of the top, ``ig_sop``'s reset condition    fire_takes\_...      step 7
+           inverted
+top 107    101 of the top, carrier 0's window offset     fire_takes\_...      step 9
+           stops advancing
 top 108    101, ``product_valid`` stuck at 1             fir                  base case
 =========  ============================================  ===================  ==========
 
-Each self-test of top mutants 91 and 107 reruns the steps before the
-one it refutes. On their own, the refuted steps took 1 s (solve, mutant
-17), 40 s (same_data, mutant 15) and 2 s (bcast_needs_inverse, mutant
-24) of wall time.
+Each self-test runs only the step that it is expected to refute, with
+the mutant added to every copy of the mutated module in that step. The
+refuted steps took 1 s (solve, mutant 17), 40 s (same_data, mutant 15)
+and 2 s (bcast_needs_inverse, mutant 24) of wall time, and each new step
+of top mutant 107 under 30 s.
+
+Most self-tests of the new steps of top mutant 107 are bounded checks
+from a free start that satisfies the step's invariants (``refute_free``),
+or from zeros for ``lead_reads_written`` (16 steps),
+``fire_takes_own_slot`` (24 steps) and ``solve_corr_agrees`` (8 steps from
+a free start). Each refutes one of the step's strengthening invariants
+rather than its claim, because a counterexample to the claim itself lies
+hundreds of cycles deep (about 23,000 for mutant 98). Where such a claim
+was also checked against a hand-made change, the change was refuted:
+``bcast_needs_early_soft`` fails on its claim at window 136 with a bound
+of 113 cycles in place of 114, and ``lead_reads_written`` fails on its
+claim with a lead of 1 cycle in place of 8. Those runs are not part of
+``prove.py``.
 
 The counterexample of mutant 15 needs a reset, a soft ``sop``, a write
 and a read from the tag, which is deeper than the induction of
@@ -447,15 +566,14 @@ ended not equivalent.
 5 Open items
 ============
 
-* Top mutant 107 is not proved and stays a survivor. It needs
-  ``unset_tag_unused`` (section 3.7). Step ``unran_solve_clears_ok``
-  shows that a solve without a broadcast leaves ``js_ok`` at 0 from 37
-  cycles after its fire until the next fire. A two-copy proof that the
-  bank never reads ``js_data`` of a layer with its ``js_ok`` bit clear
-  gave no induction answer in 900 s and is not in the proof.
-* The proof of top mutant 107 does not assume the soft lead. A read of a
-  set tag's word before that word is written since the reset is left to
-  ``unset_tag_unused``.
+* Top mutant 107 is proved equivalent only under the soft lead of the
+  specification (section 2.2). Its translation from the pins to the
+  signals of ``soft_skew`` (three registers on each stream) is an
+  argument, as is the combination of its steps (section 3.7).
+* The proof of top mutant 107 covers carrier 0 and ``u_part3``, the only
+  partition that holds the mutant. Its product cuts, the shared bank
+  words of ``bank_ignores_unset_layers`` and the data cuts of
+  ``bcast_needs_early_soft`` rest on written arguments (section 3.7).
 * The solve checks of top mutant 91 leave one edge of the design's
   closed clock gate to an argument (section 3.6).
 * The proof of top mutant 108 leaves ``f_data`` to an argument, and the
@@ -466,4 +584,5 @@ ended not equivalent.
 * The self-test mutants of part 110 are taken as caught from the draw
   order, and those of ``same_data`` and ``bcast_needs_inverse`` from
   runs p12 and t39, as are those of ``schedule`` and
-  ``unran_solve_clears_ok`` (partition mutants 108 and 17).
+  ``unran_solve_clears_ok`` (partition mutants 108 and 17) and every
+  self-test mutant of the new steps of top mutant 107.
