@@ -49,13 +49,13 @@ $(2)/7_route.odb: $(2)/6_cts.odb $(2)/route.stamp
 	$$(call layout_run,$(1),route,7_route,,$(3))
 
 $(2)/eco.stamp: FORCE
-	$$(call update_stamp,$(3) flow/eco.tcl flow/clock_balance.tcl $$(call LAYOUT_INPUTS,$(1)),)
+	$$(call update_stamp,$(3) flow/eco.tcl flow/clock_balance.tcl flow/parasitics.tcl flow/extract.tcl $$(call LAYOUT_INPUTS,$(1)),)
 
 $(2)/7_eco.odb: $(2)/7_route.odb $(2)/eco.stamp
 	$$(call layout_run,$(1),eco,7_eco,,$(3))
 
 $(2)/final.stamp: FORCE
-	$$(call update_stamp,$(3) flow/final.tcl $$(call LAYOUT_INPUTS,$(1)),)
+	$$(call update_stamp,$(3) flow/final.tcl flow/parasitics.tcl flow/extract.tcl $$(call LAYOUT_INPUTS,$(1)),)
 
 $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/7_eco.odb $(2)/final.stamp
 	$$(call layout_run,$(1),final,8_final,,$(3))

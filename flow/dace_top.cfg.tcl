@@ -244,19 +244,33 @@ set antenna_margin       10
 # Repair on the routed layout
 # ---------------------------------------------------------------------
 
-# Sign-off's extraction times the clock tree up to 8 % slower than the
-# router's, which moves the mean arrival that the port budgets count from
-# by about 40 ps: an input path at +21.6 ps here read -0.3 ps there. The
-# routed top is therefore repaired to 40 ps, which touches about a hundred
-# endpoints.
-set eco_setup_margin     40
+# The routed top is extracted by OpenRCX with the kit's rules, as at
+# sign-off. The layout tool's own extraction reads the designed clock
+# nets' 0.160 um wires at their width, and the kit's rules hold only the
+# layers' 0.032 um width, so sign-off read those wires three times as
+# resistive: its clock arrivals came up to 50 ps later at FF, and hold
+# between groups behind different clock gates 13 to 25 ps worse, than the
+# layout tool's extraction did (runs t50, t51; record Top clock
+# distribution, section 8). On OpenRCX's extraction, the timer reads
+# sign-off's slack within 0.1 ps.
+set routed_extraction    openrcx
 
-# Hold between the groups behind different clock gates read 13 ps worse
-# at sign-off than here in run t50 (-4.7 against +8.2 ps at FF, from the
-# soft-symbol port registers to their fan-out copies), since the two
-# extractions time the wide clock wires apart. Hold is therefore repaired
-# to 15 ps on the routed top.
-set eco_hold_margin      15
+# Setup is repaired to 10 ps on the routed top, for the fill and the
+# router's last changes; 40 ps were kept while the two extractions
+# disagreed.
+set eco_setup_margin     10
+
+# Hold is repaired to 6 ps, and the last route is checked once more:
+# under 3 ps it is repaired again, at most twice.
+set eco_hold_margin      6
+set eco_hold_floor       3
+set eco_hold_rounds      2
+
+# Hold repair may use the kit's delay cells, which the bar on its narrow
+# cells keeps out of every other step. At FF the largest takes 34 ps for
+# 0.102 um2, where BUFx2 takes 13 ps for 0.073 um2, so an end that needs
+# 30 ps takes one cell in place of two or three.
+set eco_hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ---------------------------------------------------------------------
 # Final layout

@@ -49,9 +49,8 @@ if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/clock
 # Routed parasitics
 # ---------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $kit_platform_dir/rcx_patterns.rules
-write_spef $out/7_eco_routed.spef
-read_spef $out/7_eco_routed.spef
+source $::env(FLOW_DIR)/parasitics.tcl
+routed_parasitics 7_eco_routed
 
 proc report_slack {stage} {
   set_case_analysis 0 [get_ports scan_en]
@@ -78,6 +77,120 @@ proc router_markers {path} {
   return $markers
 }
 
+# Hold repair to the margin. The level's hold cells, delay cells that
+# the kit's bar on its narrow cells otherwise keeps out, are let in for
+# this repair alone, so that setup repair never picks them.
+proc repair_hold {} {
+  global eco_hold_margin eco_hold_cells layout_dont_use
+  if {[info exists eco_hold_cells] && $eco_hold_cells ne {}} {
+    unset_dont_use $eco_hold_cells
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
+  if {[info exists eco_hold_cells] && $eco_hold_cells ne {}} {
+    set_dont_use $layout_dont_use
+  }
+}
+
+# Cell masters and places, to find what a repair changed
+proc placed_cells {} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $placed
+}
+
+# Routes again, after a repair inside global_route -start_incremental, the
+# nets on cells that were added, sized or moved since PLACED, and NETS
+proc eco_reroute {placed nets tag} {
+  global out signal_layers
+  set block [ord::get_db_block]
+  detailed_placement
+  if {[info exists ::clock_distribution_clock]} {
+    hold_clock_cells
+  }
+  check_placement -verbose
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets rerouted $tag"
+  global_route -end_incremental -congestion_report_file $out/7_eco_${tag}_congestion.rpt
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $out/7_eco_drc.rpt \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  if {[router_markers $out/7_eco_drc.rpt] > 0} {
+    puts "eco: violations after the first call, routing again"
+    detailed_route -output_drc $out/7_eco_drc.rpt \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  }
+  # What the router leaves is routed once more from new guides, with the
+  # wires of the nets that its markers name taken off. A designed clock
+  # net among them loses its wide rule: rerouted with it, a tee net of
+  # run t52 met itself at 0.160 um on M6 again, and without it routed
+  # clean. Sign-off's extraction credits the width nothing.
+  for {set round 1} {$round <= 2 && [router_markers $out/7_eco_drc.rpt] > 0} {incr round} {
+    set marked [marked_nets $out/7_eco_drc.rpt]
+    puts "eco: violations left, [llength $marked] nets routed anew ($round): [lrange $marked 0 9]"
+    global_route -start_incremental
+    foreach name $marked {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        puts "eco: $name routed without its non-default rule"
+      }
+    }
+    global_route -end_incremental -congestion_report_file $out/7_eco_${tag}_marked_congestion.rpt
+    detailed_route -output_drc $out/7_eco_drc.rpt \
+      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  }
+}
+
+# Signal nets that the router's markers name
+proc marked_nets {path} {
+  set nets {}
+  set report [open $path]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [split [string trim $sources]] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend nets $name
+        }
+      }
+    }
+  }
+  close $report
+  return [lsort -unique $nets]
+}
+
 # ---------------------------------------------------------------------
 # Clock balance
 # ---------------------------------------------------------------------
@@ -98,10 +211,7 @@ if {[info exists clock_distribution_clock]} {
 # Cells keep their place unless the repair sizes or adds them, so only
 # the nets on those cells and on cells that legalization moves lose
 # their wires.
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set placed [placed_cells]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $route_adjustments {
@@ -117,7 +227,7 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $balan
   # Where the layout comes without hold repair, hold goes first, so that
   # the setup repair sees the hold buffers, and is checked once more.
   if {$hold_slack < 0} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold
     lassign [report_slack "hold repaired"] setup_slack hold_slack
   }
   if {$setup_slack < $eco_setup_margin} {
@@ -126,52 +236,11 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $balan
     unset_case_analysis [get_ports scan_en]
   }
   lassign [report_slack "setup repaired"] setup_slack hold_slack
+
   if {$hold_slack < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold
   }
-  detailed_placement
-  if {[info exists clock_distribution_clock]} {
-    hold_clock_cells
-  }
-  check_placement -verbose
-
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach name $balanced_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set touched $name $net
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $touched] nets rerouted"
-  global_route -end_incremental -congestion_report_file $out/7_eco_congestion.rpt
-
-  lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -output_drc $out/7_eco_drc.rpt \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-  if {[router_markers $out/7_eco_drc.rpt] > 0} {
-    puts "eco: violations after the first call, routing again"
-    detailed_route -output_drc $out/7_eco_drc.rpt \
-      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-  }
+  eco_reroute $placed $balanced_nets repaired
 } else {
   puts "eco: slack within the margins, nothing to repair"
 }
@@ -185,49 +254,39 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $balan
 # to their aim. Only the resized pads and the cells that legalization
 # moves around them are routed again.
 if {[info exists clock_distribution_clock]} {
-  extract_parasitics -ext_model_file $kit_platform_dir/rcx_patterns.rules
-  write_spef $out/7_eco_trim.spef
-  read_spef $out/7_eco_trim.spef
-  set placed {}
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
+  routed_parasitics 7_eco_trim
+  lassign [report_slack "before the clock trim"] setup_slack hold_slack
+  set placed [placed_cells]
   set trimmed [clock_trim_extracted]
   if {$trimmed ne {}} {
     global_route -start_incremental
-    detailed_placement
-    hold_clock_cells
-    check_placement -verbose
-    set touched {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-      if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set touched [$net getName] $net
-        }
-      }
+    eco_reroute $placed {} trimmed
+  }
+}
+
+# ---------------------------------------------------------------------
+# Hold check
+# ---------------------------------------------------------------------
+
+# The last route is extracted once more. Where its hold is under the
+# floor, hold is repaired to the margin and routed again, at most
+# eco_hold_rounds times; what then remains stops the stage.
+if {[info exists eco_hold_floor]} {
+  for {set round 1} {1} {incr round} {
+    routed_parasitics 7_eco_check
+    lassign [report_slack "checked ($round)"] setup_slack hold_slack
+    if {$hold_slack >= $eco_hold_floor} {
+      break
     }
-    foreach net [dict values $touched] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+    if {$round > $eco_hold_rounds} {
+      error [format "eco: hold %.1f ps after %d rounds, under the floor of %.1f ps" \
+        $hold_slack $eco_hold_rounds $eco_hold_floor]
     }
-    puts "eco: [dict size $touched] nets rerouted after the clock trim"
-    global_route -end_incremental -congestion_report_file $out/7_eco_trim_congestion.rpt
-    lassign [split $signal_layers -] bottom_layer top_layer
-    detailed_route -output_drc $out/7_eco_drc.rpt \
-      -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-    if {[router_markers $out/7_eco_drc.rpt] > 0} {
-      puts "eco: violations after the first call, routing again"
-      detailed_route -output_drc $out/7_eco_drc.rpt \
-        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-    }
+    set placed [placed_cells]
+    global_route -start_incremental
+    repair_hold
+    lassign [report_slack "hold repaired ($round)"] setup_slack hold_slack
+    eco_reroute $placed {} hold_$round
   }
 }
 

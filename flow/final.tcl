@@ -73,9 +73,8 @@ write_verilog $out/final.v
 # ---------------------------------------------------------------------
 
 # The kit has one set of extraction rules for every corner
-extract_parasitics -ext_model_file $kit_platform_dir/rcx_patterns.rules
-write_spef $out/final.spef
-read_spef $out/final.spef
+source $::env(FLOW_DIR)/parasitics.tcl
+routed_parasitics final $out/final.def
 
 # ---------------------------------------------------------------------
 # Timing
