@@ -49,7 +49,7 @@ $(2)/7_route.odb: $(2)/6_cts.odb $(2)/route.stamp
 	$$(call layout_run,$(1),route,7_route,,$(3))
 
 $(2)/eco.stamp: FORCE
-	$$(call update_stamp,$(3) flow/eco.tcl flow/clock_balance.tcl flow/parasitics.tcl flow/extract.tcl flow/power_recovery.tcl $$(call LAYOUT_INPUTS,$(1)),)
+	$$(call update_stamp,$(3) flow/eco.tcl flow/clock_balance.tcl flow/parasitics.tcl flow/extract.tcl $$(call LAYOUT_INPUTS,$(1)),)
 
 $(2)/7_eco.odb: $(2)/7_route.odb $(2)/eco.stamp
 	$$(call layout_run,$(1),eco,7_eco,,$(3))

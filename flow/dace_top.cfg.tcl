@@ -260,15 +260,6 @@ set routed_extraction    openrcx
 # disagreed.
 set eco_setup_margin     10
 
-# Repair buffers and inverters whose output has 40 ps of setup slack
-# take the next smaller cell, as long as every path through them keeps the
-# setup margin, the worst path loses at most 5 ps and no slew or
-# capacitance limit breaks (flow/power_recovery.tcl)
-set power_recovery_kinds {BUF INV}
-set power_recovery_names {^(rebuffer|load_slew)[0-9]+$}
-set power_recovery_slack 40
-set power_recovery_give  5
-
 # Hold is repaired to 6 ps, and the last route is checked once more:
 # under 3 ps it is repaired again, at most twice.
 set eco_hold_margin      6

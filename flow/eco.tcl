@@ -265,28 +265,6 @@ if {[info exists clock_distribution_clock]} {
 }
 
 # ---------------------------------------------------------------------
-# Power recovery
-# ---------------------------------------------------------------------
-
-# On the extraction of the last route, where every net has its wires,
-# repair buffers with setup slack to spare take smaller cells; a new
-# size changes no net, so the extracted wires time it exactly. Only the
-# nets of the resized cells and of the cells that legalization moves
-# around them are routed again.
-if {[info exists power_recovery_slack]} {
-  source $::env(FLOW_DIR)/power_recovery.tcl
-  routed_parasitics 7_eco_power
-  lassign [report_slack "before the power recovery"] setup_slack hold_slack
-  set placed [placed_cells]
-  set recovered [recover_power_by_size $eco_setup_margin]
-  lassign [report_slack "power recovered"] setup_slack hold_slack
-  if {$recovered ne {}} {
-    global_route -start_incremental
-    eco_reroute $placed {} power
-  }
-}
-
-# ---------------------------------------------------------------------
 # Hold check
 # ---------------------------------------------------------------------
 
