@@ -124,6 +124,23 @@ K7  figures of the plan and comments of the scripts   low       corrected: one r
     estimate's comment                                          0.064 um asked
 ==  ================================================  ========  ==========================================================  ===================================
 
+Finding K8 came after the review, from tracing the paths that sign-off of
+the release run t51 failed (record *Top clock distribution*, section 7). It
+is covered by the clean run t57.
+
+==  ================================================  ========  ==========================================================  ===================================
+ID  Failing case                                      Severity  Fix                                                         Covered by
+==  ================================================  ========  ==========================================================  ===================================
+K8  the plan timed the trunk and ribs with the        high      the routed top is extracted by OpenRCX with the kit's       sign-off's slack check; ``make
+    resistance of a 0.160 um wire, and the layout               rules, as at sign-off, and the balance, trim, hold repair   clock-report`` on the same
+    was balanced and repaired on the router's                   and final views read that extraction; the stage delays and  extraction
+    extraction, which reads that width; sign-off's              arrivals of the floorplan description are those of sign-
+    extraction gives every M6 and M7 wire the                   off's extraction
+    0.032 um rule's 12.5 ohm/um, so hold between
+    differently gated groups failed by 4.6 ps at FF
+    (t51)
+==  ================================================  ========  ==========================================================  ===================================
+
 The reviewer also checked the port-register windows (14.5 ps from the mean
 at SS against 55.5 ps), the drift between SS and FF (up to 21 ps at FF from
 a balance made at SS), the shift mode, clock slew (at most 43.3 ps), the

@@ -449,38 +449,56 @@ kit's spacing table then keeps 0.072 um to other wires. A wider rule of
 twice the default width is not in the table, and the router wrote it as
 default-width tapers.
 
+The kit's extraction rules, which sign-off uses through OpenRCX, hold one
+width a layer, 0.032 um on M6 and M7, and give every wire of those layers
+that width's resistance, 11.9 and 12.5 ohm/um; the router's own extraction
+reads the 0.160 um wires at their width, about a fifth of that. The plan was
+first derived and balanced on the router's reading, and sign-off then timed
+the trunk and ribs up to 50 ps later at FF and failed hold between groups
+behind different clock gates (release run t51; record *Top clock
+distribution*, section 7). The routed top is therefore extracted by OpenRCX
+as at sign-off, and the stages, balance and arrivals below are those of that
+extraction. The rule's width gives no timing credit there; it is kept for
+its spacing, which keeps the neighbours' coupling off the trunk.
+
 4.2 Stages
 ----------
 
-The stages and their delays are listed below, from run t49 (whose trunk
-and ribs equal those of the release run t51) on its
-extracted wires at SS and FF (midpoint of early and late arrival). A stage
-is a buffer and the wire that it drives.
+The stages and their delays are listed below from run t54, whose clock
+distribution equals that of the release run, on sign-off's extraction at
+SS and FF (midpoint of early and late arrival). A stage is a buffer and the
+wire that it drives. The router's extraction of run t49 read the trunk
+between ribs at 38 to 44 ps and a rib stage at 33 ps at SS.
 
 =================================  =========  =====  ======  ======
 Stage                              Cell       Wire   SS      FF
                                               (um)   (ps)    (ps)
 =================================  =========  =====  ======  ======
-root, from the pin's driver        BUFx16f    11     31.2    17.3
-trunk, between ribs                BUFx16f    109    38 to   24 to
-                                                     44      27
-trunk, east band half-span         BUFx16f    63     24 to   15 to
-                                                     30      18
-rib driver and rib repeater        BUFx16f    92     33      21
-tee                                BUFx16f    55     26      17
-tap to its first leaf buffer       BUFx12f    ..     20      12
+root, from the pin's driver        BUFx16f    11     30.9    17.1
+trunk, between ribs                BUFx16f    109    47 to   33 to
+                                                     56      41
+trunk, east band half-span         BUFx16f    63     27 to   18 to
+                                                     31      21
+rib driver                         BUFx16f    ..     21 to   13 to
+                                                     29      18
+rib repeater                       BUFx16f    up to  25 to   17 to
+                                              95     50      36
+tee                                BUFx16f    55     21 to   13 to
+                                                     29      20
+tap to its first leaf buffer       BUFx12f    ..     15 to   9 to
+                                                     19      12
 pad                                BUFx3      ..     20      12
 =================================  =========  =====  ======  ======
 
-The root's output is at 31.1 ps at SS, and the trunk reaches the ribs at
-59.5, 101.1, 145.8, 183.5 and 237.9 ps, from the west band to the east band
-(17.3 ps and 33.3 to 142.9 ps at FF). The latest taps are those of the north band
-over columns 2 and 3 and of the east band, whose gated leaf trees take 150
-to 250 ps behind the gate. Every other group is padded to their arrival.
-The partitions' taps therefore stand at about 330 ps at SS, so that their
+The trunk's buffers put out the clock at 30.9, 54.2, 104.2, 160.4, 207.1,
+238.5 and 265.6 ps at SS (17.1 to 179.9 ps at FF), from the root to the east
+band. The latest group is now the tap of partition 3, at the far end of the
+trunk's north-east rib, and every other group is padded to it. The
+partitions' taps therefore stand at about 366 ps at SS, so that their
 registers, 204 ps later, land with the top's. Wire delays scale from SS to
-FF by 0.55 at the root and 0.60 at the far ribs, so a balance made at SS
-moves groups apart by up to 21 ps at FF, within the port registers' window.
+FF by 0.55 at the root and up to 0.75 on the long trunk stages, so a balance
+made at SS moves groups apart by up to 47 ps at FF, within the port
+registers' window.
 
 4.3 Balance
 -----------
@@ -492,8 +510,8 @@ early ones to the latest group that has no pad. It runs three times:
 
 * after the tree builder, on estimated wires, in rounds with a
   legalization of the new pads between them;
-* in the ECO stage on the extracted wires of the routed layout, adding or
-  removing whole pads of 20 ps;
+* in the ECO stage on the extracted wires of the routed layout (OpenRCX,
+  as at sign-off), adding or removing whole pads of 20 ps;
 * after the ECO stage's route, on its extraction, sizing the last three pads
   of each group between ``BUFx2`` and ``BUFx6f``, which changes no net and
   so is timed exactly.
@@ -509,33 +527,40 @@ sees a partition only through its timing view.
 
 The arrivals measured flat across both levels by ``make clock-report`` are
 listed below for the release runs of both releases, in ps (midpoint of early
-and late arrival, ``func``).
+and late arrival, ``func``). Run t57 reads the top on OpenRCX's extraction,
+as sign-off does; t39 and the first release run t51 were read on the
+router's extraction, which put t51's partitions' pins at 329.1 ps and the
+whole die at 533.7 ps with 40.1 ps of skew, and OpenRCX's extraction of the
+same layout at 337.9, 544.5 and 68.3 ps.
 
 ====================================  ============  ============  ============  ============
-Group, ``clk``                        t39 SS mean   t39 SS skew   t51 SS mean   t51 SS skew
+Group, ``clk``                        t39 SS mean   t39 SS skew   t57 SS mean   t57 SS skew
 ====================================  ============  ============  ============  ============
-top registers                         743.4         37.3          535.7         20.1
-port registers                        739.4         36.9          537.1         6.2
-per-partition copies                  744.8         29.0          537.2         14.9
-registers of all partitions           734.8         39.1          533.4         36.5
-partitions' clock pins                531.1         20.1          329.1         18.8
-whole die                             736.0         43.5          533.7         40.1
+top registers                         743.4         37.3          570.0         22.3
+port registers                        739.4         36.9          571.4         6.4
+per-partition copies                  744.8         29.0          571.6         17.9
+registers of all partitions           734.8         39.1          570.2         20.0
+partitions' clock pins                531.1         20.1          366.0         2.1
+whole die                             736.0         43.5          570.2         27.1
 ====================================  ============  ============  ============  ============
 
-At FF the whole die of run t51 has a mean of 315.2 ps and a skew of 26.0 ps
-(t39: 450.9 and 30.1 ps), and the partitions' pins a mean of 192.8 ps.
-Each partition's registers keep their own skew of 17.8 ps at SS, and the
-spread of the partitions' means (about 18 ps) is the rest of the die's. The
-port registers stand within 6.2 ps of each other at SS, against the 55.5 ps
-window of sign-off's clocks check. ``pclk`` reaches its 88 registers at
-67.5 ps with 2.0 ps of skew. The distribution has 7 trunk, 66 branch and
-44 tap buffers, and the balance left 438 pads; the deepest path from the
-pin to a register passes 27 cells of the tree.
+At FF the whole die of run t57 has a mean of 354.3 ps and a skew of 47.6 ps
+(t39: 450.9 and 30.1 ps), and the partitions' pins a mean of 230.6 ps. Each
+partition's registers keep their own skew of 17.8 ps at SS, and the
+partitions' means lie within 2.2 ps of each other. The balance is made at
+SS; at FF the far partitions come up to 29.5 ps later than the near ones,
+since the long trunk stages scale less from SS to FF than the pads do. The
+port registers stand within 6.4 ps of each other at SS and 42.7 ps at FF,
+against the 55.5 ps window of sign-off's clocks check. ``pclk`` reaches its
+88 registers at 67.1 ps with 1.8 ps of skew. The distribution has 7 trunk,
+66 branch and 44 tap buffers, and the balance left 501 pads. The targets of
+330 ps at the pins and 550 ps for the die are missed on this extraction
+(``signoff/pending``); the skew target of 45 ps is met.
 
 4.5 Routed clock distribution
 -----------------------------
 
-The picture below is drawn from the routed DEF of run t51 by
+The picture below is drawn from the routed DEF of run t57 by
 ``scripts/clock_picture.py`` (``make picture-clock``). The trunk, ribs and
 taps are drawn by level over the partitions, the leaf level fainter, and
 the gated nets apart.

@@ -84,6 +84,16 @@ p14  part   GDS                 +22.9     0         +8.0       no overflow      
 t50  top    GDS                 +19.6     0         +8.2       no overflow         0    495.1 x 659.9  76         sign-off hold -4.7 ps
 p15  part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         Release 1.1
 t51  top    GDS                 +21.0     0         +8.8       no overflow         0    495.1 x 659.9  76         Release 1.1
+t52  top    ECO trial           ..        ..        ..         no overflow         1    495.1 x 659.9  76         OpenRCX; tee net marker
+t53  top    ECO trial           ..        ..        ..         no overflow         ..   495.1 x 659.9  76         delay cells; stopped
+t54  top    final views         -3.2      -0.006    +4.4       no overflow         0    495.1 x 659.9  76         sign-off slack passed
+t55  top    final views         -3.2      -0.006    +4.4       no overflow         0    495.1 x 659.9  76         recovery undone, = t54
+t56  top    final views         -3.2      -0.006    +4.4       no overflow         0    495.1 x 659.9  76         recovery undone, = t54
+p16  part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         Release 1.1
+t57  top    GDS                 -3.2      -0.006    +4.4       no overflow         0    495.1 x 659.9  76         Release 1.1
+t58  top    final views         -47.9     -0.2      +10.6      no overflow         0    495.1 x 659.9  76         power recovery, not kept
+p17  part   layout              ..        ..        ..         ..                  ..   98.9 x 297.0   ..         stopped with t58
+t59  top    layout              ..        ..        ..         ..                  ..   495.1 x 659.9  ..         stopped with t58
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -168,3 +178,24 @@ and runs p15 and t51, its clean ``make signoff``, are the release run of
 release 1.1. Sign-off of t51 missed the same check by 4.6 ps on 23 paths
 (record *Top clock distribution*, section 4). The partition's layout equals
 that of p12 byte for byte in all four runs.
+
+Runs t52 to t56 and t58 restarted the top's ECO stage from the routed layout
+of a clean rebuild of ``2bd1fea``, whose figures equal t51's, on the working
+tree after ``e175ee0`` (record *Top clock distribution*, sections 7 and 8).
+Their slacks are those of the router's final report on OpenRCX's
+extraction, with all three corners in one session, which reads setup about
+20 ps and hold about 6 ps below sign-off's single-corner sessions. Run t52
+stopped on one marker on a designed net after the clock trim, and t53 was
+stopped by hand once t54 had taken its change. Runs t55 and t56 tried the
+power recovery, whose cells all went back to their size: in t55 the
+database's swaps left nets without their extracted wires in the timer, and
+in t56 the worst path moved without a smaller cell on it; their layouts
+equal t54's byte for byte. A first try of t55, stopped by hand during its
+route, is not listed. Runs p16 and t57 are the clean ``make signoff`` of ``8d76068`` (OpenRCX,
+delay cells for hold), the release run of release 1.1. Run t58 added the
+power recovery of ``6ca4610``: 21,065 repair buffers one size smaller, whose
+route of 27,286 nets left setup at -47.9 ps in the router's final report,
+so it was taken out again (``ef5036e``). Runs p17 and t59, the clean ``make
+signoff`` of ``b90e1e7`` with that recovery, were stopped during the top's
+layout once t58 had shown it. The partition's layout equals that of p12
+byte for byte in p16.

@@ -244,7 +244,135 @@ run t51 adds 1,927 hold buffers to t50 (about 0.5 mW by their mean power).
 Padding each rib's driver in place of each tap (review finding K4) would
 take about 70 pads off, about 0.14 mW.
 
-7 Not done
+7 Extraction
+============
+
+Sign-off's failing paths of t51 were traced once its layout had been
+rebuilt from ``2bd1fea`` in a clean build (the rebuild equals t51: the
+router's final report, the clock report and sign-off's slack check gave the
+same figures). On the path from ``u_soft_port.g_carrier[0].port_data_q[80]``
+to ``u_soft_port.fanout_data[176]``, sign-off read -4.6 ps at FF and the
+router's timer, with the router's extraction and FF alone, +20.9 ps. With
+sign-off's own SPEF of FF read into the same session, the router's timer
+read -4.55 ps: the timers agree and the extractions differ. The launch
+register's clock came 29 ps later in sign-off's reading and the capture
+register's 53 ps later.
+
+Sign-off extracts with OpenRCX and the kit's rules file, whose tables hold
+one width a layer, 0.032 um on M6 and M7. The designed nets are drawn
+0.160 um wide. The router's extraction reads them at that width; OpenRCX
+gives every wire the resistance of the rule's width. The trunk net
+``clock_trunk_1_1_out`` read as below.
+
+.. code-block:: text
+
+   extraction          total C (fF)   sum of R (ohm)   longest segment
+   router's own        31.3             676            ..
+   OpenRCX, sign-off   21.2           1,971            1,375.7 ohm, about 110 um of M7 (12.5 ohm/um)
+
+Every stage of the trunk and ribs is therefore 3 to 14 ps slower at FF in
+sign-off's reading, and more where a stage drives a longer wire, so the
+groups behind different clock gates, padded to one arrival on the router's
+extraction, stand apart at sign-off. Extracted again by OpenRCX, the layout
+of t51 puts the partitions' pins at a mean of 337.9 ps and the whole die at
+544.5 ps with 68.3 ps of skew at SS (``make clock-report`` on that SPEF),
+where the router's extraction had read 329.1, 533.7 and 40.1 ps.
+
+The routed top is now extracted by OpenRCX as sign-off does
+(``flow/extract.tcl``, from a DEF, with the kit's rules and the cut
+resistances of the kit's RC settings), and the ECO stage's balance, trim,
+hold repair and the final views read that extraction. The partition, which
+has no wide wires, keeps the router's extraction. The SPEF written by
+``flow/extract.tcl`` for the rebuilt t51 equals sign-off's byte for byte
+but for its date line. The rule of 0.160 um stays for its spacing, which
+keeps the neighbours' coupling off the trunk; its width gives no timing
+credit in sign-off's extraction.
+
+With the clock timed as sign-off times it, the setup margin of the routed
+top falls from 40 to 10 ps and the hold margin from 15 to 6 ps. The last
+route is extracted once more after the clock trim and, under 3 ps of hold,
+repaired again.
+
+8 Hold cells and power
+======================
+
+The trials below restarted the ECO stage from the routed layout of the
+rebuilt t51 (``7_route.odb``), on the working trees after ``e175ee0``. The
+hold buffers are those that the ECO stage's first repair inserted.
+
+====  ===============================================  ========  ========  ==================================
+Run   Change                                           Hold      Top's     Result
+                                                       buffers   power
+                                                                 (mW)
+====  ===============================================  ========  ========  ==================================
+t52   OpenRCX in the ECO stage, margins 10 and 8 ps    6,940     ..        one marker left by the router on a
+                                                                           designed tee net after the trim
+t53   t52 and the kit's delay cells for hold repair    4,807     ..        stopped for t54 once its first
+                                                                           route was clean
+t54   t53, hold margin 6 ps, marked nets routed anew   4,396     40.52     sign-off slack passed: setup +18.9,
+                                                                           hold +10.5 ps
+t55   t54 and repair buffers with 40 ps of slack one   4,396     ..        every cell back: the database's
+      size smaller, on the last extraction                                 swaps left nets without wires in
+                                                                           the timer; layout equals t54's
+t56   t55 with the swaps made through the timer        4,396     ..        every cell back: the worst path
+                                                                           fell from +4.6 to +0.2 ps with no
+                                                                           smaller cell on it; = t54
+t58   t56, the worst path allowed to lose 5 ps         4,396     ..        21,065 cells kept; after their
+                                                                           route of 27,286 nets setup read
+                                                                           -47.9 ps (TNS -203.7 ps); not kept
+====  ===============================================  ========  ========  ==================================
+
+The tee net of t52 met itself on M6 near the north edge after the trim
+resized a pad on it, and routed again with its wide rule it did so again;
+without the rule it routed clean. The ECO stage therefore routes the nets
+that the router's markers name once more from new guides, and a designed
+net among them without its wide rule.
+
+Hold repair may now use the kit's delay cells HB1xp67 to HB4xp67, which the
+bar on the kit's narrow cells keeps out of every other step. At FF the
+largest takes 34 ps for 0.102 um2, where ``BUFx2`` takes 13 ps for
+0.073 um2. In t54's final netlist the 4,412 hold buffers were 2,916 HB1xp67, 335 HB2xp67,
+449 HB3xp67, 696 HB4xp67 and 16 buffers, routed without a marker, and they
+draw 0.28 mW against 1.50 to 2.10 mW before. The top's own power of t54 is
+grouped as in section 6 below (mW, sign-off's power check on the top alone).
+
+=====================================  =========  =========  =========
+Group                                  t39        t50        t54
+=====================================  =========  =========  =========
+setup and design repair buffers        18.22      18.47      18.46
+registers                              9.86       9.96       9.94
+tree builder's buffers (all of t39's)  4.66       4.76       4.76
+designed trunk and ribs                ..         0.89       0.89
+pads                                   ..         0.86       0.99
+taps                                   ..         0.31       0.31
+hold buffers                           2.10       1.50       0.28
+clock gates and the rest               5.14       4.97       4.89
+top's own cells                        39.98      41.71      40.52
+=====================================  =========  =========  =========
+
+The 501 pads of t54 (438 in t51) bring every group to the latest, the tap of
+partition 3, on sign-off's slower trunk. The block's 353.82 mW stays
+0.54 mW over release 1.0's.
+
+The power recovery of t55, t56 and t58 (``flow/power_recovery.tcl`` of
+``6ca4610``) gave each repair buffer or inverter whose output had 40 ps of
+setup slack the next smaller cell, on the extraction of the last route,
+and sent a cell back where a path through it fell under the margin or a
+slew or capacitance limit broke. A master swapped in the database alone
+left the nets of the swapped cells without their extracted wires in the
+timer: with every cell back, hold read -4.0 ps where it had read +9.9 ps
+(t55). The timer's own cell replacement keeps them (a test on 10,815
+buffers, down and back, gave the same slacks), but the worst path then fell
+by 4.4 ps with no smaller cell on it, through neighbours whose edges
+changed, and the margin sent every cell back (t56). Allowed to lose 5 ps,
+t58 kept 21,065 smaller cells; their legalization moved neighbours, the
+route of 27,286 nets changed the wires, and the last extraction read setup
+at -43.4 ps, which the stage does not repair there. The recovery was taken
+out again. Made before the ECO stage's setup repair, on the extraction of
+the first route, it could be repaired with the rest; that is left for a
+later release.
+
+9 Not done
 ==========
 
 The rib drivers carry no pads of their own, so the west ribs' taps carry
