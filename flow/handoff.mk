@@ -20,7 +20,7 @@ PIN_ORDER_FILES ?= $(filter %.pins,$(shell git ls-files $(PIN_ORDER_DIR) 2>/dev/
 # never rebuilds them.
 signed_off = $(abspath $(BUILD))/$(1)/final.$(2)
 
-HANDOFF_SCRIPTS = flow/handoff.tcl $(HANDOFF_LIBRARIES) flow/$(1).cfg.tcl flow/handoff.mk \
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/extract.tcl $(HANDOFF_LIBRARIES) flow/$(1).cfg.tcl flow/handoff.mk \
                   $(KIT_DIR)/kit.tcl
 
 # $(call handoff_run,LEVEL,VIEW,LOG,CORNER,MODE)

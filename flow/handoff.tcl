@@ -108,10 +108,25 @@ if {$view eq "lef"} {
 # slightly with the libraries loaded, so each corner is extracted with
 # its own alone. The layout's final.spef, extracted with all three
 # loaded (last FF), equals the FF file.
+#
+# A level whose routed layout is extracted by OpenRCX (routed_extraction)
+# hands off that extraction, which is sign-off's, of its final DEF: one
+# model for every corner, so each corner's file is the same extraction.
 } elseif {$view eq "spef"} {
-  source $kit_platform_dir/setRC.tcl
-  extract_parasitics -ext_model_file $kit_platform_dir/rcx_patterns.rules
-  write_spef $out/${level}_$corner.spef
+  if {[info exists routed_extraction] && $routed_extraction eq "openrcx"} {
+    set ::env(EXTRACT_DEF)  $source/final.def
+    set ::env(EXTRACT_SPEF) $out/${level}_$corner.spef
+    set log $out/${level}_$corner.extract.log
+    if {[catch {exec openroad -no_init -threads 1 -exit $::env(FLOW_DIR)/extract.tcl > $log 2>@1} message]} {
+      file delete -force $out/${level}_$corner.spef
+      error "handoff.tcl: OpenRCX failed on $source/final.def, see $log: $message"
+    }
+    file delete -force $log
+  } else {
+    source $kit_platform_dir/setRC.tcl
+    extract_parasitics -ext_model_file $kit_platform_dir/rcx_patterns.rules
+    write_spef $out/${level}_$corner.spef
+  }
 
 # ---------------------------------------------------------------------
 # Timing model of one corner
