@@ -261,7 +261,8 @@ set routed_extraction    openrcx
 set eco_setup_margin     10
 
 # Hold is repaired to 6 ps, and the last route is checked once more:
-# under 3 ps it is repaired again, at most twice.
+# under 3 ps, or with a pin over a slew or capacitance limit (one pin at
+# 201.9 ps against 200 ps in run t57), it is repaired again, at most twice.
 set eco_hold_margin      6
 set eco_hold_floor       3
 set eco_hold_rounds      2

@@ -269,24 +269,34 @@ if {[info exists clock_distribution_clock]} {
 # ---------------------------------------------------------------------
 
 # The last route is extracted once more. Where its hold is under the
-# floor, hold is repaired to the margin and routed again, at most
-# eco_hold_rounds times; what then remains stops the stage.
+# floor, or a pin breaks a slew or capacitance limit on this extraction,
+# hold is repaired to the margin and the limits by the design repair, and
+# the changed nets are routed again, at most eco_hold_rounds times; what
+# then remains stops the stage.
 if {[info exists eco_hold_floor]} {
   for {set round 1} {1} {incr round} {
     routed_parasitics 7_eco_check
     lassign [report_slack "checked ($round)"] setup_slack hold_slack
-    if {$hold_slack >= $eco_hold_floor} {
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: $limits slew and capacitance violations ($round)"
+    if {$hold_slack >= $eco_hold_floor && $limits == 0} {
       break
     }
     if {$round > $eco_hold_rounds} {
-      error [format "eco: hold %.1f ps after %d rounds, under the floor of %.1f ps" \
-        $hold_slack $eco_hold_rounds $eco_hold_floor]
+      error [format "eco: hold %.1f ps and %d limit violations after %d rounds, against a floor of %.1f ps" \
+        $hold_slack $limits $eco_hold_rounds $eco_hold_floor]
     }
     set placed [placed_cells]
     global_route -start_incremental
-    repair_hold
-    lassign [report_slack "hold repaired ($round)"] setup_slack hold_slack
-    eco_reroute $placed {} hold_$round
+    if {$limits > 0} {
+      report_check_types -max_slew -max_capacitance -violators
+      repair_design
+    }
+    if {$hold_slack < $eco_hold_floor} {
+      repair_hold
+    }
+    lassign [report_slack "repaired ($round)"] setup_slack hold_slack
+    eco_reroute $placed {} check_$round
   }
 }
 
