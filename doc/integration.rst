@@ -17,9 +17,11 @@ its own logic in four bands around them. The core clock ``clk`` runs at
 ports, registers and protocols are defined in the interface description.
 
 The release run of release 1.1 is the clean ``make signoff`` of commit
-``2bd1fea``, run p15 for the partition and run t51 for the top, which
-passed sign-off at the partition and missed hold at FF at the top by
-4.6 ps on 23 paths, with every one of the project's own checks passed. It differs
+``8d76068``, run p16 for the partition and run t57 for the top, which
+passed sign-off at the partition; at the top it missed sign-off's slew
+limit on one pin by 1.9 ps and the release's own power goal, and of the
+project's own checks flat timing missed setup on two scan outputs by
+2.9 ps. It differs
 from release 1.0 (p12 and t39 of commit ``81571f3``) in the top's clock
 distribution and hold repair (floorplan description, section 4). The
 partition's layout is the same as that of p12. Every figure below names
@@ -154,38 +156,43 @@ tester clock can drive both ports. ``scan_en`` selects the mode, 0 for
 grid pins, and the modem's clock must be brought there. The top distributes
 it over a designed trunk, ribs and taps (floorplan description, section 4).
 The clock arrivals of the release layout are listed below, measured flat
-across both levels by ``make clock-report`` on run t51 with the partition of
-run p15, in ``func`` mode. A register's arrival is the midpoint of its early
+across both levels by ``make clock-report`` on run t57 with the partition of
+run p16, in ``func`` mode, on OpenRCX's extraction of the top as sign-off
+reads it. A register's arrival is the midpoint of its early
 and late arrival, the mean is taken over the group, and the skew is the
 spread between the earliest and the latest midpoint, all in ps.
 
 =========================================  ======  =======  =======  =======  =======
 Group                                      Pins    SS mean  SS skew  FF mean  FF skew
 =========================================  ======  =======  =======  =======  =======
-``clk``, the top's registers               12,015  535.7    20.1     315.1    23.4
-``clk``, the top's port registers          1,856   537.1    6.2      318.2    17.4
-``clk``, per-partition copies              2,193   537.2    14.9     315.5    18.9
-``clk``, registers of all partitions       74,912  533.4    36.5     315.2    23.9
-``clk``, partitions' clock pins            8       329.1    18.8     192.8    8.1
-``clk``, whole die                         86,927  533.7    40.1     315.2    26.0
-``pclk``, its registers                    88      67.5     2.0      37.9     2.1
-``pclk``, its port registers               79      67.5     2.0      37.9     2.1
+``clk``, the top's registers               12,015  570.0    22.3     362.0    46.4
+``clk``, the top's port registers          1,856   571.4    6.4      359.7    42.7
+``clk``, per-partition copies              2,193   571.6    17.9     356.2    45.7
+``clk``, registers of all partitions       74,912  570.2    20.0     353.0    43.7
+``clk``, partitions' clock pins            8       366.0    2.1      230.6    29.5
+``clk``, whole die                         86,927  570.2    27.1     354.3    47.6
+``pclk``, its registers                    88      67.1     1.8      37.7     1.9
+``pclk``, its port registers               79      67.1     1.8      37.7     1.9
 =========================================  ======  =======  =======  =======  =======
 
 The partitions' clock pins lead their registers by the partition's own
 insertion delay, 204 ps at SS and 122 ps at FF. The top pads its taps so
 that the partitions' registers land with its own, and the two means agree
-within 3 ps at SS and 1 ps at FF. Release 1.0 (run t39) reached the
-partitions' pins at 531.1 ps and the whole die at 736.0 ps at SS.
+within 0.2 ps at SS and 9 ps at FF, where the far partitions come up to
+29.5 ps later than the near ones. Release 1.0 (run t39) reached the
+partitions' pins at 531.1 ps and the whole die at 736.0 ps at SS; the first
+release run of release 1.1 (t51) read 329.1 and 533.7 ps on the router's
+extraction, 337.9 and 544.5 ps on OpenRCX's.
 
 Sign-off times each level on its own extraction. The port budgets of
 section 5 count from the mean arrival at the port registers in sign-off's
 timing, so the neighbours' registers should be clocked at about that
 arrival. The partition's figures are listed below from its sign-off run.
-For the top, sign-off of run t51 puts the port registers' mean arrival at
-559.6 ps at SS and 356.2 ps at FF, and their largest offset from it at
-50.1 ps, within the window of 55.6 ps (its clocks check passed, 16 of 16
-items). The flat figures of the table above read 537.1 and 318.2 ps.
+For the top, sign-off of run t57 puts the port registers' mean arrival at
+570.0 ps at SS, 437.8 ps at TT and 362.0 ps at FF, and their largest offset
+from it at 30.1 ps (FF), within the window of 55.6 ps (its clocks check
+passed, 16 of 16 items). The flat figures of the table above read 571.4 and
+359.7 ps. Sign-off of t51 had read 559.6 and 356.2 ps.
 
 =============================================  ==========  ==============
 Figure                                         Partition   Limit
@@ -197,12 +204,12 @@ Figure                                         Partition   Limit
                                                            ``func``
 ``clk``, skew over all registers, SS           15.5 ps     ..
 clock-pin slew at a register, TT               32.8 ps     60 ps
-Run                                            p15         ..
+Run                                            p16         ..
 =============================================  ==========  ==============
 
 Release 1.0 (run t39) clocked the top's port registers at 773.8 ps (SS) and
 482.2 ps (FF) in sign-off's timing, so a neighbour balanced to it must move
-its clock by about 214 ps at SS.
+its clock by about 204 ps at SS.
 
 5 Port timing
 =============
@@ -249,17 +256,15 @@ figure is the worst of the two modes.
 ==================================  ==============================================  =================
 Check                               Result                                          Run
 ==================================  ==============================================  =================
-top, setup                          +47.9 ps at sign-off (``u_gram_acc`` lane        t51
-                                    terms),
-                                    +21.0 ps by the router
-top, hold                           -4.6 ps at sign-off (``u_soft_port`` fan-out     t51
-                                    copies), missed on 23 paths,
-                                    +8.8 ps by the router
-partition, setup                    +29.9 ps at sign-off, +22.9 ps by the router    p15
-partition, hold                     +7.4 ps at sign-off (``scan_in[4]``), +8.0 ps   p15
+top, setup                          +18.9 ps at sign-off, -3.2 ps by the router      t57
+                                    (three corners in one session)
+top, hold                           +10.5 ps at sign-off, +4.4 ps by the router      t57
+partition, setup                    +29.9 ps at sign-off, +22.9 ps by the router    p16
+partition, hold                     +7.4 ps at sign-off (``scan_in[4]``), +8.0 ps   p16
                                     by the router
-flat, ``func``                      +17.8 ps setup (SS), +7.6 ps hold (FF)          t51, flat timing
-flat, ``shift``                     +6,439.7 ps setup (SS), +7.6 ps hold (FF)       t51, flat timing
+flat, ``func``                      -2.9 ps setup (SS) on ``scan_out[15]`` and      t57, flat timing
+                                    ``scan_out[14]`` (missed), +8.0 ps hold (FF)
+flat, ``shift``                     +6,478.2 ps setup (SS), +8.0 ps hold (FF)       t57, flat timing
 ==================================  ==============================================  =================
 
 The top's setup slack excludes paths inside the partitions, which flat timing
@@ -292,7 +297,7 @@ with +1,098.2 ps (``rst_n``) and +6,656.2 ps (``presetn``) at SS.
 
 The partition's ports are listed below against its own budgets
 (constraints description, section 4.3), from sign-off's timing of run p12
-in ``func`` mode. Run p15's layout is the same.
+in ``func`` mode. The layouts of runs p15 and p16 are the same.
 
 =========  ================  ========  ============  ==========
 Edge       Ports             Budget    Setup (SS)    Hold (FF)
@@ -416,9 +421,9 @@ grid (floorplan description, section 3.2).
 The M6-to-M7 arrays use a cut pitch of 0.340 by 0.080 um and the M8-to-M9
 arrays one of 0.114 um, and the M7 straps take the landings, so the via
 stacks meet the deck's V6 spacing and M7 width rules. The DRC deck found no
-judged marker at either level (runs p15 and t51). At the top it ran on 660
+judged marker at either level (runs p16 and t57). At the top it ran on 660
 of the die's 3,300 windows, as the sign-off configuration draws them, and
-the 389,377 markers in the 16 rules that the kit's stock blocks also break
+the 380,140 markers in the 16 rules that the kit's stock blocks also break
 were not judged (32,852 markers in 10 such rules on 60 of 300 windows in
 the partition).
 
@@ -436,14 +441,15 @@ are estimates.
 =========  ======  ====  ================  ============================================  =====
 Level      Share   Rail  Result            Worst point                                   Run
 =========  ======  ====  ================  ============================================  =====
-partition  1.0 %   VDD   0.40 % (2.83 mV)  an SRAM clock buffer at the north edge        p15
-partition  1.0 %   VSS   0.19 % (1.36 mV)  an SRAM clock buffer at the north edge        p15
-top        2.0 %   VDD   1.39 % (9.75 mV)  a leaf clock buffer in the north-east corner  t51
-top        2.0 %   VSS   1.09 % (7.65 mV)  over partition 7                              t51
+partition  1.0 %   VDD   0.40 % (2.83 mV)  an SRAM clock buffer at the north edge        p16
+partition  1.0 %   VSS   0.19 % (1.36 mV)  an SRAM clock buffer at the north edge        p16
+top        2.0 %   both  1.38 % (9.67 mV)  the worse rail; not read apart                t57
 =========  ======  ====  ================  ============================================  =====
 
-Both levels are within their shares. Release 1.0 (run t39) read 1.32 % and
-1.09 % at the top. Run t29 read 4.8 % on VSS and 3.6 % on
+Both levels are within their shares. Sign-off's figure for the top of run
+t57 is that of the worse rail; the rails and worst points were not read
+apart for t57. The first release run t51 read 1.39 % (VDD) and 1.09 % (VSS)
+at the top, release 1.0 (run t39) 1.32 % and 1.09 %. Run t29 read 4.8 % on VSS and 3.6 % on
 VDD at the top, where the bands' grid joined M9 through few stacks. The M7
 straps, the unbroken M8 and the halved M9 pitch closed this (record *Top
 power grid*).
@@ -461,15 +467,16 @@ below, from ``runs/signoff.csv`` and the power reports of the two runs.
 =====================================  ==========  =====
 Item                                   Power       Run
 =====================================  ==========  =====
-one partition (``u_part0`` measured)   39.16 mW    p15
-the five SRAMs of a partition          21.26 mW    p15
-the top's own cells                    41.92 mW    t51
-the block, 8 partitions and the top    355.22 mW   t51
+one partition (``u_part0`` measured)   39.16 mW    p16
+the five SRAMs of a partition          21.26 mW    p16
+the top's own cells                    40.52 mW    t57
+the block, 8 partitions and the top    353.82 mW   t57
 =====================================  ==========  =====
 
-The top's sign-off figure of 355.22 mW is the whole block. It counts each of
-the eight partitions at the 39.16 mW of run p15 and adds the top's own cells
-(18.88 mW internal, 23.00 mW switching and 0.05 mW leakage). Release 1.0 (run t39) drew 353.28 mW, of which 39.98 mW in
+The top's sign-off figure of 353.82 mW is the whole block. It counts each of
+the eight partitions at the 39.16 mW of run p16 and adds the top's own
+cells, 40.52 mW (trial t54, whose layout equals t57's: 17.7 mW internal,
+22.7 mW switching and 0.05 mW leakage). Release 1.0 (run t39) drew 353.28 mW, of which 39.98 mW in
 the top's own cells. That is about
 0.50 A at 0.7 V. The SRAMs count with the power of their typical views
 (12.86 mW for a partition's five) plus the fixed figures of
@@ -485,8 +492,8 @@ synchronizers, which are on no chain. The chains are stitched by location
 after global placement (``flow/scan_stitch.tcl``) and never mix clocks. At
 the top the stitch also keeps the flops of each clock gate together
 (``scan_chain_by_gate``), and 70 links of its chains join flops of different
-gates in run t51 (74 in t39). The 110 chain ports are listed below, with the
-lengths of the release run (p15 and t51), which release 1.1 did not change.
+gates in runs t51 and t57 (74 in t39). The 110 chain ports are listed below, with the
+lengths of the release run (p16 and t57), which release 1.1 did not change.
 
 =========================  ====================================  ========  ===================
 ``scan_in``, ``scan_out``  Chain                                 Clock     Flops
@@ -528,32 +535,33 @@ corners, netlists, constraints by mode, pin table and pin order) are written
 by ``make handoff`` from the signed-off layouts of both levels. They are
 described, with the command that rebuilds them, in *Antigorite-DACE hand-off
 views*. The views of the release run are listed below with their sizes in
-bytes, from the hand-off manifest of release 1.1, which names commit
-``2bd1fea`` and a clean tree.
+bytes, from the hand-off manifest of release 1.1 (runs p16 and t57), which
+names commit ``a02c193``, whose layout flow equals the release commit's,
+and a clean tree.
 
 ==========================================  ===============  ===============
 View                                        ``dace_part``    ``dace_top``
 ==========================================  ===============  ===============
-GDS (``LEVEL.gds``)                         71,739,922       222,306,110    
+GDS (``LEVEL.gds``)                         71,739,922       220,470,922    
 LEF (``LEVEL.lef``)                         78,243           368,450        
-Liberty, SS                                 1,129,843        5,314,724      
-Liberty, TT                                 1,144,137        5,389,791      
-Liberty, FF                                 1,158,194        5,376,707      
-parasitics, SS                              57,254,233       238,583,787    
-parasitics, TT                              57,254,232       238,583,848    
-parasitics, FF                              57,254,237       238,583,881    
-netlist, logic cells (``LEVEL.v``)          6,973,929        9,978,596      
-netlist, physical (``LEVEL_physical.v``)    10,496,847       24,274,644     
-constraints, ``func``                       202,709          956,547        
-constraints, ``shift``                      202,735          956,733        
+Liberty, SS                                 1,129,843        5,338,903      
+Liberty, TT                                 1,144,137        5,436,221      
+Liberty, FF                                 1,158,194        5,412,983      
+parasitics, SS                              57,254,233       155,258,754    
+parasitics, TT                              57,254,232       155,258,754    
+parasitics, FF                              57,254,237       155,258,754    
+netlist, logic cells (``LEVEL.v``)          6,973,929        9,707,866      
+netlist, physical (``LEVEL_physical.v``)    10,496,847       24,023,565     
+constraints, ``func``                       202,709          927,385        
+constraints, ``shift``                      202,735          927,571        
 pin table (``LEVEL_pins.csv``)              20,743           102,511        
 pin order (``LEVEL.pins``)                  3,244            7,479          
-total                                       264,913,248      990,783,808    
+total                                       264,913,248      738,500,118    
 ==========================================  ===============  ===============
 
 With the library set-up script (2,055 bytes), the router's logs
-(32,758 bytes) and the manifest itself (5,554 bytes), the folder holds
-1,255,737,423 bytes. The partition's LEF
+(31,477 bytes) and the manifest itself (5,554 bytes), the files add up to
+1,003,452,452 bytes. The partition's LEF
 and Liberty views are the ones on which the top was laid out and signed off.
 
 9.2 The partition's Liberty against flat timing
@@ -582,7 +590,8 @@ scan       23.8            24.3         -0.5        66.9            66.9        
 
 The Liberty view and flat timing agree within 0.5 ps at every group, and the
 view is never optimistic, against the check's limit of 5 ps (release runs
-p15 and t51). TT and the ``shift`` mode are not compared.
+p16 and t57), except the scan group, which misses setup by 3.2 ps in the
+view and 2.6 ps flat. TT and the ``shift`` mode are not compared.
 
 10 Figures on the SRAMs' typical views
 ======================================

@@ -186,12 +186,12 @@ Their slacks are those of the router's final report on OpenRCX's
 extraction, with all three corners in one session, which reads setup about
 20 ps and hold about 6 ps below sign-off's single-corner sessions. Run t52
 stopped on one marker on a designed net after the clock trim, and t53 was
-stopped by hand once t54 had taken its change. Runs t55 and t56 tried the
+stopped once t54 had taken its change. Runs t55 and t56 tried the
 power recovery, whose cells all went back to their size: in t55 the
 database's swaps left nets without their extracted wires in the timer, and
 in t56 the worst path moved without a smaller cell on it; their layouts
-equal t54's byte for byte. A first try of t55, stopped by hand during its
-route, is not listed. Runs p16 and t57 are the clean ``make signoff`` of ``8d76068`` (OpenRCX,
+equal t54's byte for byte. A first try of t55, stopped during its route, is
+not listed. Runs p16 and t57 are the clean ``make signoff`` of ``8d76068`` (OpenRCX,
 delay cells for hold), the release run of release 1.1. Run t58 added the
 power recovery of ``6ca4610``: 21,065 repair buffers one size smaller, whose
 route of 27,286 nets left setup at -47.9 ps in the router's final report,

@@ -372,11 +372,81 @@ out again. Made before the ECO stage's setup repair, on the extraction of
 the first route, it could be repaired with the rest; that is left for a
 later release.
 
-9 Not done
-==========
+9 Release run t57
+=================
+
+Runs p16 and t57 are the clean ``make signoff`` of ``8d76068`` in a fresh
+clone with an empty build folder. The top's layout equals t54's byte for
+byte, and the partition's p12's. The figures are listed below against t39
+and the first release run t51 (SS unless noted; clock figures of t57 on
+OpenRCX's extraction, of t39 and t51 on the router's).
+
+=============================================  ========  ===========  ===========  ===========
+Figure                                         Target    t39          t51          t57
+=============================================  ========  ===========  ===========  ===========
+``clk``, partitions' clock pins, mean          330 ps    531.1 ps     329.1 ps     366.0 ps
+``clk``, whole die, mean                       550 ps    736.0 ps     533.7 ps     570.2 ps
+``clk``, whole die, skew                       45 ps     43.5 ps      40.1 ps      27.1 ps
+``clk``, whole die, mean and skew at FF        ..        450.9, 30.1  315.2, 26.0  354.3, 47.6
+``clk``, port registers, skew                  ..        36.9 ps      6.2 ps       6.4 ps
+hold buffers in the top's final netlist        4,500     8,956        8,057        4,412
+the top's own power (mW)                       36.0      39.98        41.92        40.52
+the block's power (mW)                         < 353.28  353.28       355.22       353.82
+placed cells of the top                        < 86,511  86,511       85,881       82,299
+flat ``func``, setup at SS, hold at FF (ps)    ..        +22.9, +8.0  +17.8, +7.6  -2.9, +8.0
+router's final setup and hold (ps)             ..        +40.8, +8.4  +21.0, +8.8  -3.2, +4.4
+sign-off setup and hold, top (ps)              ..        +32.7, +8.5  +47.9, -4.6  +18.9, +10.5
+=============================================  ========  ===========  ===========  ===========
+
+Sign-off of the top passed 26 checks and ended in SIGNOFF FAIL, failed:
+electrical, open: goals. Setup read +18.9 ps and hold +10.5 ps, the drop
+1.38 % and the port registers stood within 30.1 ps of their mean at FF. The
+electrical check found one pin over the slew limit, ``rebuffer54653/A`` at
+201.9 ps against 200 ps at SS in both modes; the router's timer reads the
+same pin on the same extraction, but the ECO stage repaired no slew after
+its last route. The goals check found the block at 353.82 mW against
+353.27 mW, which stands in ``signoff/pending``. Hold at FF, which t51
+missed, passed in both modes. Of the project's own checks, flat timing
+missed setup in ``func`` mode at SS by 2.9 ps on ``scan_out[15]`` and
+``scan_out[14]``, from partition 0's last scan flops through the top's
+repeaters; the layout of t51 read +2.3 ps there on OpenRCX's extraction.
+The other seven checks passed; the hold report is below.
+
+.. code-block:: text
+
+   group                               ends  buffers  per end   ends > 2
+   input port to register                99       99     1.00          0
+   partition output to register          53       53     1.00          0
+   register to output port              111      111     1.00          0
+   register to register                5050     5057     1.00          2
+   shift path (SE)                       77      120     1.56          0
+   shift path (SI)                      140      140     1.00          0
+   all ends                            5530     5580
+   hold buffers                                 4412
+
+A buffer that serves several ends counts once for each. The input port
+registers, which took 6.85 buffers an end in t51, take one: the hold margin
+is 6 ps where it was 15, and a delay cell gives up to 34 ps at FF.
+
+The ECO stage now repairs slew and capacitance limits too when it checks
+the last route (``381d779``). Trial t60 ran that stage from t57's routed
+layout: it put one buffer in front of the pin and resized one cell, routed
+three nets again, and sign-off's electrical and slack checks then passed
+(19 of 19 and 42 of 42 items). No clean run of that commit was made.
+
+10 Not done
+===========
 
 The rib drivers carry no pads of their own, so the west ribs' taps carry
 chains of up to 13 pads (review finding K4). Padding each rib's driver first
 would save about 70 pads. The soft-symbol port clock gates take no lead
-(section 3). The trim sizes pads on the extracted wires of the first ECO
-route, and its own reroute is not extracted again before the final stage.
+(section 3). The trim now sizes pads on the extraction of the repaired
+route, and the last route is extracted and checked again (section 7). The
+trim swaps the pads' masters in the database, which in t55 was seen to
+leave the swapped nets without their extracted wires in the timer, so its
+own reading after each swap may be off; the check after its route reads a
+fresh extraction. The clock arrival targets are missed on sign-off's
+extraction: the trunk to partition 3 would need shorter stages or a pin
+nearer the middle of the die. The power recovery of section 8 would have to
+run before the ECO stage's setup repair. Flat timing misses two scan
+outputs by 2.9 ps.
