@@ -33,10 +33,23 @@ check floor_fails  make check-floorplan-selftest
 check reset_fails  make reset-x-selftest
 check sizes_fails  make unit-sizes-selftest
 
-# Function: lock, design, bench and coverage at both levels, and the
+# The top's bench, coverage and mutants take about as long as all the
+# other checks together, so they run beside them; their result is added
+# in at the end, and a stream that leaves no result counts as failed.
+mkdir -p build/ci
+rm -f build/ci/top_bench.result
+(
+  passed=0
+  failed=0
+  failures=()
+  check top_bench  signoff run signoff/dace_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_bench
+  echo "$passed $failed ${failures[*]}" > build/ci/top_bench.result
+) > build/ci/top_bench.txt &
+top_bench_pid=$!
+
+# Function: lock, design, bench and coverage of the partition, and the
 # control outputs after a reset from X
 check part_bench   signoff run signoff/dace_part.toml --only lock,design,bench,coverage -j 4 --out build/ci/signoff_part_bench
-check top_bench    signoff run signoff/dace_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top_bench
 check reset_x      make reset-x
 
 # Flow through global placement of the partition, then equivalence
@@ -55,6 +68,18 @@ check pins         make check-pins
 check pins_fails   make check-pins-selftest
 check part_early   signoff run signoff/dace_part.toml --early build/dace_part/5_dplace.def --out build/ci/signoff_part_early
 check top_early    signoff run signoff/dace_top.toml --early build/dace_top/synth.v --out build/ci/signoff_top_early
+
+wait $top_bench_pid
+cat build/ci/top_bench.txt
+if [ -f build/ci/top_bench.result ]; then
+  read -r bench_passed bench_failed bench_failures < build/ci/top_bench.result
+  passed=$((passed + bench_passed))
+  failed=$((failed + bench_failed))
+  [ -n "$bench_failures" ] && failures+=($bench_failures)
+else
+  failed=$((failed + 1))
+  failures+=("top_bench")
+fi
 
 echo
 for name in "${failures[@]}"; do
