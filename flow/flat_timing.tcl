@@ -19,6 +19,25 @@ read_verilog $top/final.v
 link_design dace_top
 
 # ---------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------
+
+# The wires are read before the constraints, as sign-off reads them: the
+# port budgets count from the register nearest the mean clock arrival,
+# which the constraints choose when they are read. Chosen on unwired
+# arrivals, the reference of run t57 was a register 70 ps earlier than
+# sign-off's, and the scan outputs read -2.9 ps where sign-off read
+# +69.3 ps.
+
+read_spef $top/final.spef
+foreach inst [get_cells -filter "ref_name == dace_part" *] {
+  read_spef -path [get_full_name $inst] $part/final.spef
+}
+if {[llength [get_cells -filter "ref_name == dace_part" *]] != 8} {
+  error "the top holds [llength [get_cells -filter {ref_name == dace_part} *]] partitions, not 8"
+}
+
+# ---------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------
 
@@ -36,18 +55,6 @@ read_sdc constraints/dace_top.sdc
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
-
-# ---------------------------------------------------------------------
-# Parasitics
-# ---------------------------------------------------------------------
-
-read_spef $top/final.spef
-foreach inst [get_cells -filter "ref_name == dace_part" *] {
-  read_spef -path [get_full_name $inst] $part/final.spef
-}
-if {[llength [get_cells -filter "ref_name == dace_part" *]] != 8} {
-  error "the top holds [llength [get_cells -filter {ref_name == dace_part} *]] partitions, not 8"
-}
 
 # ---------------------------------------------------------------------
 # Reports
