@@ -51,7 +51,7 @@ proc group_arrival {iterm} {
       }
       set load [$sink getInst]
       set load_master [[$load getMaster] getName]
-      if {[regexp {^(BUF|INV)} $load_master]} {
+      if {[regexp {^(BUF|HB|INV)} $load_master]} {
         lappend front [[$load findITerm Y] getNet]
       } elseif {[regexp $clock_gate_masters $load_master]} {
         lappend front [[$load findITerm $clock_gate_output] getNet]
@@ -106,7 +106,7 @@ proc port_group {iterm} {
         return 0
       }
       set master [[$load getMaster] getName]
-      if {[regexp {^(BUF|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV)} $master]} {
         lappend front [[$load findITerm Y] getNet]
       } elseif {[regexp $clock_gate_masters $master]} {
         lappend front [[$load findITerm $clock_gate_output] getNet]
@@ -207,7 +207,7 @@ proc clock_cells {} {
         continue
       }
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV)} $master]} {
         lappend front [[$inst findITerm Y] getNet]
       } elseif {[regexp $clock_gate_masters $master]} {
         lappend front [[$inst findITerm $clock_gate_output] getNet]
@@ -277,11 +277,45 @@ proc pad_total {} {
 # Balance on estimated wires
 # ---------------------------------------------------------------------
 
-# Each round adds pads in front of early groups, or takes one off a
-# group that legalization has made late by a whole pad, and ends with a
-# legalization of the new cells alone.
+# How late a group with this many pads may stand for the trim to take it
+# back: the pad nearest the load gives up to the first figure, and each
+# of the next two the second, when sized down from the whole pad.
+proc trim_reach {depth} {
+  global clock_trim_reach clock_trim_depth
+  if {$depth == 0} {
+    return 0.0
+  }
+  lassign $clock_trim_reach first next
+  return [expr {$first + $next * (min($depth, $clock_trim_depth) - 1)}]
+}
+
+# Whole pads that a group early by EARLY and holding PADS takes: enough
+# to leave it no more than the threshold early, and two where it has
+# none and is early by more than the pair floor, since a pair of pads
+# can be sized in steps of a few ps and one pad alone in 13 to 15 ps. A
+# group later than the trim can take back loses pads. Negative counts
+# are pads to take off.
+proc pads_wanted {early pads} {
+  global clock_pad_step clock_pad_threshold clock_pad_pair_floor clock_pad_limit
+  if {$early > $clock_pad_threshold} {
+    set count [expr {int(ceil(($early - $clock_pad_threshold) / double($clock_pad_step)))}]
+    if {$pads == 0 && $early > $clock_pad_pair_floor} {
+      set count [expr {max($count, 2)}]
+    }
+    return [expr {min($count, $clock_pad_limit)}]
+  }
+  set late [expr {-$early}]
+  if {$late > [trim_reach $pads]} {
+    return [expr {-min($pads, int(ceil(($late - [trim_reach $pads]) / double($clock_pad_step))))}]
+  }
+  return 0
+}
+
+# Each round gives each group the whole pads that pads_wanted asks for,
+# one at a time and timed again after each, and ends with a legalization
+# of the new cells alone. The trim then sizes the last pads to the aim.
 proc clock_balance_estimated {} {
-  global clock_balance_rounds clock_pad_step clock_pad_limit
+  global clock_balance_rounds clock_pad_limit clock_pad_threshold
   estimate_parasitics -placement
   report_clock_nodes
   for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
@@ -294,19 +328,35 @@ proc clock_balance_estimated {} {
       set aim [expr {$target - $lead}]
       set start $arrival
       set added 0
-      while {$aim - $arrival > $clock_pad_step / 2.0 && $added < $clock_pad_limit} {
+      set count [pads_wanted [expr {$aim - $arrival}] $pads]
+      while {$count > 0 && $added < $clock_pad_limit} {
         add_pad $iterm
         incr added
         incr changed
         estimate_parasitics -placement
         set arrival [group_arrival $iterm]
+        # the pair of a group that had none is kept whatever its lead
+        set count [expr {$pads == 0 && $added == 1 && $count == 2 ? 1 :
+                         [pads_wanted [expr {$aim - $arrival}] [expr {$pads + $added}]]}]
       }
-      while {$arrival - $aim > $clock_pad_step && [set pad [pad_before $iterm]] ne {}} {
+      while {$count < 0 && [set pad [pad_before $iterm]] ne {}} {
         remove_pad $iterm $pad
         incr added -1
         incr changed
         estimate_parasitics -placement
         set arrival [group_arrival $iterm]
+        # A pad whose removal leaves the group early by more than the
+        # threshold goes back, for the trim to size: taken off, it would
+        # be added again in the next round.
+        if {$aim - $arrival > $clock_pad_threshold} {
+          add_pad $iterm
+          incr added
+          incr changed
+          estimate_parasitics -placement
+          set arrival [group_arrival $iterm]
+          break
+        }
+        set count [expr {min(0, [pads_wanted [expr {$aim - $arrival}] [expr {$pads + $added}]])}]
       }
       if {$round == 1 || $added != 0} {
         puts [format "clock balance %d: %-48s %7.1f -> %7.1f ps, %+3d pads, lead %4.1f" $round \
@@ -321,6 +371,23 @@ proc clock_balance_estimated {} {
       break
     }
   }
+  # Whole pads leave a group up to half a pad from its aim, which the
+  # tree stage's repairs would read as skew; the last pads of each group
+  # are sized to the aim on the same estimates.
+  estimate_parasitics -placement
+  set loads  [timed_loads]
+  set target [balance_aim $loads]
+  set resized 0
+  foreach load $loads {
+    lassign $load iterm arrival pads lead
+    lassign [trim_pads $iterm [expr {$target - $lead}]] after changed
+    incr resized [llength $changed]
+    puts [format "clock balance trim: %-48s %7.1f -> %7.1f ps, %d pads resized" \
+      [[$iterm getInst] getName] $arrival $after [llength $changed]]
+  }
+  detailed_placement
+  hold_clock_cells
+  puts [format "clock balance trim: aim %.1f ps, %d pads resized" $target $resized]
   puts "clock balance: [pad_total] pad buffers, [llength [clock_cells]] cells of the tree held in place"
 }
 
@@ -328,33 +395,75 @@ proc clock_balance_estimated {} {
 # Balance on extracted wires
 # ---------------------------------------------------------------------
 
-# Sizes the last pads of a group, nearest the load first, to bring it
-# nearest its aim. A new size changes no net, so the extracted wires
+# A new size through the timer, which keeps the wires of the pad's nets;
+# a master swapped in the database alone leaves them without parasitics
+# in the timer (record Top clock distribution, section 8)
+proc resize_pad {pad size} {
+  replace_cell [$pad getName] [lindex [get_lib_cells */$size] 0]
+}
+
+# Sizes the last pads of a group to bring it nearest its aim: the two
+# nearest the load together, every pair of sizes, and then the third
+# alone. A pad's sizes differ by 13 to 15 ps at the least, and pairs of
+# them by a few ps. A new size changes no net, so the extracted wires
 # time it exactly. Returns the arrival and the pads that changed.
 proc trim_pads {iterm aim} {
-  global clock_pad_sizes clock_trim_depth db
-  set arrival [group_arrival $iterm]
-  set changed {}
+  global clock_pad_sizes clock_trim_depth
+  set pads {}
   set pin $iterm
-  for {set depth 0} {$depth < $clock_trim_depth && [set pad [pad_before $pin]] ne {}} {incr depth} {
-    set start [[$pad getMaster] getName]
-    set best  [list [expr {abs($aim - $arrival)}] $start $arrival]
-    foreach size $clock_pad_sizes {
-      $pad swapMaster [$db findMaster $size]
-      set trial [group_arrival $iterm]
-      if {abs($aim - $trial) < [lindex $best 0]} {
-        set best [list [expr {abs($aim - $trial)}] $size $trial]
+  while {[llength $pads] < $clock_trim_depth && [set pad [pad_before $pin]] ne {}} {
+    lappend pads $pad
+    set pin [$pad findITerm A]
+  }
+  set starts  [lmap pad $pads {[$pad getMaster] getName}]
+  set arrival [group_arrival $iterm]
+  if {[llength $pads] == 0} {
+    return [list $arrival {}]
+  }
+  set best [list [expr {abs($aim - $arrival)}] $starts $arrival]
+  set pair [lrange $pads 0 1]
+  set rest [lrange $starts 2 end]
+  if {[llength $pair] == 2} {
+    set combinations {}
+    foreach first $clock_pad_sizes {
+      foreach second $clock_pad_sizes {
+        lappend combinations [list $first $second]
       }
     }
-    $pad swapMaster [$db findMaster [lindex $best 1]]
-    set arrival [lindex $best 2]
-    if {[lindex $best 1] ne $start} {
+  } else {
+    set combinations [lmap size $clock_pad_sizes {list $size}]
+  }
+  foreach sizes $combinations {
+    foreach pad $pair size $sizes {
+      resize_pad $pad $size
+    }
+    set trial [group_arrival $iterm]
+    if {abs($aim - $trial) < [lindex $best 0]} {
+      set best [list [expr {abs($aim - $trial)}] [concat $sizes $rest] $trial]
+    }
+  }
+  foreach pad $pair size [lrange [lindex $best 1] 0 [llength $pair]-1] {
+    resize_pad $pad $size
+  }
+  if {[llength $pads] > 2} {
+    set third [lindex $pads 2]
+    foreach size $clock_pad_sizes {
+      resize_pad $third $size
+      set trial [group_arrival $iterm]
+      if {abs($aim - $trial) < [lindex $best 0]} {
+        set best [list [expr {abs($aim - $trial)}] [lreplace [lindex $best 1] 2 2 $size] $trial]
+      }
+    }
+    resize_pad $third [lindex $best 1 2]
+  }
+  set changed {}
+  foreach pad $pads start $starts size [lindex $best 1] {
+    if {$size ne $start} {
       $pad setPlacementStatus PLACED
       lappend changed $pad
     }
-    set pin [$pad findITerm A]
   }
-  return [list $arrival $changed]
+  return [list [lindex $best 2] $changed]
 }
 
 # With the routed parasitics read, whole pads are added or taken off by
@@ -362,7 +471,6 @@ proc trim_pads {iterm aim} {
 # wire to time, and groups that keep their pads are trimmed. Returns the
 # nets whose wires must be routed again.
 proc clock_balance_extracted {} {
-  global clock_pad_step clock_pad_limit
   report_clock_nodes
   set loads  [timed_loads]
   set target [balance_aim $loads]
@@ -373,8 +481,9 @@ proc clock_balance_extracted {} {
     lassign $load iterm arrival pads lead
     set aim   [expr {$target - $lead}]
     set inst  [$iterm getInst]
-    set count [expr {int(floor(($aim - $arrival) / double($clock_pad_step) + 0.25))}]
-    set count [expr {min($count, $clock_pad_limit)}]
+    # Whole pads where pads_wanted asks for them, for the trim after the
+    # route to size; otherwise the group is trimmed here.
+    set count [pads_wanted [expr {$aim - $arrival}] $pads]
     set after $arrival
     if {$count > 0} {
       for {set i 0} {$i < $count} {incr i} {
@@ -387,12 +496,16 @@ proc clock_balance_extracted {} {
         remove_pad $iterm $pad
         lappend nets [[$iterm getNet] getName]
       }
-    } else {
-      lassign [trim_pads $iterm $aim] after changed
-      foreach pad $changed {
-        incr resized
-        lappend nets [[[$pad findITerm A] getNet] getName] [[[$pad findITerm Y] getNet] getName]
-      }
+    }
+    # Every group is sized to its aim at once, new pads too: a whole pad
+    # leaves a group up to a pad late, which the repairs below would read
+    # as skew (run t63: setup -66.7 ps after the balance). A new pad's
+    # nets have no extracted wire yet; the pad stands beside its load, and
+    # the trim after the route sizes it again on its extraction.
+    lassign [trim_pads $iterm $aim] after changed
+    foreach pad $changed {
+      incr resized
+      lappend nets [[[$pad findITerm A] getNet] getName] [[[$pad findITerm Y] getNet] getName]
     }
     incr added_total $count
     puts [format "clock balance: %-48s %7.1f -> %7.1f ps, %+3d pads, lead %4.1f" [$inst getName] \

@@ -216,13 +216,35 @@ set clock_route_layers   M6-M7
 # through the partition's timing view alone. The figure is set so that
 # both land together.
 set clock_partition_insertion 220.0
-set clock_pad_cell       BUFx3_ASAP7_75t_L
-set clock_pad_step       21
+
+# The pads delay the early groups by up to 290 ps at SS, and they toggle
+# every cycle. The kit's delay cell HB3xp67 takes 46 ps at SS in a chain
+# (61 ps in front of a tap) and draws about a sixth of the power per ps
+# of delay of BUFx3, which takes 16 ps. Its delay scales from SS to FF as
+# the buffers' does (1.84 against 1.77 in a chain of each), so a group
+# padded at SS lands within a few ps of the buffers' arrival at FF.
+# Whole pads are one LVT HB3xp67 each, added to a group early by more
+# than the threshold, and two at the least to a group early by more than
+# the pair floor. The trim sizes the last pads from BUFx2 to HB4xp67 in
+# both flavours: in front of a tap a pad then takes 22 to 99 ps at SS,
+# and a group may stand up to 48 ps late with one pad and 28 ps more for
+# each further pad (the trim's reach). The sizes of one flavour differ
+# by 13 to 15 ps, which pairs of them cannot split; the RVT cells' delays
+# fall between the LVT cells' and give pairs a step of a few ps. The RVT
+# delay cells scale from SS to FF by about 2.0, so a trimmed pad of
+# 50 ps moves about 2 ps against the LVT tree at FF.
+set clock_pad_cell       HB3xp67_ASAP7_75t_L
+set clock_pad_step       48
+set clock_pad_threshold  12
+set clock_pad_pair_floor 34
+set clock_trim_reach     {48 28}
 set clock_pad_limit      16
 set clock_balance_rounds 4
 set clock_port_offset    0.0
 set clock_trim_depth     3
-set clock_pad_sizes      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set clock_pad_sizes      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                          HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+                          HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Hold is repaired once, on the extracted wires of the routed layout
 set tree_hold_repair     0
