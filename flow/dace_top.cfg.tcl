@@ -282,10 +282,18 @@ set routed_extraction    openrcx
 # disagreed.
 set eco_setup_margin     10
 
-# Hold is repaired to 6 ps, and the last route is checked once more:
+# The scan outputs are repaired against a budget 20 ps tighter, since the
+# flat timing's reference register shares less of the clock path with
+# the partitions' scan flops (eco.tcl).
+set eco_scan_out_margin  20
+
+# Hold is repaired to 4 ps, and the last route is checked once more:
 # under 3 ps, or with a pin over a slew or capacitance limit (one pin at
 # 201.9 ps against 200 ps in run t57), it is repaired again, at most twice.
-set eco_hold_margin      6
+# On OpenRCX's extraction the timer reads sign-off's hold within 0.1 ps;
+# a margin of 6 ps ended at +10.3 ps at sign-off with 4,710 hold buffers
+# (run t63), over the release's 4,500.
+set eco_hold_margin      4
 set eco_hold_floor       3
 set eco_hold_rounds      2
 

@@ -28,6 +28,24 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The scan outputs' budget counts from the register nearest the mean
+# clock arrival. A session of the top sees its own registers alone, and
+# its reference shares more of the clock path with a partition's launch
+# than the reference of the flat timing, which is a partition's register:
+# on the layout of run t57 the scan outputs of partition 0 read +8.4 ps
+# in such a session and -4.1 ps flat. The repair therefore takes their
+# budget tighter by the level's margin; the final timing reads the
+# constraints as written.
+if {[info exists eco_scan_out_margin]} {
+  foreach name {core_outside core_scan_budget core_scan_out} {
+    if {![info exists ::$name]} {
+      error "eco: the constraints set no $name, which the scan outputs' margin needs"
+    }
+  }
+  set_output_delay {*}$::core_outside -max [expr {$::core_scan_budget + $eco_scan_out_margin}] $::core_scan_out
+  puts "eco: scan outputs timed $eco_scan_out_margin ps tighter than their budget"
+}
+
 source $kit_platform_dir/setRC.tcl
 if {[info exists clock_wire_rc]} {
   set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
