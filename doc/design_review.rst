@@ -141,6 +141,33 @@ K8  the plan timed the trunk and ribs with the        high      the routed top i
     (t51)
 ==  ================================================  ========  ==========================================================  ===================================
 
+Findings K9 to K11 came from the power recovery of the pads and the flat
+timing miss of run t57 (record *Top clock distribution*, section 10). K9 and
+K10  are covered by the clean run t65; K11 is open.
+
+===  ================================================  ========  ==========================================================  ===================================
+ID   Failing case                                      Severity  Fix                                                         Covered by
+===  ================================================  ========  ==========================================================  ===================================
+K9   the flat timing chose the scan outputs'           medium    the flat timing reads the wires before the constraints;     ``make flat-timing``
+     reference register before it read the wires,                the ECO stage repairs the scan outputs against a budget
+     and the top's own session, which sees only the              20 ps tighter, since a partition register as reference
+     top's registers, credits more common clock                  shares less clock path with partition 0's scan flops
+     path than the flat one: ``scan_out[15]`` missed
+     by 2.9 ps at SS in ``func`` (t57), and by
+     4.1 ps once the wires were read first
+K10  sign-off's timer counts an output budget's        medium    listed in ``signoff/pending`` as a tool row; flat timing,   ``make flat-timing``
+     reference pin at the register's late clock                  which counts the early arrival with common-path credit,
+     arrival, with no common-path credit:                        stands in
+     ``scan_out[15]`` read +69.3 ps at sign-off and
+     -5.0 ps in the layout tool's timer with the
+     same reference (t57)
+K11  the delay-cell pads scale from SS to FF by 1.84   low       none in this release: the trim balances at SS alone         ``make hold-report``; pending row
+     (RVT 2.0), the trunk's wires by 1.3 to 1.8, so                                                                          ``top_hold_buffers``
+     the padded groups near the pin stand earlier at
+     FF: the die's FF skew rose from 47.6 to 59.3 ps
+     and the hold buffers from 4,412 to 4,710 (t63)
+===  ================================================  ========  ==========================================================  ===================================
+
 The reviewer also checked the port-register windows (14.5 ps from the mean
 at SS against 55.5 ps), the drift between SS and FF (up to 21 ps at FF from
 a balance made at SS), the shift mode, clock slew (at most 43.3 ps), the

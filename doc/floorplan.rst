@@ -436,8 +436,10 @@ clock gates     moved to the middle of their registers' box, hung on the      22
                 nearest north band net
 leaf level      built by the tree builder under each tap and behind each      ``BUFx4``, ``BUFx8``,
                 gate, at most 30 sinks and 40 um a cluster                    ``BUFx12f`` LVT
-pads            in front of early taps and gates, to one arrival              ``BUFx2`` to
-                                                                              ``BUFx6f`` LVT
+pads            in front of early taps and gates, to one arrival              ``HB3xp67`` LVT, sized
+                                                                              from ``BUFx2`` to
+                                                                              ``HB4xp67``, LVT or
+                                                                              RVT
 ==============  ============================================================  ======================
 
 The pin moved from the south edge because the channel between the rows is
@@ -464,10 +466,11 @@ its spacing, which keeps the neighbours' coupling off the trunk.
 4.2 Stages
 ----------
 
-The stages and their delays are listed below from run t54, whose clock
-distribution equals that of the release run, on sign-off's extraction at
+The stages and their delays are listed below from run t54, whose trunk,
+ribs and taps equal those of both release runs of release 1.1, on sign-off's extraction at
 SS and FF (midpoint of early and late arrival). A stage is a buffer and the
-wire that it drives. The router's extraction of run t49 read the trunk
+wire that it drives. The pads' rows come from the timer on the kit's
+Liberty views without wire (record *Top clock distribution*, section 10). The router's extraction of run t49 read the trunk
 between ribs at 38 to 44 ps and a rib stage at 33 ps at SS.
 
 =================================  =========  =====  ======  ======
@@ -487,7 +490,8 @@ tee                                BUFx16f    55     21 to   13 to
                                                      29      20
 tap to its first leaf buffer       BUFx12f    ..     15 to   9 to
                                                      19      12
-pad                                BUFx3      ..     20      12
+pad, in a chain                    HB3xp67    ..     46      25
+pad, in front of a tap             HB3xp67    ..     61      33
 =================================  =========  =====  ======  ======
 
 The trunk's buffers put out the clock at 30.9, 54.2, 104.2, 160.4, 207.1,
@@ -506,15 +510,26 @@ registers' window.
 Each tap and each clock gate on a designed net is a load, and its group is
 the registers behind it (a partition counts as its pin plus its insertion
 delay). ``flow/clock_balance.tcl`` times every group at SS and pads the
-early ones to the latest group that has no pad. It runs three times:
+early ones to the latest group that has no pad. The pads are the kit's delay
+cell ``HB3xp67``, which gives a ps of delay for about a sixth of the power of
+``BUFx3`` and scales from SS to FF by 1.84 against the buffers' 1.78 (record
+*Top clock distribution*, section 10). A group early by more than 12 ps
+takes whole pads until it stands no more than 12 ps early, and a group with
+none that is early by more than 34 ps takes two at the least. The trim then
+sizes the two pads nearest the load together, over every pair of 13 sizes
+(``BUFx2`` to ``BUFx6f``, ``HB1xp67`` to ``HB4xp67`` in LVT and RVT, whose
+delays fall between the LVT cells'), and the third alone; a group may stand
+up to 48 ps late with one pad, and 28 ps more for each further pad, for the
+trim to take back. A new size goes through the timer, which keeps the nets'
+wires. The balance runs three times:
 
 * after the tree builder, on estimated wires, in rounds with a
-  legalization of the new pads between them;
+  legalization of the new pads between them, and a trim at the end;
 * in the ECO stage on the extracted wires of the routed layout (OpenRCX,
-  as at sign-off), adding or removing whole pads of 20 ps;
-* after the ECO stage's route, on its extraction, sizing the last three pads
-  of each group between ``BUFx2`` and ``BUFx6f``, which changes no net and
-  so is timed exactly.
+  as at sign-off), adding or removing whole pads and trimming every group
+  at once, a new pad on its unwired nets;
+* after the ECO stage's route, on its extraction, trimming again, which
+  changes no net and so is timed exactly.
 
 Every cell of the tree is held in place once balanced, so later
 legalizations move only the logic. The partitions' insertion in the balance
@@ -527,40 +542,44 @@ sees a partition only through its timing view.
 
 The arrivals measured flat across both levels by ``make clock-report`` are
 listed below for the release runs of both releases, in ps (midpoint of early
-and late arrival, ``func``). Run t57 reads the top on OpenRCX's extraction,
+and late arrival, ``func``), with run t57, the run of release 1.1 before the
+delay-cell pads. Runs t57 and t65 read the top on OpenRCX's extraction,
 as sign-off does; t39 and the first release run t51 were read on the
 router's extraction, which put t51's partitions' pins at 329.1 ps and the
 whole die at 533.7 ps with 40.1 ps of skew, and OpenRCX's extraction of the
 same layout at 337.9, 544.5 and 68.3 ps.
 
-====================================  ============  ============  ============  ============
-Group, ``clk``                        t39 SS mean   t39 SS skew   t57 SS mean   t57 SS skew
-====================================  ============  ============  ============  ============
-top registers                         743.4         37.3          570.0         22.3
-port registers                        739.4         36.9          571.4         6.4
-per-partition copies                  744.8         29.0          571.6         17.9
-registers of all partitions           734.8         39.1          570.2         20.0
-partitions' clock pins                531.1         20.1          366.0         2.1
-whole die                             736.0         43.5          570.2         27.1
-====================================  ============  ============  ============  ============
+====================================  ============  ============  ============  ============  ============  ============
+Group, ``clk``                        t39 SS mean   t39 SS skew   t57 SS mean   t57 SS skew   t65 SS mean   t65 SS skew
+====================================  ============  ============  ============  ============  ============  ============
+top registers                         743.4         37.3          570.0         22.3          569.0         20.4
+port registers                        739.4         36.9          571.4         6.4           569.6         8.4
+per-partition copies                  744.8         29.0          571.6         17.9          568.7         16.1
+registers of all partitions           734.8         39.1          570.2         20.0          569.3         22.0
+partitions' clock pins                531.1         20.1          366.0         2.1           365.1         4.4
+whole die                             736.0         43.5          570.2         27.1          569.3         26.9
+====================================  ============  ============  ============  ============  ============  ============
 
-At FF the whole die of run t57 has a mean of 354.3 ps and a skew of 47.6 ps
-(t39: 450.9 and 30.1 ps), and the partitions' pins a mean of 230.6 ps. Each
-partition's registers keep their own skew of 17.8 ps at SS, and the
-partitions' means lie within 2.2 ps of each other. The balance is made at
-SS; at FF the far partitions come up to 29.5 ps later than the near ones,
-since the long trunk stages scale less from SS to FF than the pads do. The
-port registers stand within 6.4 ps of each other at SS and 42.7 ps at FF,
-against the 55.5 ps window of sign-off's clocks check. ``pclk`` reaches its
-88 registers at 67.1 ps with 1.8 ps of skew. The distribution has 7 trunk,
-66 branch and 44 tap buffers, and the balance left 501 pads. The targets of
-330 ps at the pins and 550 ps for the die are missed on this extraction
+At FF the whole die of run t65 has a mean of 349.0 ps and a skew of 59.3 ps
+(t57: 354.3 and 47.6 ps; t39: 450.9 and 30.1 ps), and the partitions' pins a
+mean of 225.2 ps. Each partition's registers keep their own skew of 17.8 ps
+at SS, and the partitions' means lie within 4.1 ps of each other. The
+balance is made at SS; at FF the far partitions come up to 38.6 ps later
+than the near ones (t57: 29.5 ps), since the long trunk stages scale less
+from SS to FF than the pads do, and the delay-cell pads scale a little more
+than the buffer pads of t57 (record *Top clock distribution*, section 10.3).
+The port registers stand within 8.4 ps of each other at SS and 59.3 ps at
+FF, at most 37.4 ps from their mean, against the 55.5 ps window of
+sign-off's clocks check. ``pclk`` reaches its 88 registers at 66.6 ps with
+1.5 ps of skew. The distribution has 7 trunk, 66 branch and 44 tap buffers,
+and the balance left 223 pads (501 in t57). The targets of 330 ps at the
+pins and 550 ps for the die are missed on this extraction
 (``signoff/pending``); the skew target of 45 ps is met.
 
 4.5 Routed clock distribution
 -----------------------------
 
-The picture below is drawn from the routed DEF of run t57 by
+The picture below is drawn from the routed DEF of run t65 by
 ``scripts/clock_picture.py`` (``make picture-clock``). The trunk, ribs and
 taps are drawn by level over the partitions, the leaf level fainter, and
 the gated nets apart.

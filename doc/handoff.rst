@@ -225,33 +225,34 @@ group. The limit is the top's hold margin
 -----------
 
 The slacks below come from ``make handoff liberty-check`` on the release
-run of release 1.1 (p16 and t57, commit ``8d76068``, with the hand-off
-script of ``a02c193``). A positive difference means that the Liberty view
-reads better than flat timing.
+run of release 1.1 (p19 and t65, commit ``d570f44``). A positive difference
+means that the Liberty view reads better than flat timing.
 
 =========  ===========  ===========  ==========  ==========  ==========  ==========
 Group      Setup, view  Setup, flat  Difference  Hold, view  Hold, flat  Difference
            SS (ps)      SS (ps)      (ps)        FF (ps)     FF (ps)     (ps)
 =========  ===========  ===========  ==========  ==========  ==========  ==========
-grid_in    95.4         95.4         0.0         49.7        49.7        0.0
-soft_in    117.8        117.8        0.0         77.9        77.9        0.0
-bcast      151.0        151.0        0.0         84.6        84.6        0.0
-cfg        189.9        189.9        0.0         111.4       111.4       0.0
-rst_n      152.6        152.6        0.0         198.7       198.7       0.0
-grid_out   139.6        140.0        -0.4        20.8        20.9        -0.1
-est_out    103.8        104.6        -0.8        28.0        28.0        0.0
-scan       -3.2         -2.6         -0.6        79.1        79.2        -0.1
+grid_in    87.5         87.5         0.0         38.0        38.0        0.0
+soft_in    150.2        150.2        0.0         68.4        68.5        -0.1
+bcast      151.7        151.7        0.0         75.7        75.7        0.0
+cfg        180.3        180.3        0.0         107.4       107.4       0.0
+rst_n      209.0        209.0        0.0         199.1       199.1       0.0
+grid_out   104.5        104.8        -0.3        30.1        30.1        0.0
+est_out    102.9        103.2        -0.3        30.7        30.7        0.0
+scan       11.2         11.8         -0.6        61.3        61.3        0.0
 =========  ===========  ===========  ==========  ==========  ==========  ==========
 
-The view and the flat netlist agree within 0.8 ps at every group, and the
-view is never optimistic. The first release run of release 1.1 (p15 and
-t51, on the router's extraction of the top) agreed within 0.5 ps, release
-1.0's run (p12 and t39) within 0.7 ps. The scan group misses setup by
-3.2 ps in the view and 2.6 ps flat: the paths from the partitions' last scan
-flops to ``scan_out[14]`` and ``scan_out[15]``, which the project's flat
-timing check also reports (``signoff/pending``). The top's sign-off, which
-times the partition by its timing view as well, read every setup path as
-met; the difference from this check's reading was not traced. The
+The view and the flat netlist agree within 0.6 ps at every group, and the
+view is never optimistic. The run before the delay-cell pads (p16 and t57)
+agreed within 0.8 ps, the first release run of release 1.1 (p15 and t51,
+on the router's extraction of the top) within 0.5 ps, release 1.0's run
+(p12 and t39) within 0.7 ps. In t57 the scan group missed setup by 3.2 ps
+in the view and 2.6 ps flat, on the paths from partition 0's last scan
+flops to ``scan_out[14]`` and ``scan_out[15]``; the top's ECO stage now
+repairs those outputs against a tighter budget, and they meet by 11.2 ps.
+This check counts the scan outputs' budget from a register chosen in its
+own session, as the flat timing does; sign-off reads the same outputs with
+a reference pin at its late clock arrival (design review, finding K10). The
 scan group holds ``scan_in`` and ``scan_out``, whose paths run between the
 top's scan ports and the partition's first and last scan flops. ``scan_en``
 is held at 0 in func mode and has no paths.
@@ -272,44 +273,43 @@ are estimates at both corners.
 5 Release 1.1 views
 ===================
 
-``make handoff`` on the release database of release 1.1 (runs p16 and t57)
-wrote 1,003,452,452 bytes under ``build/handoff``, with the hand-off script
-of commit ``a02c193``, whose layout flow equals the release commit's and
-whose top SPEF is OpenRCX's extraction of the final DEF, as sign-off's is.
-The manifest opens with the commit and a clean tree, and lists the views
-below (bytes).
+``make handoff`` on the release database of release 1.1 (runs p19 and t65,
+commit ``d570f44``) wrote 1,005,118,623 bytes under ``build/handoff``; the
+top's SPEF is OpenRCX's extraction of the final DEF, as sign-off's is. The
+manifest opens with the commit and a clean tree, and lists the views below
+(bytes).
 
 .. code-block:: text
 
-   commit a02c193fd0a1ea38253c632e426b040c9afd7c44
+   commit d570f4475ed844b978c7e785f715ce3dfdc36d7f
    tree   clean
 
-   dace_part/dace_part.func.sdc           202,709
-   dace_part/dace_part.gds             71,739,922
-   dace_part/dace_part.lef                 78,243
-   dace_part/dace_part.pins                 3,244
-   dace_part/dace_part.shift.sdc          202,735
-   dace_part/dace_part.v                6,973,929
-   dace_part/dace_part_FF.lib           1,158,194
-   dace_part/dace_part_FF.spef         57,254,237
-   dace_part/dace_part_SS.lib           1,129,843
-   dace_part/dace_part_SS.spef         57,254,233
-   dace_part/dace_part_TT.lib           1,144,137
-   dace_part/dace_part_TT.spef         57,254,232
-   dace_part/dace_part_physical.v      10,496,847
-   dace_part/dace_part_pins.csv            20,743
-   dace_top/dace_top.func.sdc             927,385
-   dace_top/dace_top.gds              220,470,922
-   dace_top/dace_top.lef                  368,450
-   dace_top/dace_top.pins                   7,479
-   dace_top/dace_top.shift.sdc            927,571
-   dace_top/dace_top.v                  9,707,866
-   dace_top/dace_top_FF.lib             5,412,983
-   dace_top/dace_top_FF.spef          155,258,754
-   dace_top/dace_top_SS.lib             5,338,903
-   dace_top/dace_top_SS.spef          155,258,754
-   dace_top/dace_top_TT.lib             5,436,221
-   dace_top/dace_top_TT.spef          155,258,754
-   dace_top/dace_top_physical.v        24,023,565
-   dace_top/dace_top_pins.csv             102,511
-   libraries.tcl                            2,055
+   dace_part/dace_part.func.sdc          202,709
+   dace_part/dace_part.gds            71,739,922
+   dace_part/dace_part.lef                78,243
+   dace_part/dace_part.pins                3,244
+   dace_part/dace_part.shift.sdc         202,735
+   dace_part/dace_part.v               6,973,929
+   dace_part/dace_part_FF.lib          1,158,194
+   dace_part/dace_part_FF.spef        57,254,237
+   dace_part/dace_part_SS.lib          1,129,843
+   dace_part/dace_part_SS.spef        57,254,233
+   dace_part/dace_part_TT.lib          1,144,137
+   dace_part/dace_part_TT.spef        57,254,232
+   dace_part/dace_part_physical.v     10,496,847
+   dace_part/dace_part_pins.csv           20,743
+   dace_top/dace_top.func.sdc            956,547
+   dace_top/dace_top.gds             220,387,180
+   dace_top/dace_top.lef                 368,450
+   dace_top/dace_top.pins                  7,479
+   dace_top/dace_top.shift.sdc           956,733
+   dace_top/dace_top.v                 9,681,564
+   dace_top/dace_top_FF.lib            5,431,690
+   dace_top/dace_top_FF.spef         155,818,494
+   dace_top/dace_top_SS.lib            5,346,708
+   dace_top/dace_top_SS.spef         155,818,494
+   dace_top/dace_top_TT.lib            5,435,288
+   dace_top/dace_top_TT.spef         155,818,494
+   dace_top/dace_top_physical.v       24,036,657
+   dace_top/dace_top_pins.csv            102,511
+   libraries.tcl                           2,055

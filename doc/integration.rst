@@ -17,13 +17,12 @@ its own logic in four bands around them. The core clock ``clk`` runs at
 ports, registers and protocols are defined in the interface description.
 
 The release run of release 1.1 is the clean ``make signoff`` of commit
-``8d76068``, run p16 for the partition and run t57 for the top, which
-passed sign-off at the partition; at the top it missed sign-off's slew
-limit on one pin by 1.9 ps and the release's own power goal, and of the
-project's own checks flat timing missed setup on two scan outputs by
-2.9 ps. It differs
+``d570f44``, run p19 for the partition and run t65 for the top, whose
+layouts release 1.1 (``f403702``) keeps; its sign-off results are listed in
+the README, section 1. It differs
 from release 1.0 (p12 and t39 of commit ``81571f3``) in the top's clock
-distribution and hold repair (floorplan description, section 4). The
+distribution, its delay pads and its hold repair (floorplan description,
+section 4). The
 partition's layout is the same as that of p12. Every figure below names
 its run, which is the release run unless the text says otherwise. The items
 that remain open at the release are listed in section 11.
@@ -156,8 +155,8 @@ tester clock can drive both ports. ``scan_en`` selects the mode, 0 for
 grid pins, and the modem's clock must be brought there. The top distributes
 it over a designed trunk, ribs and taps (floorplan description, section 4).
 The clock arrivals of the release layout are listed below, measured flat
-across both levels by ``make clock-report`` on run t57 with the partition of
-run p16, in ``func`` mode, on OpenRCX's extraction of the top as sign-off
+across both levels by ``make clock-report`` on run t65 with the partition of
+run p19, in ``func`` mode, on OpenRCX's extraction of the top as sign-off
 reads it. A register's arrival is the midpoint of its early
 and late arrival, the mean is taken over the group, and the skew is the
 spread between the earliest and the latest midpoint, all in ps.
@@ -165,34 +164,36 @@ spread between the earliest and the latest midpoint, all in ps.
 =========================================  ======  =======  =======  =======  =======
 Group                                      Pins    SS mean  SS skew  FF mean  FF skew
 =========================================  ======  =======  =======  =======  =======
-``clk``, the top's registers               12,015  570.0    22.3     362.0    46.4
-``clk``, the top's port registers          1,856   571.4    6.4      359.7    42.7
-``clk``, per-partition copies              2,193   571.6    17.9     356.2    45.7
-``clk``, registers of all partitions       74,912  570.2    20.0     353.0    43.7
-``clk``, partitions' clock pins            8       366.0    2.1      230.6    29.5
-``clk``, whole die                         86,927  570.2    27.1     354.3    47.6
-``pclk``, its registers                    88      67.1     1.8      37.7     1.9
-``pclk``, its port registers               79      67.1     1.8      37.7     1.9
+``clk``, the top's registers               12,015  569.0    20.4     358.1    59.3
+``clk``, the top's port registers          1,856   569.6    8.4      353.6    59.3
+``clk``, per-partition copies              2,193   568.7    16.1     346.9    58.4
+``clk``, registers of all partitions       74,912  569.3    22.0     347.5    52.8
+``clk``, partitions' clock pins            8       365.1    4.4      225.2    38.8
+``clk``, whole die                         86,927  569.3    26.9     349.0    59.3
+``pclk``, its registers                    88      66.6     1.5      37.5     1.7
+``pclk``, its port registers               79      66.5     1.4      37.5     1.7
 =========================================  ======  =======  =======  =======  =======
 
 The partitions' clock pins lead their registers by the partition's own
 insertion delay, 204 ps at SS and 122 ps at FF. The top pads its taps so
 that the partitions' registers land with its own, and the two means agree
-within 0.2 ps at SS and 9 ps at FF, where the far partitions come up to
-29.5 ps later than the near ones. Release 1.0 (run t39) reached the
+within 0.3 ps at SS and 11 ps at FF, where the far partitions come up to
+38.6 ps later than the near ones. Release 1.0 (run t39) reached the
 partitions' pins at 531.1 ps and the whole die at 736.0 ps at SS; the first
 release run of release 1.1 (t51) read 329.1 and 533.7 ps on the router's
-extraction, 337.9 and 544.5 ps on OpenRCX's.
+extraction, 337.9 and 544.5 ps on OpenRCX's, and run t57, before the
+delay-cell pads, 366.0 and 570.2 ps with 27.1 ps of skew at SS and 47.6 ps
+at FF.
 
 Sign-off times each level on its own extraction. The port budgets of
 section 5 count from the mean arrival at the port registers in sign-off's
 timing, so the neighbours' registers should be clocked at about that
 arrival. The partition's figures are listed below from its sign-off run.
-For the top, sign-off of run t57 puts the port registers' mean arrival at
-570.0 ps at SS, 437.8 ps at TT and 362.0 ps at FF, and their largest offset
-from it at 30.1 ps (FF), within the window of 55.6 ps (its clocks check
-passed, 16 of 16 items). The flat figures of the table above read 571.4 and
-359.7 ps. Sign-off of t51 had read 559.6 and 356.2 ps.
+For the top, sign-off of run t65 puts the port registers' mean arrival at
+569.0 ps at SS, 434.5 ps at TT and 358.1 ps at FF, and their largest offset
+from it at 41.9 ps (FF), within the window of 55.6 ps (its clocks check
+passed, 16 of 16 items). The flat figures of the table above read 569.6 and
+353.6 ps. Sign-off of t57 had read 570.0 and 362.0 ps, with 30.1 ps.
 
 =============================================  ==========  ==============
 Figure                                         Partition   Limit
@@ -204,7 +205,7 @@ Figure                                         Partition   Limit
                                                            ``func``
 ``clk``, skew over all registers, SS           15.5 ps     ..
 clock-pin slew at a register, TT               32.8 ps     60 ps
-Run                                            p16         ..
+Run                                            p19         ..
 =============================================  ==========  ==============
 
 Release 1.0 (run t39) clocked the top's port registers at 773.8 ps (SS) and
@@ -256,15 +257,14 @@ figure is the worst of the two modes.
 ==================================  ==============================================  =================
 Check                               Result                                          Run
 ==================================  ==============================================  =================
-top, setup                          +18.9 ps at sign-off, -3.2 ps by the router      t57
+top, setup                          +7.8 ps at sign-off, +5.9 ps by the router      t65
                                     (three corners in one session)
-top, hold                           +10.5 ps at sign-off, +4.4 ps by the router      t57
-partition, setup                    +29.9 ps at sign-off, +22.9 ps by the router    p16
-partition, hold                     +7.4 ps at sign-off (``scan_in[4]``), +8.0 ps   p16
+top, hold                           +9.7 ps at sign-off, +9.0 ps by the router      t65
+partition, setup                    +29.9 ps at sign-off, +22.9 ps by the router    p19
+partition, hold                     +7.4 ps at sign-off (``scan_in[4]``), +8.0 ps   p19
                                     by the router
-flat, ``func``                      -2.9 ps setup (SS) on ``scan_out[15]`` and      t57, flat timing
-                                    ``scan_out[14]`` (missed), +8.0 ps hold (FF)
-flat, ``shift``                     +6,478.2 ps setup (SS), +8.0 ps hold (FF)       t57, flat timing
+flat, ``func``                      +5.9 ps setup (SS), +8.0 ps hold (FF)           t65, flat timing
+flat, ``shift``                     +6,478.2 ps setup (SS), +8.0 ps hold (FF)       t65, flat timing
 ==================================  ==============================================  =================
 
 The top's setup slack excludes paths inside the partitions, which flat timing
@@ -297,7 +297,7 @@ with +1,098.2 ps (``rst_n``) and +6,656.2 ps (``presetn``) at SS.
 
 The partition's ports are listed below against its own budgets
 (constraints description, section 4.3), from sign-off's timing of run p12
-in ``func`` mode. The layouts of runs p15 and p16 are the same.
+in ``func`` mode. The layouts of runs p15, p16 and p19 are the same.
 
 =========  ================  ========  ============  ==========
 Edge       Ports             Budget    Setup (SS)    Hold (FF)
@@ -421,7 +421,7 @@ grid (floorplan description, section 3.2).
 The M6-to-M7 arrays use a cut pitch of 0.340 by 0.080 um and the M8-to-M9
 arrays one of 0.114 um, and the M7 straps take the landings, so the via
 stacks meet the deck's V6 spacing and M7 width rules. The DRC deck found no
-judged marker at either level (runs p16 and t57). At the top it ran on 660
+judged marker at either level (runs p19 and t65). At the top it ran on 660
 of the die's 3,300 windows, as the sign-off configuration draws them, and
 the 380,140 markers in the 16 rules that the kit's stock blocks also break
 were not judged (32,852 markers in 10 such rules on 60 of 300 windows in
@@ -441,14 +441,14 @@ are estimates.
 =========  ======  ====  ================  ============================================  =====
 Level      Share   Rail  Result            Worst point                                   Run
 =========  ======  ====  ================  ============================================  =====
-partition  1.0 %   VDD   0.40 % (2.83 mV)  an SRAM clock buffer at the north edge        p16
-partition  1.0 %   VSS   0.19 % (1.36 mV)  an SRAM clock buffer at the north edge        p16
-top        2.0 %   both  1.38 % (9.67 mV)  the worse rail; not read apart                t57
+partition  1.0 %   VDD   0.40 % (2.83 mV)  an SRAM clock buffer at the north edge        p19
+partition  1.0 %   VSS   0.19 % (1.36 mV)  an SRAM clock buffer at the north edge        p19
+top        2.0 %   both  1.37 % (9.60 mV)  the worse rail; not read apart                t65
 =========  ======  ====  ================  ============================================  =====
 
 Both levels are within their shares. Sign-off's figure for the top of run
-t57 is that of the worse rail; the rails and worst points were not read
-apart for t57. The first release run t51 read 1.39 % (VDD) and 1.09 % (VSS)
+t65 is that of the worse rail; the rails and worst points were not read
+apart for t65. Run t57 read 1.38 %, the first release run t51 1.39 % (VDD) and 1.09 % (VSS)
 at the top, release 1.0 (run t39) 1.32 % and 1.09 %. Run t29 read 4.8 % on VSS and 3.6 % on
 VDD at the top, where the bands' grid joined M9 through few stacks. The M7
 straps, the unbroken M8 and the halved M9 pitch closed this (record *Top
@@ -467,16 +467,18 @@ below, from ``runs/signoff.csv`` and the power reports of the two runs.
 =====================================  ==========  =====
 Item                                   Power       Run
 =====================================  ==========  =====
-one partition (``u_part0`` measured)   39.16 mW    p16
-the five SRAMs of a partition          21.26 mW    p16
-the top's own cells                    40.52 mW    t57
-the block, 8 partitions and the top    353.82 mW   t57
+one partition (``u_part0`` measured)   39.16 mW    p19
+the five SRAMs of a partition          21.26 mW    p19
+the top's own cells                    39.62 mW    t65
+the block, 8 partitions and the top    352.92 mW   t65
 =====================================  ==========  =====
 
-The top's sign-off figure of 353.82 mW is the whole block. It counts each of
-the eight partitions at the 39.16 mW of run p16 and adds the top's own
-cells, 40.52 mW (trial t54, whose layout equals t57's: 17.7 mW internal,
-22.7 mW switching and 0.05 mW leakage). Release 1.0 (run t39) drew 353.28 mW, of which 39.98 mW in
+The top's sign-off figure of 352.92 mW is the whole block. It counts each of
+the eight partitions at the 39.16 mW of run p19 and adds the top's own
+cells, 39.62 mW (16.97 mW internal, 22.61 mW switching and 0.04 mW
+leakage). The 223 delay-cell pads draw 0.31 mW of it, where the 501 buffer
+pads of run t57 drew 0.99 mW (t57: 40.52 mW for the top, 353.82 mW for the
+block). Release 1.0 (run t39) drew 353.28 mW, of which 39.98 mW in
 the top's own cells. That is about
 0.50 A at 0.7 V. The SRAMs count with the power of their typical views
 (12.86 mW for a partition's five) plus the fixed figures of
@@ -492,8 +494,8 @@ synchronizers, which are on no chain. The chains are stitched by location
 after global placement (``flow/scan_stitch.tcl``) and never mix clocks. At
 the top the stitch also keeps the flops of each clock gate together
 (``scan_chain_by_gate``), and 70 links of its chains join flops of different
-gates in runs t51 and t57 (74 in t39). The 110 chain ports are listed below, with the
-lengths of the release run (p16 and t57), which release 1.1 did not change.
+gates in runs t51, t57 and t65 (74 in t39). The 110 chain ports are listed below, with the
+lengths of the release run (p19 and t65), which release 1.1 did not change.
 
 =========================  ====================================  ========  ===================
 ``scan_in``, ``scan_out``  Chain                                 Clock     Flops
@@ -535,33 +537,32 @@ corners, netlists, constraints by mode, pin table and pin order) are written
 by ``make handoff`` from the signed-off layouts of both levels. They are
 described, with the command that rebuilds them, in *Antigorite-DACE hand-off
 views*. The views of the release run are listed below with their sizes in
-bytes, from the hand-off manifest of release 1.1 (runs p16 and t57), which
-names commit ``a02c193``, whose layout flow equals the release commit's,
-and a clean tree.
+bytes, from the hand-off manifest of release 1.1 (runs p19 and t65), which
+names the release commit ``d570f44`` and a clean tree.
 
 ==========================================  ===============  ===============
-View                                        ``dace_part``    ``dace_top``
+View                                        ``dace_part``    ``dace_top``   
 ==========================================  ===============  ===============
-GDS (``LEVEL.gds``)                         71,739,922       220,470,922    
+GDS (``LEVEL.gds``)                         71,739,922       220,387,180    
 LEF (``LEVEL.lef``)                         78,243           368,450        
-Liberty, SS                                 1,129,843        5,338,903      
-Liberty, TT                                 1,144,137        5,436,221      
-Liberty, FF                                 1,158,194        5,412,983      
-parasitics, SS                              57,254,233       155,258,754    
-parasitics, TT                              57,254,232       155,258,754    
-parasitics, FF                              57,254,237       155,258,754    
-netlist, logic cells (``LEVEL.v``)          6,973,929        9,707,866      
-netlist, physical (``LEVEL_physical.v``)    10,496,847       24,023,565     
-constraints, ``func``                       202,709          927,385        
-constraints, ``shift``                      202,735          927,571        
+Liberty, SS                                 1,129,843        5,346,708      
+Liberty, TT                                 1,144,137        5,435,288      
+Liberty, FF                                 1,158,194        5,431,690      
+parasitics, SS                              57,254,233       155,818,494    
+parasitics, TT                              57,254,232       155,818,494    
+parasitics, FF                              57,254,237       155,818,494    
+netlist, logic cells (``LEVEL.v``)          6,973,929        9,681,564      
+netlist, physical (``LEVEL_physical.v``)    10,496,847       24,036,657     
+constraints, ``func``                       202,709          956,547        
+constraints, ``shift``                      202,735          956,733        
 pin table (``LEVEL_pins.csv``)              20,743           102,511        
 pin order (``LEVEL.pins``)                  3,244            7,479          
-total                                       264,913,248      738,500,118    
+total                                       264,913,248      740,166,289    
 ==========================================  ===============  ===============
 
 With the library set-up script (2,055 bytes), the router's logs
 (31,477 bytes) and the manifest itself (5,554 bytes), the files add up to
-1,003,452,452 bytes. The partition's LEF
+1,005,118,623 bytes. The partition's LEF
 and Liberty views are the ones on which the top was laid out and signed off.
 
 9.2 The partition's Liberty against flat timing
@@ -578,20 +579,21 @@ better than flat timing.
 =========  ==============  ===========  ==========  ==============  ==========  ==========
 Group      Setup, Liberty  Setup, flat  Difference  Hold, Liberty   Hold, flat  Difference
 =========  ==============  ===========  ==========  ==============  ==========  ==========
-grid_in    89.4            89.4         0.0         53.3            53.3        0.0
-soft_in    124.6           124.6        0.0         72.6            72.6        0.0
-bcast      149.2           149.2        0.0         83.9            84.0        -0.1
-cfg        198.1           198.1        0.0         116.3           116.4       -0.1
-rst_n      177.6           177.6        0.0         186.8           186.8       0.0
-grid_out   149.2           149.7        -0.5        24.9            24.9        0.0
-est_out    110.9           111.3        -0.4        26.5            26.6        -0.1
-scan       23.8            24.3         -0.5        66.9            66.9        0.0
+grid_in    87.5            87.5         0.0         38.0            38.0        0.0
+soft_in    150.2           150.2        0.0         68.4            68.5        -0.1
+bcast      151.7           151.7        0.0         75.7            75.7        0.0
+cfg        180.3           180.3        0.0         107.4           107.4       0.0
+rst_n      209.0           209.0        0.0         199.1           199.1       0.0
+grid_out   104.5           104.8        -0.3        30.1            30.1        0.0
+est_out    102.9           103.2        -0.3        30.7            30.7        0.0
+scan       11.2            11.8         -0.6        61.3            61.3        0.0
 =========  ==============  ===========  ==========  ==============  ==========  ==========
 
-The Liberty view and flat timing agree within 0.5 ps at every group, and the
+The Liberty view and flat timing agree within 0.6 ps at every group, and the
 view is never optimistic, against the check's limit of 5 ps (release runs
-p16 and t57), except the scan group, which misses setup by 3.2 ps in the
-view and 2.6 ps flat. TT and the ``shift`` mode are not compared.
+p19 and t65). The scan group, which missed setup by 3.2 ps in the view and
+2.6 ps flat in run t57, meets by 11.2 ps. TT and the ``shift`` mode are not
+compared.
 
 10 Figures on the SRAMs' typical views
 ======================================

@@ -94,6 +94,14 @@ t57  top    GDS                 -3.2      -0.006    +4.4       no overflow      
 t58  top    final views         -47.9     -0.2      +10.6      no overflow         0    495.1 x 659.9  76         power recovery, not kept
 p17  part   layout              ..        ..        ..         ..                  ..   98.9 x 297.0   ..         stopped with t58
 t59  top    layout              ..        ..        ..         ..                  ..   495.1 x 659.9  ..         stopped with t58
+t60  top    ECO trial           ..        ..        ..         no overflow         0    495.1 x 659.9  76         slew repair on t57
+p18  part   layout              ..        ..        ..         ..                  ..   98.9 x 297.0   ..         clean run, stopped
+t61  top    layout              ..        ..        ..         ..                  ..   495.1 x 659.9  ..         stopped with p18
+t62  top    global route        +16.5     ..        ..         no overflow         ..   495.1 x 659.9  76         delay-cell pads, stopped
+t63  top    final views         +7.5      0         +10.3      no overflow         0    495.1 x 659.9  76         pairs, scan outputs
+t64  top    final views         +5.9      0         +9.0       no overflow         0    495.1 x 659.9  76         hold margin 4 ps
+p19  part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         Release 1.1
+t65  top    GDS                 +5.9      0         +9.0       no overflow         0    495.1 x 659.9  76         Release 1.1
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -199,3 +207,17 @@ so it was taken out again (``ef5036e``). Runs p17 and t59, the clean ``make
 signoff`` of ``b90e1e7`` with that recovery, were stopped during the top's
 layout once t58 had shown it. The partition's layout equals that of p12
 byte for byte in p16.
+
+Run t60 ran the ECO stage of ``381d779`` on the routed layout of t57, which
+then also repairs slew and capacitance limits on its last extraction; it
+cleared the pin that t57 failed (record *Top clock distribution*, section 9).
+Runs p18 and t61, the clean ``make signoff`` of ``5e7a2fa``, were stopped in
+the top's layout for the delay-cell pads. Trials t62 to t64 restarted the top
+from the placed layout of t57 on the working trees between ``5e7a2fa`` and
+``d570f44`` (record *Top clock distribution*, section 10): t62 with one delay
+cell a pad step, stopped after its route, whose slack is the route stage's
+after repair; t63 with pairs of pads, the trim after each balance and the
+scan outputs' margin; t64 with hold repaired to 4 ps. Their slacks are those
+of the router's final report. Runs p19 and t65 are the clean ``make
+signoff`` of ``d570f44``, the release run of release 1.1. The top's layout
+of t65 equals t64's byte for byte, and the partition's that of p12.

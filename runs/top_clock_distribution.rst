@@ -434,19 +434,173 @@ layout: it put one buffer in front of the pin and resized one cell, routed
 three nets again, and sign-off's electrical and slack checks then passed
 (19 of 19 and 42 of 42 items). No clean run of that commit was made.
 
-10 Not done
+10 Delay-cell pads and the scan outputs
+=======================================
+
+Runs t61 to t64 were made on the working trees between ``5e7a2fa`` and
+``d570f44``, each with 8 threads, on the partition of run p16. Run t61 (with
+p18) was the clean ``make signoff`` of ``5e7a2fa``, stopped after the
+partition's layout for the change below. Trials t62 to t64 restarted the top
+from the placed layout of t57, which the tree stage's inputs leave as it is.
+
+10.1 Pads
+---------
+
+The pads of t57 drew 0.99 mW of the top's 40.52 mW: 501 ``BUFx3`` of 16 ps
+each at SS, which toggle every cycle, and up to 16 in front of one group.
+Each candidate cell was timed inside a chain of its own kind at SS and FF,
+and its power read at TT, in the timer on the kit's Liberty views with no
+wire (the difference between chains of 12 and of 4, a bench of the working
+tree, not kept):
+
+=====================  =========  =========  =========  ====================
+Cell (LVT)             SS (ps)    FF (ps)    SS / FF    TT power per ps of
+                                                        SS delay, relative
+=====================  =========  =========  =========  ====================
+``BUFx3``              16.2       9.1        1.78       1
+``BUFx2``              17.5       9.7        1.80       0.66
+``HB1xp67``            19.0       10.0       1.90       0.29
+``HB2xp67``            31.9       17.1       1.87       0.21
+``HB3xp67``            45.9       24.9       1.84       0.17
+``HB4xp67``            61.1       33.3       1.83       0.15
+=====================  =========  =========  =========  ====================
+
+The delay cells give a ps of delay for a sixth of the power of ``BUFx3``,
+and scale from SS to FF nearly as the buffers do. The pads are therefore
+whole ``HB3xp67`` cells, and ``flow/clock_balance.tcl`` changed with them:
+
+* a group early by more than 12 ps takes whole pads until it stands no more
+  than 12 ps early, up to a pad late, and a group with none that is early by
+  more than 34 ps takes two at the least;
+* the trim sizes the two pads nearest the load together, over every pair of
+  13 sizes (``BUFx2`` to ``BUFx6f`` and ``HB1xp67`` to ``HB4xp67`` in LVT and
+  RVT), and then the third alone. The delay cells of one flavour differ by
+  13 to 15 ps and pairs of them cannot split that step; the RVT cells' delays
+  fall between. A new size goes through the timer (``replace_cell``), which
+  keeps the nets' wires, where the database's swap of t55 did not;
+* the trim now also runs after the tree's rounds on estimated wires, and in
+  the ECO stage right after whole pads are added or taken off, on the new
+  pads' unwired nets, so that no repair sees a group a pad late;
+* a pad whose removal would leave its group early by more than 12 ps stays,
+  for the trim to size, which ended a pad that partition 7's tap gained and
+  lost in turn.
+
+================================================  ========  ========  ==============  ==========================
+Run                                               Pads      Pads      Worst group     Result
+                                                            (mW)      from its aim
+================================================  ========  ========  ==============  ==========================
+t57, ``BUFx3`` pads                               501       0.99      ..              release run of ``8d76068``
+t62, one ``HB3xp67`` a step, greedy trim          149       ..        23 ps (tree)    stopped after its route
+t63, pairs, LVT and RVT sizes, trim at once       223       0.31      3.6 ps          sign-off slack, electrical,
+                                                                                      clocks and power passed
+================================================  ========  ========  ==============  ==========================
+
+In t62, whole pads of 48 ps left groups up to half a pad from the aim and
+the greedy trim of one pad at a time could not split the delay cells' step,
+so the tree stage's repairs saw up to 30 ps of skew. In the ECO stage of the
+first form of t63, new pads were left unsized until the route after the
+repairs, and setup read -66.7 ps after the balance, which the repair then
+chased with buffers; with the trim at once it read -36.8 ps there and
++0.3 ps after the route.
+
+10.2 Scan outputs
+-----------------
+
+Flat timing missed ``scan_out[15]`` and ``scan_out[14]`` in t57 by 2.9 ps in
+``func`` mode at SS. The scan outputs' budget counts from the register
+nearest the mean clock arrival, which the constraints choose when they are
+read (``at_mean_arrival``). Traced on t57's layout:
+
+* the flat session read the constraints before the wires, and so chose its
+  reference on unwired arrivals. It now reads the wires first, as sign-off
+  does; the reference becomes a register of partition 6 and the miss
+  -4.1 ps;
+* a session of the top with the partitions' views chose a top register whose
+  clock path shares more with partition 0's than partition 6's does, and
+  read +8.4 ps: the common-path credit, not the path, makes the difference;
+* sign-off read +69.3 ps on the same output with its reference
+  ``u_inv_bcast.g_carrier[0].g_entry[1].factors[117]``. With that reference
+  set by hand, the layout tool's timer reads -5.0 ps: it takes the reference
+  register's early arrival at the capture edge (528.0 ps) with 9.9 ps of
+  common-path credit, where sign-off's timer takes its late arrival
+  (611.9 ps) and no credit. Sign-off therefore reads an output budget with a
+  reference pin up to the clock's early-to-late spread optimistic. This is
+  listed in ``signoff/pending`` as a tool row; flat timing, which takes the
+  early arrival, stands in.
+
+The ECO stage now repairs the scan outputs against a budget 20 ps tighter
+(``eco_scan_out_margin``); the final views read the constraints as written.
+Flat ``func`` setup at SS read +7.5 ps in t63 and +5.9 ps in t64.
+
+10.3 Hold margin
+----------------
+
+Trial t63 ended with 4,710 hold buffers against the release's 4,500
+(t57: 4,412). Trial t64 repaired hold to 4 ps in place of 6 ps on t63's
+routed layout, to take off the ends within 2 ps of the margin; it ended with
+4,760. The count follows the ends that miss outright, not the margin. Those
+come from the spread at FF: the pads scale from SS to FF by 1.84 (RVT 2.0),
+the trunk's long wires by 1.3 to 1.8, so the heavily padded groups near the
+pin stand earlier at FF than with buffer pads, and the whole die's skew at FF
+rose from 47.6 to 59.3 ps (the port registers stay within 37.4 ps of their
+mean, against 55.5 ps). The margin of 4 ps is in the release commit; sign-off
+read +9.7 ps of hold on t64 (+10.3 ps on t63).
+
+=========================================  ========  ========  ========  ========
+Figure                                     t57       t63       t64       t65
+=========================================  ========  ========  ========  ========
+pads                                       501       223       223       223
+hold buffers                               4,412     4,710     4,760     4,760
+sign-off setup, top (ps)                   +18.9     +9.2      +7.8      +7.8
+sign-off hold, top (ps)                    +10.5     +10.3     +9.7      +9.7
+flat ``func`` setup at SS (ps)             -2.9      +7.5      +5.9      +5.9
+``clk`` die skew, SS / FF (ps)             27.1,     26.9,     ..        26.9,
+                                           47.6      59.3                59.3
+top's own power (mW)                       40.52     39.61     ..        39.62
+=========================================  ========  ========  ========  ========
+
+10.4 Release run t65
+--------------------
+
+Runs p19 and t65 are the clean ``make signoff`` of ``d570f44`` in a fresh
+clone with an empty build folder, with 8 threads for the layouts. The top's
+layout equals t64's byte for byte, and the partition's p12's. The layouts
+took 154 s and 2,517 s, the partition's sign-off 2,292 s and the top's
+7,712 s, the DRC deck's check ending at 7,689 s; the driver ended after 211 min.
+The partition passed sign-off (27 checks). The top passed 27 checks and
+failed the goals check on one item: the block stood at 352.92 mW against
+its goal of 353.27 mW, and the pending row of that goal, kept from t57,
+then had nothing under it. The project's own checks passed 8 of 8; the
+hold report of t65 is below.
+
+.. code-block:: text
+
+   group                               ends  buffers  per end   ends > 2
+   input port to register               116      116     1.00          0
+   partition output to register          60       60     1.00          0
+   register to output port               36       36     1.00          0
+   register to register                5248     5264     1.00          5
+   shift path (SE)                      145      188     1.30          0
+   shift path (SI)                      137      137     1.00          0
+   all ends                            5742     5801
+   hold buffers                                 4760
+
+Sign-off of t65 read setup +7.8 ps and hold +9.7 ps at the top, the drop
+1.37 %, the port registers within 41.9 ps of their mean at FF (window
+55.5 ps), 82,096 placed cells and the top's own cells at 39.62 mW, of which
+the 223 pads draw 0.31 mW, the 4,760 hold buffers 0.37 mW and the setup and
+design repair buffers 18.17 mW (t57: 18.46 mW).
+
+11 Not done
 ===========
 
-The rib drivers carry no pads of their own, so the west ribs' taps carry
-chains of up to 13 pads (review finding K4). Padding each rib's driver first
-would save about 70 pads. The soft-symbol port clock gates take no lead
-(section 3). The trim now sizes pads on the extraction of the repaired
-route, and the last route is extracted and checked again (section 7). The
-trim swaps the pads' masters in the database, which in t55 was seen to
-leave the swapped nets without their extracted wires in the timer, so its
-own reading after each swap may be off; the check after its route reads a
-fresh extraction. The clock arrival targets are missed on sign-off's
-extraction: the trunk to partition 3 would need shorter stages or a pin
-nearer the middle of the die. The power recovery of section 8 would have to
-run before the ECO stage's setup repair. Flat timing misses two scan
-outputs by 2.9 ps.
+The rib drivers carry no pads of their own (review finding K4); with the
+delay-cell pads the west ribs' taps carry up to six. The soft-symbol port
+clock gates take no lead (section 3). The trim balances at SS alone: it
+cannot read the FF arrival in the layout tool's session of all corners, and
+among sizes of nearly the same delay at SS it does not choose the one that
+tracks the trunk at FF, which would take back part of the FF spread that now
+costs about 300 hold buffers (section 10.3). The clock arrival targets are
+missed on sign-off's extraction: the trunk to partition 3 would need shorter
+stages or a pin nearer the middle of the die. The power recovery of section
+8 would have to run before the ECO stage's setup repair.
