@@ -591,6 +591,13 @@ Sign-off of t65 read setup +7.8 ps and hold +9.7 ps at the top, the drop
 the 223 pads draw 0.31 mW, the 4,760 hold buffers 0.37 mW and the setup and
 design repair buffers 18.17 mW (t57: 18.46 mW).
 
+Commit ``f403702`` takes the power goal's row off the pending list. Sign-off
+of the top was started again on t65's build from that commit, beside a run
+of the partition with its own output folder; the machine's memory limit
+ended the top's run after 11 minutes, in its bench check, and the
+partition's run was then stopped. No run of the top from that commit has
+ended.
+
 11 Not done
 ===========
 
