@@ -433,7 +433,60 @@ clock pins take 17 % of the block, and 24.2 mW of the eight partitions'
 uW for the gated ``joint_solve``: clock gating there would give back more
 than any change of tree or hold repair.
 
-7 Not checked
+7 Release 1.1 (run t66)
+=======================
+
+``make power-breakdown`` on the release run of release 1.1 (runs p20 and
+t66, commit ``b98ef95``) first failed at the top, with no table written,
+for three reasons of the generator, not of the layout: three taps of the
+designed distribution (``clock_tap_rib4_north_band_1``,
+``clock_tap_rib4_north_row_2``, ``clock_tap_rib4_tee_west``) drive nets with
+no load, so their nets' capacitances were zero and the split of their
+switching power failed; one buffer that repair_design adds (``fanout47400``)
+has a name prefix that no row held; and the hold buffers by end, summed
+from each instance's total, differed from their row, summed from each
+instance's parts, by 1.2 pW over 4,760 instances, where the check allowed
+1 pW. The generator now puts a clock driver whose nets carry no capacitance
+in a row of its own and fails when such a driver has switching power (a
+new failing case, ``tests/cases/power_breakdown/session_unloaded.tsv``,
+fails with exit 1: ``clkbuf_0_clk: switching power on a clock net without
+capacitance``), adds a row for ``fanout*`` buffers, and allows the detail
+sums the rounding of 1 ppm that it allows each instance line. With these
+changes it reproduced sign-off's figures of t66 and wrote the table; the
+top's rows are listed below against release 1.0 (t39), in mW (TT, the
+sustained workload; the total holds the SRAMs' estimates).
+
+=============================================  =========  =========  =========
+Group                                          t39        t66        Change
+=============================================  =========  =========  =========
+tree buffers, pads and taps (internal)         1.913      3.175      +1.262
+clock wires (switching)                        1.093      1.091      -0.002
+clock pins of loads (switching)                1.654      1.978      +0.324
+register clock pins (internal)                 6.530      6.565      +0.035
+three taps without loads                       ..         0.015      +0.015
+clock gates (ICG)                              0.073      0.024      -0.049
+hold buffers                                   2.099      0.372      -1.727
+setup and design repair                        18.220     18.166     -0.054
+input and output port buffers                  0.496      0.505      +0.009
+port registers and per-partition copies        1.866      1.890      +0.024
+Gram, inverse and broadcast units              4.807      4.762      -0.045
+rest of the top                                1.230      1.079      -0.151
+the top's own cells                            39.982     39.622     -0.360
+the block (sign-off's power_mw)                353.279    352.919    -0.360
+=============================================  =========  =========  =========
+
+The designed distribution's buffers and delay-cell pads cost 1.26 mW more
+than release 1.0's tree, and its load pins 0.32 mW more, since the taps and
+pads add clock pins of their own; the hold buffers give back 1.73 mW. The
+setup and design repair, 18.17 mW, is unchanged and is what keeps the top's
+own cells over the release's 36.0 mW (``signoff/pending``). The three taps
+without loads were given no sinks when the tree stage hung the registers on
+the taps (its log lists them with 0 sinks); they and their branch buffers
+stay in the layout, the taps drawing 15 uW, and were not taken out in this
+release. The partition's groups of t66's run (rows 1 to 9) equal those of
+section 4.
+
+8 Not checked
 =============
 
 Glitch power is not counted, since the workload runs without cell delays,

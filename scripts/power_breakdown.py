@@ -99,7 +99,7 @@ TOP_GROUP_UNITS = {
 
 # Flat names of cells that the layout added, by step; synthesis names
 # its own _<number>_
-REPAIR = re.compile(r"^(rebuffer|split|load_slew|wire|remap|gate_clone|clone)\d[\d_]*$")
+REPAIR = re.compile(r"^(rebuffer|split|load_slew|wire|fanout|remap|gate_clone|clone)\d[\d_]*$")
 HOLD = re.compile(r"^hold\d[\d_]*$")
 PORT_BUFFER = re.compile(r"^(input|output)\d[\d_]*$")
 SYNTH_NAME = re.compile(r"^_\d+_$")
@@ -111,6 +111,7 @@ REPAIR_ROWS = {
     "split": "split* (repair_timing)",
     "load_slew": "load_slew* (repair_design)",
     "wire": "wire* (repair_design)",
+    "fanout": "fanout* (repair_design)",
     "remap": "remap* gates (repair_timing)",
     "gate_clone": "gate_clone* (repair_timing)",
     "clone": "clone* (repair_timing)",
@@ -396,6 +397,14 @@ def breakdown(options):
                 failures.append(f"{name}: a clock driver with no clock net in the session")
                 continue
             pin_cap, wire_cap, cap = [sum(net[i] for net in nets) for i in range(3)]
+            # A driver whose nets carry nothing, such as a tap left with no
+            # load, switches no capacitance: its switching must be zero too
+            if cap == 0 and pin_cap == 0 and wire_cap == 0:
+                if switching != 0:
+                    failures.append(f"{name}: switching power on a clock net without capacitance")
+                    continue
+                table.add(clock, "drivers without loads (internal, leakage)", internal, 0.0, leakage)
+                continue
             if cap <= 0 or abs(pin_cap + wire_cap - cap) > 1e-6 * cap:
                 failures.append(f"{name}: its clock net's capacitances do not add up")
                 continue
@@ -439,7 +448,9 @@ def breakdown(options):
             expected = table.total(("Hold buffers (hold*)", ""))
         else:
             expected = sum(row[4] for name, row in instances.items() if signoff_group.get(name) == "clock")
-        if abs(sum(watts for _, watts in rows.values()) - expected) > 1e-12:
+        # The table sums each instance's parts, the details its total, and
+        # the two differ by the rounding that read_instances allows a line
+        if abs(sum(watts for _, watts in rows.values()) - expected) > 1e-12 + 1e-6 * abs(expected):
             raise Mismatch(f"the {title} do not add up to their group")
     return table, figures, total, details
 
