@@ -160,7 +160,8 @@ K10  sign-off's timer counts an output budget's        medium    listed in ``sig
      arrival, with no common-path credit:                        stands in
      ``scan_out[15]`` read +69.3 ps at sign-off and
      -5.0 ps in the layout tool's timer with the
-     same reference (t57)
+     same reference (t57); tried again on t65:
+     +88.6 ps at sign-off, +11.2 ps flat
 K11  the delay-cell pads scale from SS to FF by 1.84   low       none in this release: the trim balances at SS alone         ``make hold-report``; pending row
      (RVT 2.0), the trunk's wires by 1.3 to 1.8, so                                                                          ``top_hold_buffers``
      the padded groups near the pin stand earlier at

@@ -576,13 +576,17 @@ and the balance left 223 pads (501 in t57). The targets of 330 ps at the
 pins and 550 ps for the die are missed on this extraction
 (``signoff/pending``); the skew target of 45 ps is met.
 
+The release run of release 1.1, t66 (commit ``b98ef95``), has the layout of
+t65 byte for byte, and ``make clock-report`` on it printed the same report
+as on t65, so the figures of t65 above are those of the release.
+
 4.5 Routed clock distribution
 -----------------------------
 
-The picture below is drawn from the routed DEF of run t65 by
-``scripts/clock_picture.py`` (``make picture-clock``). The trunk, ribs and
-taps are drawn by level over the partitions, the leaf level fainter, and
-the gated nets apart.
+The picture below is drawn from the routed DEF of run t65, whose layout t66
+repeats, by ``scripts/clock_picture.py`` (``make picture-clock``). The
+trunk, ribs and taps are drawn by level over the partitions, the leaf level
+fainter, and the gated nets apart.
 
 .. image:: images/dace_top_clock.png
    :width: 600

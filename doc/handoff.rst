@@ -225,7 +225,8 @@ group. The limit is the top's hold margin
 -----------
 
 The slacks below come from ``make handoff liberty-check`` on the release
-run of release 1.1 (p19 and t65, commit ``d570f44``). A positive difference
+run of release 1.1 (p20 and t66, commit ``b98ef95``); runs p19 and t65,
+whose layouts are the same, gave the same table. A positive difference
 means that the Liberty view reads better than flat timing.
 
 =========  ===========  ===========  ==========  ==========  ==========  ==========
@@ -273,15 +274,15 @@ are estimates at both corners.
 5 Release 1.1 views
 ===================
 
-``make handoff`` on the release database of release 1.1 (runs p19 and t65,
-commit ``d570f44``) wrote 1,005,118,623 bytes under ``build/handoff``; the
+``make handoff`` on the release database of release 1.1 (runs p20 and t66,
+commit ``b98ef95``) wrote 1,005,118,623 bytes under ``build/handoff``; the
 top's SPEF is OpenRCX's extraction of the final DEF, as sign-off's is. The
 manifest opens with the commit and a clean tree, and lists the views below
 (bytes).
 
 .. code-block:: text
 
-   commit d570f4475ed844b978c7e785f715ce3dfdc36d7f
+   commit b98ef953eb14dff7b04f42cca68746ab22b02c39
    tree   clean
 
    dace_part/dace_part.func.sdc          202,709

@@ -17,9 +17,11 @@ its own logic in four bands around them. The core clock ``clk`` runs at
 ports, registers and protocols are defined in the interface description.
 
 The release run of release 1.1 is the clean ``make signoff`` of commit
-``d570f44``, run p19 for the partition and run t65 for the top, whose
-layouts release 1.1 (``f403702``) keeps; its sign-off results are listed in
-the README, section 1. It differs
+``b98ef95``, run p20 for the partition and run t66 for the top; its
+sign-off results are listed in the README, section 1. Its layouts equal
+those of runs p19 and t65 (the clean ``make signoff`` of ``d570f44``) byte
+for byte, and its own checks printed the same reports, so figures below that
+name p19 or t65 are those of the release as well. It differs
 from release 1.0 (p12 and t39 of commit ``81571f3``) in the top's clock
 distribution, its delay pads and its hold repair (floorplan description,
 section 4). The
@@ -443,12 +445,13 @@ Level      Share   Rail  Result            Worst point                          
 =========  ======  ====  ================  ============================================  =====
 partition  1.0 %   VDD   0.40 % (2.83 mV)  an SRAM clock buffer at the north edge        p19
 partition  1.0 %   VSS   0.19 % (1.36 mV)  an SRAM clock buffer at the north edge        p19
-top        2.0 %   both  1.37 % (9.60 mV)  the worse rail; not read apart                t65
+top        2.0 %   VDD   1.37 % (9.60 mV)  a leaf clock buffer at the north-east corner  t66
+top        2.0 %   VSS   1.09 % (7.64 mV)  partition 7, at (402.0, 168.9) um             t66
 =========  ======  ====  ================  ============================================  =====
 
-Both levels are within their shares. Sign-off's figure for the top of run
-t65 is that of the worse rail; the rails and worst points were not read
-apart for t65. Run t57 read 1.38 %, the first release run t51 1.39 % (VDD) and 1.09 % (VSS)
+Both levels are within their shares. The top's rails are read from the
+items of sign-off's drop check in run t66; run t65, whose layout is the
+same, gave the same worse rail. Run t57 read 1.38 %, the first release run t51 1.39 % (VDD) and 1.09 % (VSS)
 at the top, release 1.0 (run t39) 1.32 % and 1.09 %. Run t29 read 4.8 % on VSS and 3.6 % on
 VDD at the top, where the bands' grid joined M9 through few stacks. The M7
 straps, the unbroken M8 and the halved M9 pitch closed this (record *Top
@@ -537,8 +540,8 @@ corners, netlists, constraints by mode, pin table and pin order) are written
 by ``make handoff`` from the signed-off layouts of both levels. They are
 described, with the command that rebuilds them, in *Antigorite-DACE hand-off
 views*. The views of the release run are listed below with their sizes in
-bytes, from the hand-off manifest of release 1.1 (runs p19 and t65), which
-names the release commit ``d570f44`` and a clean tree.
+bytes, from the hand-off manifest of release 1.1 (runs p20 and t66), which
+names the release commit ``b98ef95`` and a clean tree.
 
 ==========================================  ===============  ===============
 View                                        ``dace_part``    ``dace_top``   

@@ -100,8 +100,10 @@ t61  top    layout              ..        ..        ..         ..               
 t62  top    global route        +16.5     ..        ..         no overflow         ..   495.1 x 659.9  76         delay-cell pads, stopped
 t63  top    final views         +7.5      0         +10.3      no overflow         0    495.1 x 659.9  76         pairs, scan outputs
 t64  top    final views         +5.9      0         +9.0       no overflow         0    495.1 x 659.9  76         hold margin 4 ps
-p19  part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         Release 1.1
-t65  top    GDS                 +5.9      0         +9.0       no overflow         0    495.1 x 659.9  76         Release 1.1
+p19  part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         clean run, d570f44
+t65  top    GDS                 +5.9      0         +9.0       no overflow         0    495.1 x 659.9  76         clean run, d570f44
+p20  part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         Release 1.1
+t66  top    GDS                 +5.9      0         +9.0       no overflow         0    495.1 x 659.9  76         Release 1.1
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -219,5 +221,8 @@ cell a pad step, stopped after its route, whose slack is the route stage's
 after repair; t63 with pairs of pads, the trim after each balance and the
 scan outputs' margin; t64 with hold repaired to 4 ps. Their slacks are those
 of the router's final report. Runs p19 and t65 are the clean ``make
-signoff`` of ``d570f44``, the release run of release 1.1. The top's layout
-of t65 equals t64's byte for byte, and the partition's that of p12.
+signoff`` of ``d570f44``; the top's layout of t65 equals t64's byte for
+byte, and the partition's that of p12. Runs p20 and t66 are the clean ``make
+signoff`` of ``b98ef95``, the release run of release 1.1, which differs from
+``d570f44`` in the open items and the documents only; their layouts equal
+those of p19 and t65 byte for byte.

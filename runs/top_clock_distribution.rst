@@ -528,6 +528,15 @@ read (``at_mean_arrival``). Traced on t57's layout:
   listed in ``signoff/pending`` as a tool row; flat timing, which takes the
   early arrival, stands in.
 
+The tool row was tried again with sign-off 1.6d on t65's routed layout, in
+a run of the timing check alone with its own output folder, and the
+output's path was reported from sign-off's own timing script of ``func`` at
+SS. Sign-off read ``scan_out[15]`` at +88.6 ps, its reference
+``u_out_port.est_out_data[196]`` clocked 612.4 ps after the edge on the
+same late delays as the launch path, with no common-path credit; flat
+timing of the same layout reads that output at +11.2 ps. The reading is
+unchanged, and the row stays.
+
 The ECO stage now repairs the scan outputs against a budget 20 ps tighter
 (``eco_scan_out_margin``); the final views read the constraints as written.
 Flat ``func`` setup at SS read +7.5 ps in t63 and +5.9 ps in t64.
@@ -595,8 +604,39 @@ Commit ``f403702`` takes the power goal's row off the pending list. Sign-off
 of the top was started again on t65's build from that commit, beside a run
 of the partition with its own output folder; the machine's memory limit
 ended the top's run after 11 minutes, in its bench check, and the
-partition's run was then stopped. No run of the top from that commit has
-ended.
+partition's run was then stopped.
+
+10.5 Release run t66
+--------------------
+
+Runs p20 and t66 are the clean ``make signoff`` of ``b98ef95``, whose
+layout inputs are those of ``f403702``, in a fresh clone with an empty build
+folder beside the locked copy of the limits, so that the lock was compared;
+the top's sign-off ran alone on the machine. The layouts equal those of p19
+and t65 byte for byte (the final databases have the same checksums), and the
+project's own checks printed the same flat timing, clock and hold reports.
+The layouts took 182 s and 3,453 s, the top's for its first quarter hour
+beside a timing run on t65's build; the partition's sign-off took
+2,806 s and the top's 7,464 s, the DRC deck's check ending at 7,444 s; the
+driver ended after 232 minutes. The verdicts and some of the items, their
+texts shortened, from the runs' reports:
+
+.. code-block:: text
+
+   SIGNOFF PASS dace_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dace_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   lock   files             0 of 4 locked files are missing or changed
+   slack  setup/func/SS     0.007772 ns (at least 0)
+   slack  hold/func/FF      0.009714 ns (at least 0)
+   clocks port_skew/func/FF/clk  0.041898 ns (at most 0.05555); 0 of 1916 port registers over
+   ir     drop/VDD          1.3713 % (at most 2), 9.6 mV
+   ir     drop/VSS          1.0921 % (at most 2), 7.64 mV
+   goals  power_mw          352.92 (at most 353.27)
+   levels dace_part         build/signoff/dace_part/report.json says PASS
+
+``make handoff`` on t66's build wrote 1,005,118,623 bytes with a manifest
+that names ``b98ef95`` and a clean tree, and ``make liberty-check`` printed
+the same table as on t65 (hand-off description, sections 4.2 and 5).
 
 11 Not done
 ===========
