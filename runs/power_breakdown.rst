@@ -1,5 +1,5 @@
 .. =====================================================================
-.. power_breakdown.rst   power of both levels by group, release 1.0
+.. power_breakdown.rst   power of both levels by group, releases 1.0 and 1.1
 .. =====================================================================
 
 ==========================================
