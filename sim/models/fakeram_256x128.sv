@@ -19,6 +19,10 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+    end else begin
+      // As the kit defines the macro family: no read without ce_in, and
+      // the read port is unknown after such an edge
+      rd_out <= 'x;
     end
   end
 
