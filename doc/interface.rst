@@ -313,7 +313,7 @@ APB, and the RTL asserts that ``apb_pready`` is given only while ``apb_psel``
 and ``apb_penable`` are both high. The master must keep ``apb_psel`` high and
 the address, direction and data stable until the transfer completes, as APB
 requires. A read returns the value that the register held just before edge
-``X``.
+``X``. ``pclk`` may stop between transfers.
 
 4.2 Errors
 ----------
@@ -431,7 +431,7 @@ first the half window's, and from ``L = 636`` within the full windows.
 A queue entry is tagged with its pass number and window only. At each slot
 the queue first drops its oldest entries as long as they have the slot's
 pass number and an earlier window, and then sends the oldest remaining entry
-if its pass number and window match. At the slot of window 0 it also drops
+if its pass number and window match. At the slot of window 0 it first drops
 every entry of another pass number. Every grid pass has slots, pass 0
 included, so the window 0 slot of a DMRS-only pass empties the queue, while
 the slots of pass 0 never count ``LATE``. At any other slot an entry of
@@ -530,15 +530,17 @@ Edge ``X``                                            Outcome
 ====================================================  =============================================
 ``X <= A + 1``                                        performed, then undone by the reset, and
                                                       answered with ``apb_pslverr`` = 1 when ``clk``
-                                                      edge ``A + 2`` comes before ``pclk`` edge
-                                                      ``C + 2``, else answered normally
+                                                      edge ``A + 2`` comes before the ``pclk`` edge
+                                                      two before ``apb_pready`` (``C + 2`` at the
+                                                      functional periods), else answered normally
 ``A + 2 <= X <= K + 34``                              refused with ``apb_pslverr`` = 1
 ``X >= K + 35``                                       performed normally
 ====================================================  =============================================
 
 The error of the first row is taken by a two-flop synchronizer whose first
-stage samples at ``pclk`` edge ``C + 2``, so a transfer performed a few
-cycles before the reset can still be answered with an error. In terms of the
+stage samples at the ``pclk`` edge two before ``apb_pready`` (``C + 2`` at
+the functional periods), so a transfer performed a few cycles before the
+reset can still be answered with an error. In terms of the
 capture edge, a transfer captured after ``clk`` edge ``A - 1`` and before
 ``clk`` edge ``K + 32``, 28 cycles after the end of reset, is refused, and
 one captured after edge ``K + 32`` is performed. The limits are counted in
@@ -575,7 +577,13 @@ lead under 8                                    and every valid, ``sop``, window
                                                 the half window too. Later passes with a legal lead are
                                                 correct, except that after a lead below -113 the next grid pass
                                                 of the same number counts ``LATE`` on windows 0 to 135 and
-                                                ``DROPPED`` on its own inverses (specification, section 12).
+                                                ``DROPPED`` on its own inverses. Until the window 0 slot of a
+                                                grid pass of another number, the one or two stale inverses
+                                                hold queue entries, so a refinement pass of another number
+                                                loses window ``j`` for every ``j >= 4 - n`` with
+                                                ``168 j <= L + 30``, ``n`` being the number of stale inverses,
+                                                with the DMRS estimate and counted in ``LATE`` and
+                                                ``DROPPED``.
 lead over 500                                   Outside the protocol, as above. ``DROPPED`` counts from a lead
                                                 of 552, and each window whose inverse was dropped also counts
                                                 in ``LATE``.

@@ -503,15 +503,15 @@ per carrier. It first overflows at a lead of 552 cycles.
 Each entry is tagged with the 2-bit pass number and the window only. At each
 slot the queue's head is sent when its pass number and window match the grid
 window. A head from an earlier window of the same pass number is dropped
-first. At the slot of window 0 every entry of another pass number is dropped.
-(Dropping them at the grid ``sop`` itself would lose windows 135 and 136 of
-the previous pass, whose slots come after the next ``sop`` when the gap is
-short.) The entry being sent counts as held until its last beat has left. When
-no entry matches, the partitions get no broadcast and keep the DMRS estimate,
-and ``STATUS.LATE`` counts the event on a refinement pass. A new inverse that
-finds the queue full is dropped and counted in ``STATUS.DROPPED``. ``STATUS``
-takes an event on the third edge after it, the slot edge or the edge at which
-the inverse is produced.
+first. At the slot of window 0 every entry of another pass number is dropped
+before the head is examined. (Dropping them at the grid ``sop`` itself would
+lose windows 135 and 136 of the previous pass, whose slots come after the next
+``sop`` when the gap is short.) The entry being sent counts as held until its
+last beat has left. When no entry matches, the partitions get no broadcast and
+keep the DMRS estimate, and ``STATUS.LATE`` counts the event on a refinement
+pass. A new inverse that finds the queue full is dropped and counted in
+``STATUS.DROPPED``. ``STATUS`` takes an event on the third edge after it, the
+slot edge or the edge at which the inverse is produced.
 
 7 Latency budget
 ================
@@ -748,13 +748,11 @@ pass windows              ``DROPPED``. The next refinement      next grid pass i
                           ``LATE`` and ``DROPPED``.
 Late half-window inverse  The inverse of the half window, and   A soft pass that starts more  Keep every lead within 8
 stays queued              at still later soft starts that of    than 113 cycles after its     to 500 cycles.
-                          window 135 too, arrives after its     grid pass, then a grid pass
-                          slot and stays queued. The next grid  of the same number before
-                          pass of that number counts ``LATE``   one of another number.
-                          on nearly every window and
-                          ``DROPPED`` on its own inverses, and
-                          solves its last windows with the
-                          stale inverses.
+                          window 135 too, arrives after its     grid pass, with a refinement
+                          slot and stays queued. The passes     pass as the carrier's next
+                          that follow lose windows, as section  grid pass.
+                          7 of the interface description
+                          gives for leads below -113.
 Soft ``valid`` low        The north registers load on soft      ``soft_in_valid`` low on a    Keep ``soft_in_valid``
 inside a soft pass        ``valid`` alone, so on such a cycle   cycle inside a soft pass.     high on all 22,932 cycles
 repeats the previous      the Gram matrix and the partitions'                                 of a soft pass.
