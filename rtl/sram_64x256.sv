@@ -3,7 +3,8 @@
 // =====================================================================
 
 // A request presented in cycle c is taken by the macro at the end of
-// cycle c; its read data shows on rdata in cycle c + 2.
+// cycle c; the word of a read shows on rdata in cycle c + 2 and stays
+// there until the word of the next read replaces it.
 module sram_64x256 (
   input  logic         clk,
   input  logic         ce,
@@ -24,9 +25,20 @@ module sram_64x256 (
     .rd_out  (macro_rdata)
   );
 
+  // The macro's read port is defined only after an edge that takes a
+  // read (ce high, we low). The output register therefore loads only in
+  // the cycle after such an edge and holds the word until the next read.
+  logic read_taken;
+
+  always_ff @(posedge clk) begin
+    read_taken <= ce & ~we;
+  end
+
   // Output register beside the macro
   always_ff @(posedge clk) begin
-    rdata <= macro_rdata;
+    if (read_taken) begin
+      rdata <= macro_rdata;
+    end
   end
 
 endmodule
