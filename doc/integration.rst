@@ -598,8 +598,15 @@ p19 and t65). The scan group, which missed setup by 3.2 ps in the view and
 2.6 ps flat in run t57, meets by 11.2 ps. TT and the ``shift`` mode are not
 compared.
 
-10 Figures on the SRAMs' typical views
-======================================
+10 SRAMs and their typical views
+================================
+
+The partition takes an SRAM's read port only in the cycle after an edge
+that takes a read (``ce_in`` high, ``we_in`` low), as the kit defines the
+macro family, and holds the word in its own register until the next read.
+A memory put in place of the kit's macros may therefore leave its read port
+undefined after an edge without a read. The project's simulation models of
+both SRAMs make the read port unknown after such an edge.
 
 The SRAMs (``fakeram_256x128`` and ``fakeram7_64x256``) have a typical view
 only, which the partition's constraints derate by 0.90 early and 1.10 late at

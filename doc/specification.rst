@@ -434,10 +434,17 @@ the lowest subcarrier up. The half window uses words ``3 l`` and the low half
 of ``3 l + 1``.
 
 A bank is written at ``T0 + 330`` to ``T0 + 341`` of its window and read from
-``T0 + 346`` to ``T0 + 391``, one word every four beats. Window ``w`` is read while window ``w + 1`` is written
-in the other bank. The next write to the same bank, of window ``w + 2``, starts
-at least 84 + 168 + 328 cycles after ``T0``, after the last read, so the two
-never meet on one port.
+``T0 + 346`` to ``T0 + 391``, one word every four beats. Window ``w`` is read
+while window ``w + 1`` is written in the other bank. The next write to the
+same bank, of window ``w + 2``, starts at least 84 + 168 + 328 cycles after
+``T0``, after the last read, so the two never meet on one port.
+
+The SRAM's read port is defined only after an edge that takes a read, as the
+kit defines the macro family. Each SRAM's output register therefore loads
+only in the cycle after a read and holds the word until the next read, so
+the four beats of a bank word come from that register, never from the
+deselected macro. The grid delay line and the skew buffers take their words
+from the same kind of register.
 
 6 Top
 =====

@@ -85,8 +85,7 @@ module grid_delay (
   // Output halves
   // =====================================================================
 
-  // A write cycle also updates the macro's output, so the read word is
-  // held here for its second cycle.
+  // The read word is held here for its second cycle, the write cycle.
   logic [127:0] read_word;
 
   always_ff @(posedge clk) begin
