@@ -440,11 +440,11 @@ same bank, of window ``w + 2``, starts at least 84 + 168 + 328 cycles after
 ``T0``, after the last read, so the two never meet on one port.
 
 The SRAM's read port is defined only after an edge that takes a read, as the
-kit defines the macro family. Each SRAM's output register therefore loads
-only in the cycle after a read and holds the word until the next read, so
-the four beats of a bank word come from that register, never from the
-deselected macro. The grid delay line and the skew buffers take their words
-from the same kind of register.
+kit defines the macro family. Each SRAM's output register therefore loads only
+in the cycle after a read, behind a clock gate of its own (section 9), and
+holds the word until the next read, so the four beats of a bank word come from
+that register, never from the deselected macro. The grid delay line and the
+skew buffers take their words from the same kind of register.
 
 6 Top
 =====
@@ -579,6 +579,8 @@ correlator, skew-buffer reads     grid refinement pass in progress, and the adde
 joint solve                       from the broadcast slot until its results are loaded
 FIR                               grid pass in progress, and until its pipeline is empty
 inverse queue entries (one gate   a write to that entry
+each)
+SRAM output registers (one gate   a read taken by that SRAM at the last edge
 each)
 ================================  ===========================================================
 

@@ -325,21 +325,25 @@ module est_bank
   end
 
   sram_64x256 u_est_ram0 (
-    .clk   (clk),
-    .ce    (ram_ce[0]),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (write_data),
-    .rdata (ram_rdata[0])
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (ram_ce[0]),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (write_data),
+    .rdata   (ram_rdata[0])
   );
 
   sram_64x256 u_est_ram1 (
-    .clk   (clk),
-    .ce    (ram_ce[1]),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (write_data),
-    .rdata (ram_rdata[1])
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (ram_ce[1]),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (write_data),
+    .rdata   (ram_rdata[1])
   );
 
   // =====================================================================

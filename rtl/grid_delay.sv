@@ -73,12 +73,14 @@ module grid_delay (
   end
 
   sram_256x128 u_grid_ram (
-    .clk   (clk),
-    .ce    (1'b1),
-    .we    (~odd),
-    .addr  (ram_addr),
-    .wdata ({word_high, word_low}),
-    .rdata (ram_rdata)
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (1'b1),
+    .we      (~odd),
+    .addr    (ram_addr),
+    .wdata   ({word_high, word_low}),
+    .rdata   (ram_rdata)
   );
 
   // =====================================================================

@@ -216,21 +216,25 @@ module soft_skew (
   assign ram_address = read_slot ? read_address : (write_word - {7'd0, pending});
 
   sram_256x128 u_soft_ram0 (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (write_now),
-    .addr  (ram_address),
-    .wdata ({32'd0, (pending ? hold_high[0] : port_data[47:0]), hold_low[0]}),
-    .rdata (ram_rdata[0])
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (write_now),
+    .addr    (ram_address),
+    .wdata   ({32'd0, (pending ? hold_high[0] : port_data[47:0]), hold_low[0]}),
+    .rdata   (ram_rdata[0])
   );
 
   sram_256x128 u_soft_ram1 (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (write_now),
-    .addr  (ram_address),
-    .wdata ({32'd0, (pending ? hold_high[1] : port_data[95:48]), hold_low[1]}),
-    .rdata (ram_rdata[1])
+    .clk     (clk),
+    .rst     (rst),
+    .scan_en (scan_en),
+    .ce      (ram_ce),
+    .we      (write_now),
+    .addr    (ram_address),
+    .wdata   ({32'd0, (pending ? hold_high[1] : port_data[95:48]), hold_low[1]}),
+    .rdata   (ram_rdata[1])
   );
 
   // Writes and reads must keep to their own slots

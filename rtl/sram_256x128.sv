@@ -7,6 +7,8 @@
 // there until the word of the next read replaces it.
 module sram_256x128 (
   input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -26,19 +28,26 @@ module sram_256x128 (
   );
 
   // The macro's read port is defined only after an edge that takes a
-  // read (ce high, we low). The output register therefore loads only in
-  // the cycle after such an edge and holds the word until the next read.
+  // read (ce high, we low). The output register's clock therefore runs
+  // only in the cycle after such an edge, and while the core reset is
+  // asserted, so the register holds the word until the next read.
   logic read_taken;
+  logic rdata_clk;
 
   always_ff @(posedge clk) begin
     read_taken <= ce & ~we;
   end
 
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (read_taken | rst),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
   // Output register beside the macro
-  always_ff @(posedge clk) begin
-    if (read_taken) begin
-      rdata <= macro_rdata;
-    end
+  always_ff @(posedge rdata_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule
