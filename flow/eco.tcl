@@ -291,13 +291,19 @@ if {[info exists clock_distribution_clock]} {
 # hold is repaired to the margin and the limits by the design repair, and
 # the changed nets are routed again, at most eco_hold_rounds times; what
 # then remains stops the stage.
+#
+# The clock trim moves the groups' arrivals after the setup repair, so the
+# first check also repairs setup where it is short. On the top of run t67
+# the trim left an input port register at -14.3 ps behind three hold
+# cells, with 76 ps of hold slack at FF; sizing them down met both.
 if {[info exists eco_hold_floor]} {
   for {set round 1} {1} {incr round} {
     routed_parasitics 7_eco_check
     lassign [report_slack "checked ($round)"] setup_slack hold_slack
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "eco: $limits slew and capacitance violations ($round)"
-    if {$hold_slack >= $eco_hold_floor && $limits == 0} {
+    set setup_short [expr {$round == 1 && $setup_slack < 0}]
+    if {$hold_slack >= $eco_hold_floor && $limits == 0 && !$setup_short} {
       break
     }
     if {$round > $eco_hold_rounds} {
@@ -306,6 +312,12 @@ if {[info exists eco_hold_floor]} {
     }
     set placed [placed_cells]
     global_route -start_incremental
+    if {$setup_short} {
+      set_case_analysis 0 [get_ports scan_en]
+      repair_timing -setup -setup_margin $eco_setup_margin
+      unset_case_analysis [get_ports scan_en]
+      lassign [report_slack "setup repaired ($round)"] setup_slack hold_slack
+    }
     if {$limits > 0} {
       report_check_types -max_slew -max_capacitance -violators
       repair_design
