@@ -71,9 +71,9 @@ MUTATIONS = {
         "    if (take_odd) begin\n"
         "      ls_first <= dd_first;\n")]),
 
-    # dace_part mutant 107: "rtl/part_egress.sv:65:
+    # dace_part mutant 108: "rtl/part_egress.sv:65:
     # u_part_egress.sample[1] inverted (Yosys's $dff, pin Q, bit 1 of 15)"
-    "part-107": ("part_egress.sv", "part_egress", [
+    "part-108": ("part_egress.sv", "part_egress", [
         ("  logic [14:0] sample;\n",
          "  logic [14:0] sample;\n"
          "  logic [14:0] sample_q;\n"
@@ -127,14 +127,39 @@ MUTATIONS = {
          "  // =====================================================================\n"
          "  // Operand select\n")]),
 
-    # dace_part mutant 110: "rtl/est_bank.sv:283: bit 3 of a constant
-    # inverted in 'if (rst) begin', in the logic of u_est_bank.read_index
-    # (Yosys's $mux, pin B, bit 3 of 4)"
-    "part-110": ("est_bank.sv", "est_bank", [(
-        "      read_index  <= '0;\n"
-        "    end else if (active && offset == 8'd18) begin\n",
-        "      read_index  <= 4'd8;\n"
-        "    end else if (active && offset == 8'd18) begin\n")]),
+    # dace_part mutant 14: "rtl/clock_gate.sv:12:
+    # u_est_bank.u_est_ram0.u_rdata_gate.test_enable stuck at 1 at pin SE
+    # of u_soft_skew.u_soft_ram1.u_rdata_gate.u_icg". The wrapper's scan_en
+    # reaches only that pin, so lane 1's port is tied instead.
+    "part-14": ("soft_skew.sv", "soft_skew", [(
+        "  sram_256x128 u_soft_ram1 (\n"
+        "    .clk     (clk),\n"
+        "    .rst     (rst),\n"
+        "    .scan_en (scan_en),\n",
+        "  sram_256x128 u_soft_ram1 (\n"
+        "    .clk     (clk),\n"
+        "    .rst     (rst),\n"
+        "    .scan_en (1'b1),\n")]),
+
+    # dace_part mutant 15: "rtl/sram_256x128.sv:43: rst inverted in
+    # 'read_taken | rst', in the logic of
+    # u_soft_skew.u_soft_ram1.u_rdata_gate.enable". The wrapper's rst
+    # reaches only that term, so lane 1's port is inverted instead.
+    "part-15": ("soft_skew.sv", "soft_skew", [(
+        "  sram_256x128 u_soft_ram1 (\n"
+        "    .clk     (clk),\n"
+        "    .rst     (rst),\n",
+        "  sram_256x128 u_soft_ram1 (\n"
+        "    .clk     (clk),\n"
+        "    .rst     (~rst),\n")]),
+
+    # dace_top mutant 22: "rtl/sram_64x256.sv:38:
+    # u_part4.u_est_bank.u_est_ram0.we stuck at 0 in '~we', in the logic of
+    # u_part4.u_est_bank.u_est_ram1.read_taken". The harness puts the
+    # mutated wrapper beside bank 1 of est_bank, on the same pins.
+    "top-22": ("sram_64x256.sv", "sram_64x256", [(
+        "    read_taken <= ce & ~we;\n",
+        "    read_taken <= ce & ~1'b0;\n")]),
 
     # est_fir reading ls_last only with ls_valid: not a mutant of the
     # sign-off, the second step of proof part-102
@@ -175,11 +200,12 @@ MUTATIONS = {
 
     # Mutants that the partition's testbench catches, for the self-tests
 
-    # dace_top mutant 24, caught by the top's testbench: "rtl/clock_gate.sv:12:
+    # dace_top mutant 24 of the release run (t39), caught by the top's
+    # testbench: "rtl/clock_gate.sv:12:
     # u_inv_bcast.g_carrier[0].g_entry[0].u_gate.clk stuck at 1 at pin CLK
     # of u_inv_bcast.g_carrier[1].g_entry[3].u_gate.u_icg". Only that
     # instance's pin is tied.
-    "top-24": ("inv_bcast.sv", "inv_bcast", [(
+    "release-top-24": ("inv_bcast.sv", "inv_bcast", [(
         "      clock_gate u_gate (\n"
         "        .clk         (clk),\n",
         "      clock_gate u_gate (\n"
@@ -243,16 +269,16 @@ MUTATIONS = {
         ("      in_pass <= 1'b1;\n", "      in_pass <= 1'b0;\n"),
         ("      in_pass <= (sample != LAST_SAMPLE);\n", "      in_pass <= 1'b0;\n")]),
 
-    # dace_part mutant 15: "rtl/sram_256x128.sv:28:
+    # dace_part mutant 15 of the release run (p12): "rtl/sram_256x128.sv:28:
     # u_soft_skew.u_soft_ram0.rdata[57] stuck at 1 (Yosys's $dff, pin Q,
     # bit 57 of 96)". Applied at the instance's output in soft_skew, so
     # that only the mutated copy's lane 0 macro is changed.
-    "part-15": ("soft_skew.sv", "soft_skew", [
+    "release-part-15": ("soft_skew.sv", "soft_skew", [
         ("  logic [127:0] ram_rdata [2];\n",
          "  logic [127:0] ram_rdata [2];\n"
          "  logic [127:0] ram0_rdata;\n"
          "  assign ram_rdata[0] = ram0_rdata | (128'd1 << 57);\n"),
-        ("    .rdata (ram_rdata[0])\n", "    .rdata (ram0_rdata)\n")]),
+        ("    .rdata   (ram_rdata[0])\n", "    .rdata   (ram0_rdata)\n")]),
 
     # dace_part mutant 22: "rtl/est_fir.sv:102: u_est_fir.beat[1] stuck at
     # 0 in 'beat == 3'd7', in the logic of u_est_fir.advance"
@@ -260,47 +286,37 @@ MUTATIONS = {
         "  assign advance   = ~busy | (beat == 3'd7);\n",
         "  assign advance   = ~busy | ((beat & 3'b101) == 3'd7);\n")]),
 
-    # dace_part mutant 76, drawn but not run by the sign-off, which has no
-    # part_cfg mutant that the testbench catches: "rtl/part_cfg.sv:64: u_part_cfg.bus_wr stuck at
-    # 0 as the condition of 'end else if (bus_wr) begin', in the logic of
+    # dace_part mutant 76 of the release run's draw, drawn but not run by
+    # the sign-off, which has no part_cfg mutant that the testbench
+    # catches: "rtl/part_cfg.sv:64: u_part_cfg.bus_wr stuck at 0 as the
+    # condition of 'end else if (bus_wr) begin', in the logic of
     # u_part_cfg.reg_nid"
-    "part-76": ("part_cfg.sv", "part_cfg", [(
+    "release-part-76": ("part_cfg.sv", "part_cfg", [(
         "      if (bus_addr == REG_DMRS_NID) begin\n",
         "      if (1'b0) begin\n")]),
 
-    # dace_part mutant 97, drawn before 110 in the control draw and not a
-    # survivor: "rtl/est_bank.sv:73: bit 8 of the value after
-    # 'start_count <= start_count - 9'd1;' stuck at 1 in 'start_count <=
-    # START_DELAY;', in the logic of u_est_bank.start_count (Yosys's $mux,
-    # pin A, bit 8 of 9)"
-    "part-97": ("est_bank.sv", "est_bank", [(
-        "    end else if (start_count != 9'd0) begin\n"
-        "      start_count <= start_count - 9'd1;\n"
-        "    end\n",
-        "    end else if (start_count != 9'd0) begin\n"
-        "      start_count <= (start_count - 9'd1) | 9'h100;\n"
-        "    end else begin\n"
-        "      start_count <= start_count | 9'h100;\n"
-        "    end\n")]),
-
-    # dace_part mutant 100, same draw and not a survivor either:
-    # "rtl/est_bank.sv:282: u_est_bank.read_index[2] stuck at 0 (Yosys's
-    # $dff, pin Q, bit 2 of 4)" (the register's output, for every
-    # reader). It shows only once a read sequence runs, past the
-    # induction depth of the part-110 harness.
-    "part-100": ("est_bank.sv", "est_bank", [
-        ("  logic [3:0] read_index;\n",
-         "  logic [3:0] read_index;\n"
-         "  logic [3:0] read_index_q;\n"
-         "  assign read_index = {read_index_q[3], 1'b0, read_index_q[1:0]};\n"),
-        ("read_index  <= ", "read_index_q  <= ", 3),
-        ("read_index <= read_index + 4'd1;", "read_index_q <= read_index + 4'd1;")]),
-
-    # dace_part mutant 108: "rtl/est_bank.sv:66: bit 0 of a constant
+    # dace_part mutant 109: "rtl/est_bank.sv:66: bit 0 of a constant
     # inverted in 'start_count == 9'd1', in the logic of u_est_bank.start"
-    "part-108": ("est_bank.sv", "est_bank", [(
+    "part-109": ("est_bank.sv", "est_bank", [(
         "  assign start      = start_count == 9'd1;\n",
         "  assign start      = start_count == 9'd0;\n")]),
+
+    # dace_part mutant 104: "rtl/sram_64x256.sv:38:
+    # u_est_bank.u_est_ram1.ce stuck at 1 in 'ce & ~we', in the logic of
+    # u_est_bank.u_est_ram1.read_taken". Written so that it also applies
+    # on top of top-22.
+    "part-104": ("sram_64x256.sv", "sram_64x256", [(
+        "    read_taken <= ce",
+        "    read_taken <= 1'b1")]),
+
+    # Not a mutant of the sign-off: the skew buffer's read holding
+    # register loads on every cycle of the read clock, so it also takes
+    # rdata one cycle after a read slot
+    "skew-hold-always": ("soft_skew.sv", "soft_skew", [(
+        "      if (read_slot) begin\n"
+        "        hold_read[lane] <= ram_rdata[lane][95:0];\n"
+        "      end\n",
+        "      hold_read[lane] <= ram_rdata[lane][95:0];\n")]),
 
     # dace_part mutant 94: "rtl/joint_solve.sv:113: 'ig_valid & ig_sow'
     # inverted in 'ig_valid & ig_sow & (slot_next == 2'(slot))', in the
@@ -383,7 +399,7 @@ MUTATIONS = {
         "  assign write_now   = (take & odd & ~read_slot) | pending;\n",
         "  assign write_now   = 1'b0;\n")]),
 
-    # dace_part mutant 5: "rtl/est_bank.sv:396: bit 0 of 'tag_layer[2]'
+    # dace_part mutant 5: "rtl/est_bank.sv:400: bit 0 of 'tag_layer[2]'
     # stuck at 0, in the logic of u_est_bank.beat_mix (Yosys's $memrd_v2,
     # pin DATA, bit 0 of 2)". The read is that of data_term_i for value 0,
     # the only one the testbench saw differ (bits 15:0 of est_out_data).
@@ -392,11 +408,11 @@ MUTATIONS = {
         "        data_term   = (comp == 0) ? data_term_i[(value == 0) ? {tag_layer[2][1], 1'b0} : tag_layer[2]]\n"
         "                                  : data_term_q[tag_layer[2]];\n")]),
 
-    # dace_part mutant 9: "rtl/corr.sv:113: u_corr.first_pipe[4] inverted
+    # dace_part mutant 10: "rtl/corr.sv:113: u_corr.first_pipe[4] inverted
     # in 'acc_q[layer] <= acc_q[layer] + 28'(term_q[0][layer]) +
     # 28'(term_q[1][layer])', in the logic of u_corr.acc_q". The netlist
     # changes layer 2 alone: it adds at a window start and holds after.
-    "part-9": ("corr.sv", "corr", [(
+    "part-10": ("corr.sv", "corr", [(
         "        acc_q[layer] <= acc_q[layer] + 28'(term_q[0][layer]) + 28'(term_q[1][layer]);\n"
         "      end\n",
         "        if (layer != 2) begin\n"
@@ -407,10 +423,10 @@ MUTATIONS = {
         "        acc_q[layer] <= acc_q[layer] + 28'(term_q[0][layer]) + 28'(term_q[1][layer]);\n"
         "      end\n")]),
 
-    # dace_part mutant 106: "rtl/joint_solve.sv:417: u_joint_solve.issue
+    # dace_part mutant 107: "rtl/joint_solve.sv:417: u_joint_solve.issue
     # inverted as the condition of 'if (issue) begin', in the logic of
     # u_joint_solve.base_q1". base_q1 moves to a block of its own.
-    "part-106": ("joint_solve.sv", "joint_solve", [(
+    "part-107": ("joint_solve.sv", "joint_solve", [(
         "      if (issue_conj) begin\n"
         "        base_i1 <= work_i[issue_dest];\n"
         "        base_q1 <= work_q[issue_dest];\n"
@@ -514,6 +530,13 @@ FIR = ["dace_pkg.sv", "clock_gate.sv", "est_fir.sv"]
 ICG = ["ICGx1_ASAP7_75t_R.sv"]
 SOLVE = ["clock_gate.sv", "joint_solve.sv"]
 
+SKEW_READS = ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "sram_256x128.sv", "soft_skew.sv"]
+
+# A lemma of top mutant 107 that partition mutants 14 and 15 take too
+CORR_WINDOW = Sby("corr_window_agrees", "top107_corr.sv", "top107_corr",
+                  ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "corr.sv"], None,
+                  engine="smtbmc z3", depth=4, multiclock=True, models=ICG, common="corr-cut", refute_free=True)
+
 PROOFS = {
     "part-8": [
         Sby("cfg_in_top", "part8_cfg.sv", "part8_cfg",
@@ -525,15 +548,28 @@ PROOFS = {
             engine="abc pdr"),
         YosysEquiv("fir_reads_ls_last_with_valid", "est_fir", FIR, "fir-masked", models=ICG),
     ],
-    "part-107": [
-        Sby("egress", "part107_egress.sv", "part107_egress",
-            ["dace_pkg.sv", "part_egress.sv"], "part-107",
+    "part-14": [
+        Sby("skew_rdata", "part14_skew.sv", "part14_skew", SKEW_READS, "part-14",
+            engine="smtbmc yices", depth=4, multiclock=True, models=ICG, support=["skew_ram_free.sv"],
+            refute_depth=24),
+        CORR_WINDOW,
+    ],
+    "part-15": [
+        Sby("skew_rdata", "part14_skew.sv", "part14_skew", SKEW_READS, "part-15",
+            engine="smtbmc yices", depth=4, multiclock=True, models=ICG, support=["skew_ram_free.sv"],
+            refute_depth=24),
+        CORR_WINDOW,
+    ],
+    "part-108": [
+        Sby("egress", "part108_egress.sv", "part108_egress",
+            ["dace_pkg.sv", "part_egress.sv"], "part-108",
             engine="smtbmc yices", depth=3),
     ],
-    "part-110": [
-        Sby("bank", "part110_bank.sv", "part110_bank",
-            ["dace_pkg.sv", "sram_64x256.sv", "est_bank.sv"], "part-110",
-            engine="smtbmc z3", depth=2, support=["fakeram_stub.sv"], memory_map=True),
+    "top-22": [
+        Sby("bank1_beats", "top22_bank.sv", "top22_bank",
+            ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "sram_64x256.sv", "est_bank.sv"], "top-22",
+            engine="smtbmc yices", depth=4, multiclock=True, models=ICG, support=["bank_ram_free.sv"],
+            refute_free=True),
     ],
     "top-91": [
         Sby("shared", "top91_shared.sv", "top91_shared", ["dace_pkg.sv"] + SOLVE, "top-91",
@@ -562,9 +598,7 @@ PROOFS = {
             ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "sram_256x128.sv", "soft_skew.sv"], "top-107",
             engine="smtbmc yices", depth=4, multiclock=True, models=ICG, support=["skew_ram_watch.sv"],
             refute_depth=16),
-        Sby("corr_window_agrees", "top107_corr.sv", "top107_corr",
-            ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "corr.sv"], None,
-            engine="smtbmc z3", depth=4, multiclock=True, models=ICG, common="corr-cut", refute_free=True),
+        CORR_WINDOW,
         Sby("solve_reads_own_window", "top107_corrtime.sv", "top107_corrtime",
             ["dace_pkg.sv", "part_ingress.sv", "clock_gate.sv", "corr.sv", "joint_solve.sv"], None,
             engine="smtbmc yices", depth=4, multiclock=True, models=ICG, refute_free=True),
@@ -574,9 +608,12 @@ PROOFS = {
             params={"READS": reads}, refute_free=True, refute_depth=8)
         for name, reads in (("running", 0), ("reads", 1))
     ] + [
+        # The output register gates are held open, so that the step runs on
+        # one clock: both copies take the same free word on every load
         Sby("bank_ignores_unset_layers", "top107_bank.sv", "top107_bank",
             ["dace_pkg.sv", "sram_64x256.sv", "est_bank.sv"], None,
-            engine="smtbmc z3", depth=2, support=["bank_ram_shared.sv"], memory_map=True, refute_free=True),
+            engine="smtbmc z3", depth=2, support=["bank_ram_shared.sv", "clock_gate_open.sv"], memory_map=True,
+            refute_free=True),
         Sby("unran_solve_clears_ok", "top107_unran.sv", "top107_unran", ["dace_pkg.sv"] + SOLVE, None,
             engine="smtbmc yices", depth=4, multiclock=True, models=ICG, refute_free=True),
         Sby("soft_starts_agree", "top107_lockstep.sv", "top107_lockstep",
@@ -604,26 +641,30 @@ PROOFS = {
     ],
 }
 
-# Each harness against a mutant that the partition's testbench catches:
-# (proof, mutation, the step expected to be refuted)
+# Each harness against a mutant that a testbench catches, or against a
+# change that is not equivalent: (proof, mutation, the step expected to
+# be refuted)
 SELF_TESTS = [
-    ("part-8", "part-76", "cfg_in_top"),
+    ("part-8", "release-part-76", "cfg_in_top"),
     ("part-102", "part-0", "ls_stream"),
     ("part-102", "part-22", "fir_reads_ls_last_with_valid"),
-    ("part-107", "part-31", "egress"),
-    ("part-110", "part-97", "bank"),
+    ("part-14", "skew-hold-always", "skew_rdata"),
+    ("part-14", "top-106", "skew_rdata"),
+    ("part-15", "skew-hold-always", "skew_rdata"),
+    ("part-108", "part-31", "egress"),
+    ("top-22", "part-104", "bank1_beats"),
     ("top-91", "part-17", "solve_fire_ran"),
     ("top-91", "part-94", "shared"),
-    ("top-91", "part-108", "schedule"),
+    ("top-91", "part-109", "schedule"),
     ("top-107", "part-1", "skew"),
-    ("top-107", "part-15", "same_data"),
-    ("top-107", "top-24", "bcast_needs_inverse"),
+    ("top-107", "release-part-15", "same_data"),
+    ("top-107", "release-top-24", "bcast_needs_inverse"),
     ("top-107", "top-106", "lead_reads_written"),
-    ("top-107", "part-9", "corr_window_agrees"),
-    ("top-107", "part-9", "solve_reads_own_window"),
+    ("top-107", "part-10", "corr_window_agrees"),
+    ("top-107", "part-10", "solve_reads_own_window"),
     ("top-107", "top-32", "solve_reads_own_window"),
-    ("top-107", "part-106", "solve_corr_agrees_running"),
-    ("top-107", "part-106", "solve_corr_agrees_reads"),
+    ("top-107", "part-107", "solve_corr_agrees_running"),
+    ("top-107", "part-107", "solve_corr_agrees_reads"),
     ("top-107", "part-5", "bank_ignores_unset_layers"),
     ("top-107", "part-17", "unran_solve_clears_ok"),
     ("top-107", "top-93", "soft_starts_agree"),

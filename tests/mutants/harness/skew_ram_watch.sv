@@ -17,13 +17,16 @@ module fakeram_256x128 (
   wire  [127:0] other;
   logic [127:0] word;
 
-  // Read before write, as in the macro's model
+  // Read before write, as in the macro's model. After an edge without
+  // ce_in the kit leaves the read port undefined, so it takes other.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in && addr_in == watch) begin
         word <= wd_in;
       end
       rd_out <= (addr_in == watch) ? word : other;
+    end else begin
+      rd_out <= other;
     end
   end
 endmodule

@@ -82,7 +82,9 @@ module top107_bank
     // Read sequence, beat tags and read data
     reads = a.read_active == b.read_active && a.read_layer == b.read_layer && a.read_index == b.read_index
             && a.tag_valid == b.tag_valid && a.tag_sow == b.tag_sow && a.tag_slice == b.tag_slice
-            && a.tag_layer == b.tag_layer && a.tag_bank == b.tag_bank && a.ram_rdata == b.ram_rdata;
+            && a.tag_layer == b.tag_layer && a.tag_bank == b.tag_bank && a.ram_rdata == b.ram_rdata
+            && a.u_est_ram0.read_taken == b.u_est_ram0.read_taken
+            && a.u_est_ram1.read_taken == b.u_est_ram1.read_taken;
 
     // Broadcast terms, only for layers with js_ok set
     terms = a.layer_ok == b.layer_ok;

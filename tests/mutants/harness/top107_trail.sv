@@ -134,10 +134,10 @@ module top107_trail (
     end else if (armed && a.write_now && a.ram_address == watch) begin
       written <= 1'b1;
     end
-    if (a.ram_ce) begin
-      good_macro <= good_access;
+    good_macro <= a.ram_ce && good_access;
+    if (a.u_soft_ram0.read_taken || rst) begin
+      good_rdata <= good_macro;
     end
-    good_rdata <= good_macro;
     if (a.read_enable) begin
       if (a.read_slot) begin
         good_hold <= good_rdata;
@@ -244,16 +244,16 @@ module top107_trail (
   logic [13:0] macro_count = '0, rdata_count = '0, hold_count = '0, x_count = '0;
 
   always_ff @(posedge clk) begin
-    if (a.ram_ce) begin
-      macro_read  <= a.read_now;
-      macro_epoch <= epoch_now;
-      macro_count <= count_now;
-      macro_watch <= a.ram_address == watch;
+    macro_read  <= a.read_now && !a.write_now;
+    macro_epoch <= epoch_now;
+    macro_count <= count_now;
+    macro_watch <= a.ram_address == watch;
+    if (a.u_soft_ram0.read_taken || rst) begin
+      rdata_read  <= macro_read;
+      rdata_epoch <= macro_epoch;
+      rdata_count <= macro_count;
+      rdata_watch <= macro_watch;
     end
-    rdata_read  <= macro_read;
-    rdata_epoch <= macro_epoch;
-    rdata_count <= macro_count;
-    rdata_watch <= macro_watch;
     if (a.read_enable) begin
       if (a.read_slot) begin
         hold_read  <= rdata_read;
@@ -281,6 +281,15 @@ module top107_trail (
   // Properties
   // =====================================================================
 
+  // Both lanes of both copies load their output registers together
+  logic rdata_gates_agree;
+  assign rdata_gates_agree = a.u_soft_ram0.read_taken == b.u_soft_ram0.read_taken
+                             && a.u_soft_ram1.read_taken == a.u_soft_ram0.read_taken
+                             && b.u_soft_ram1.read_taken == a.u_soft_ram0.read_taken
+                             && a.u_soft_ram0.u_rdata_gate.u_icg.enable_latch == b.u_soft_ram0.u_rdata_gate.u_icg.enable_latch
+                             && a.u_soft_ram1.u_rdata_gate.u_icg.enable_latch == a.u_soft_ram0.u_rdata_gate.u_icg.enable_latch
+                             && b.u_soft_ram1.u_rdata_gate.u_icg.enable_latch == a.u_soft_ram0.u_rdata_gate.u_icg.enable_latch;
+
   logic same;
   assign same = a.read_slot == b.read_slot && a.port_valid == b.port_valid && a.port_sop == b.port_sop
                 && a.port_pass == b.port_pass && a.port_data == b.port_data && a.in_pass == b.in_pass
@@ -289,7 +298,8 @@ module top107_trail (
                 && a.late_phase == b.late_phase && a.write_word == b.write_word && a.tag1 == b.tag1
                 && a.tag2 == b.tag2 && a.tag3 == b.tag3 && a.read_word == b.read_word
                 && a.u_write_gate.u_icg.enable_latch == b.u_write_gate.u_icg.enable_latch
-                && a.u_read_gate.u_icg.enable_latch == b.u_read_gate.u_icg.enable_latch;
+                && a.u_read_gate.u_icg.enable_latch == b.u_read_gate.u_icg.enable_latch
+                && rdata_gates_agree;
 
   always_comb begin
     // Address relation, as in step skew
@@ -310,6 +320,7 @@ module top107_trail (
       assert (a.write_enable == b.write_enable && a.read_enable == b.read_enable);
       assert (a.u_write_gate.u_icg.enable_latch == b.u_write_gate.u_icg.enable_latch
               && a.u_read_gate.u_icg.enable_latch == b.u_read_gate.u_icg.enable_latch);
+      assert (rdata_gates_agree);
       assert (!a.write_now || (b.ram_address == a.ram_address + 8'd32
                                && b.u_soft_ram0.wdata == a.u_soft_ram0.wdata
                                && b.u_soft_ram1.wdata == a.u_soft_ram1.wdata));
@@ -409,6 +420,7 @@ module top107_trail (
   // the read holding register.
   always_comb begin
     assert (lead == pipe_tracked[0]);
+    assert (macro_read == a.u_soft_ram0.read_taken && !(a.pending && a.read_slot));
     assert ((pipe_tracked & ~pipe_valid) == '0 && (pipe_tracked == '0 || armed));
     assert (a.drain == pipe_valid[2:0]);
     assert (a.sop_delay == {pipe_valid[1] && pipe_position[1] == '0, pipe_valid[0] && pipe_position[0] == '0});

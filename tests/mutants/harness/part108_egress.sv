@@ -1,5 +1,5 @@
 // =====================================================================
-// part107_egress.sv   partition mutant 107, the east port registers
+// part108_egress.sv   partition mutant 108, the east port registers
 // =====================================================================
 //
 // part_egress as written (a) against part_egress with bit 1 of sample
@@ -8,7 +8,7 @@
 // so it reads LAST_SAMPLE on the same cycle as the original. The last
 // assertion states that relation for the induction.
 
-module part107_egress (
+module part108_egress (
   input logic clk, rst, scan_en, ig_sop,
   input logic [1:0] ig_pass,
   input logic [63:0] gd_data,
