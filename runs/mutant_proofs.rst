@@ -9,9 +9,9 @@ Proofs of the surviving mutants
 1 Survivors and method
 ======================
 
-The release run's mutants check (seed 0) left four survivors at the
-partition level and three at the top. The seven are listed below with
-their descriptions from the sign-off's ``mutants.csv``, which the draw
+The sign-off mutants check on commit b99a730, seed 0, left five survivors
+at the partition level and four at the top. They are listed below with
+their descriptions from the check's ``mutants.csv``, which the draw
 reproduces exactly.
 
 =========  ====  =====================================================================
@@ -19,11 +19,18 @@ Level      No.   Mutation
 =========  ====  =====================================================================
 dace_part  8     ``part_cfg.sv:35``, rst stuck at 0 as the condition of
                  ``bus_wr <= 1'b0``: ``bus_wr`` is never reset
+dace_part  14    ``clock_gate.sv:12``, ``scan_en`` stuck at 1 at pin SE of
+                 ``u_soft_skew.u_soft_ram1.u_rdata_gate.u_icg`` alone, so the gate
+                 of soft RAM 1's output register is always open
+dace_part  15    ``sram_256x128.sv:43``, ``rst`` inverted in ``read_taken | rst`` of
+                 ``u_soft_skew.u_soft_ram1``, so that gate is open on every cycle
+                 outside a reset
 dace_part  102   ``occ_despread.sv:44``, ``take_odd`` inverted as the load condition
                  of ``ls_last``: it loads on the cycles without an odd pair
-dace_part  107   ``part_egress.sv:65``, ``sample[1]`` inverted at the register output
-dace_part  110   ``est_bank.sv:283``, bit 3 of the reset value of ``read_index``
-                 inverted: the read position resets to 8
+dace_part  108   ``part_egress.sv:65``, ``sample[1]`` inverted at the register output
+dace_top   22    ``sram_64x256.sv:38``, ``we`` stuck at 0 in ``ce & ~we`` of
+                 ``u_part4.u_est_bank.u_est_ram1``, so bank 1's output register
+                 also loads after a write edge
 dace_top   91    ``joint_solve.sv:155``, ``u_part6.u_joint_solve.step_active`` stuck at
                  1 at the register output, for every reader
 dace_top   107   ``soft_skew.sv:104``, bit 5 of the reset value of ``write_word`` in
@@ -31,6 +38,14 @@ dace_top   107   ``soft_skew.sv:104``, bit 5 of the reset value of ``write_word`
 dace_top   108   ``est_fir.sv:121``, ``u_part4.rst`` stuck at 0 as the condition of the
                  reset of ``flush_left``: ``flush_left`` is never reset
 =========  ====  =====================================================================
+
+Partition mutants 8 and 102 and top mutants 91, 107 and 108 are the
+mutations of the release run under the same numbers. Partition mutant
+108 is the release run's mutant 107, which this draw numbers one higher.
+The release run's partition mutant 110 (reset value of ``read_index``) is
+no longer a survivor, and its proof is withdrawn. Partition mutants 14
+and 15 and top mutant 22 are new. They lie in the clock gates of the SRAM
+output registers, which commit b99a730 adds.
 
 Each proof compares the module as written with a mutated copy in a
 harness (``tests/mutants/harness``). ``python3 tests/mutants/prove.py
@@ -43,8 +58,7 @@ not written yet.
 
 The k-induction steps use z3 where yices stalls. Two copies of a data
 path with equal registers are cheap for z3, which substitutes the
-equalities before it solves. With yices the induction of partition
-mutant 110 gave no answer in 900 s, and with z3 it took 2 s.
+equalities before it solves.
 
 Unless a step says otherwise, the harnesses start from a state of zeros,
 as the sign-off's own prover does, and leave every input free except
@@ -52,62 +66,93 @@ as the sign-off's own prover does, and leave every input free except
 interface, section 9). Free inputs include every protocol error, so the
 input assumptions are weaker than the protocol.
 
+The SRAM macros define their read port only after an edge with ``ce``
+high. No harness holds the port after an edge without one. The macro
+models of the harnesses leave it free there, each copy on its own. Every
+step whose files include an SRAM wrapper also reads ``clock_gate.sv`` and
+the clock gate cell's model, and runs in the prover's multiclock mode,
+so that the gated output register loads as in the RTL. The one exception
+is ``bank_ignores_unset_layers`` (section 3.8).
+
 2 Results
 =========
 
-The proofs are listed below with the wall time of each step on this
-machine (one core each).
+The proofs are listed below with the wall time of each step. The figures
+come from one run of ``python3 tests/mutants/prove.py --all --work DIR``
+on commit cd37c1d, which ran the steps one at a time beside a sign-off
+run on the same machine. The run exited 0 after 29.5 minutes, with 9
+of 9 proofs passed and 27 of 27 self-tests refuted as expected.
 
 =========  ========================  ========================  ========  ===========
 Mutant     Step                      Engine                    Result    Wall time
 =========  ========================  ========================  ========  ===========
 part 8     cfg_in_top                PDR, multiclock           proved    4 s
-part 102   ls_stream                 PDR                       proved    6 s
-part 102   fir_reads_ls_last\_...    Yosys equiv_induct        proved    14 s
-part 107   egress                    k-induction, depth 3      proved    1 s
-part 110   bank                      k-induction (z3), depth   proved    2.5 s
-                                     2
-top 91     shared                    k-induction, depth 2      proved    1 s
-top 91     solve_fire_ran to         78 bounded checks, free   proved    1 to 6 s
-           solve_37_idle             start, 1 cycle each                 each, 148 s
-                                                                         in all
-top 91     schedule                  k-induction, depth 4,     proved    8 s
+part 14    skew_rdata                k-induction, depth 4,     proved    13 s
                                      multiclock
-top 107    skew                      k-induction (z3), depth   proved    6 s
-                                     8, multiclock
-top 107    same_data                 k-induction (z3), depth   proved    26 s
-                                     8, multiclock
-top 107    lead_reads_written        k-induction, depth 4,     proved    30 s
-                                     multiclock
-top 107    corr_window_agrees        k-induction (z3), depth   proved    15 s
+part 14    corr_window_agrees        k-induction (z3), depth   proved    17 s
                                      4, multiclock
-top 107    solve_reads_own_window    k-induction, depth 4,     proved    42 s
+part 15    skew_rdata                k-induction, depth 4,     proved    17 s
                                      multiclock
-top 107    solve_corr_agrees\_...    k-induction, depth 4,     proved    84 s and
-           (running, reads)          multiclock                          53 s
-top 107    bank_ignores_unset\_...   k-induction (z3), depth   proved    54 s
-                                     2
-top 107    unran_solve_clears_ok     k-induction, depth 4,     proved    1 s
+part 15    corr_window_agrees        k-induction (z3), depth   proved    16 s
+                                     4, multiclock
+part 102   ls_stream                 PDR                       proved    6 s
+part 102   fir_reads_ls_last\_...    Yosys equiv_induct        proved    15 s
+part 108   egress                    k-induction, depth 3      proved    0.6 s
+top 22     bank1_beats               k-induction, depth 4,     proved    8 s
+                                     multiclock
+top 91     shared                    k-induction, depth 2      proved    0.9 s
+top 91     solve_fire_ran to         78 bounded checks, free   proved    1 to 6 s
+           solve_37_idle             start, 1 cycle each                 each, 197 s
+                                                                         in all
+top 91     schedule                  k-induction, depth 4,     proved    16 s
+                                     multiclock
+top 107    skew                      k-induction (z3), depth   proved    10 s
+                                     8, multiclock
+top 107    same_data                 k-induction (z3), depth   proved    42 s
+                                     8, multiclock
+top 107    lead_reads_written        k-induction, depth 4,     proved    32 s
+                                     multiclock
+top 107    corr_window_agrees        k-induction (z3), depth   proved    12 s
+                                     4, multiclock
+top 107    solve_reads_own_window    k-induction, depth 4,     proved    40 s
+                                     multiclock
+top 107    solve_corr_agrees\_...    k-induction, depth 4,     proved    120 s and
+           (running, reads)          multiclock                          68 s
+top 107    bank_ignores_unset\_...   k-induction (z3), depth   proved    83 s
+                                     2, gates open
+top 107    unran_solve_clears_ok     k-induction, depth 4,     proved    0.7 s
                                      multiclock
 top 107    soft_starts_agree         k-induction, depth 8,     proved    1 s
                                      multiclock
-top 107    bcast_needs_early_soft    k-induction, depth 4,     proved    64 s
+top 107    bcast_needs_early_soft    k-induction, depth 4,     proved    108 s
                                      multiclock
-top 107    fire_takes_own_slot       k-induction, depth 2,     proved    140 s
+top 107    fire_takes_own_slot       k-induction, depth 2,     proved    230 s
                                      multiclock
 top 107    bcast_needs_inverse       k-induction, depth 16,    proved    2 s
                                      multiclock
-top 108    reset_two_edges           PDR, multiclock           proved    0 s
+top 108    reset_two_edges           PDR, multiclock           proved    0.5 s
 top 108    first_after_reset         PDR                       proved    3 s
-top 108    fir                       k-induction, depth 4      proved    21 s
+top 108    fir                       k-induction, depth 4      proved    28 s
 =========  ========================  ========================  ========  ===========
 
-All seven survivors are proved equivalent, top mutant 107 under the soft
-lead of the specification (section 3.7). The steps of each mutant run in
-the order of the table, so the solve checks of top mutant 91 run before
-``schedule``. The wall times of top mutant 107 are those of one run of its
-proof beside other jobs, 520 s in all. Alone, in a run of ``prove.py
---all`` that took 11.6 minutes with every self-test, it took 398 s.
+Every survivor is proved equivalent, top mutant 107 under the soft lead
+(section 3.8). The steps of each mutant run in the order of the table,
+so the solve checks of top mutant 91 run before ``schedule``. The proofs
+of top mutants 91 and 107 took 215 s and 750 s in all. The release
+run's record gave 148 s for the solve checks and 398 s for top mutant
+107, in a run of ``prove.py --all`` that took 11.6 minutes. The
+self-tests of ``skew_rdata`` add about 8 minutes, because their
+counterexample lies 13 steps deep.
+
+Three steps changed with the gated output registers of commit b99a730,
+and each keeps its claim. ``same_data`` and ``lead_reads_written`` take a
+macro model whose port is free after an edge without ``ce``, and their
+ghosts of the output register follow its gated loads.
+``lead_reads_written`` also states that its read ghost equals
+``read_taken``, which the induction needs. ``bank_ignores_unset_layers``
+holds the output register gates open and keeps one clock (section 3.8).
+Every other step runs with the engine, depth and clocking of the release
+run.
 
 3 Proofs
 ========
@@ -154,7 +199,7 @@ common state.
    Of those cells 1619 are proven and 0 are unproven.
    Equivalence successfully proven!
 
-3.3 Partition mutant 107
+3.3 Partition mutant 108
 ------------------------
 
 The mutant's count reads 2, 1, 0, 3, 6, 5, 4, 7 and so on, a permutation of
@@ -168,44 +213,109 @@ relation of the two counts.
    summary: engine_0 (smtbmc yices) returned pass for induction
    summary: successful proof by k-induction.
 
-The same mutant was also proved by the equivalence checker in its reset
-mode, from a netlist of the mutated module against the RTL, in 1.9 s. The
-job, the command and the log excerpt are in ``tools/`` (``tools/logs/``).
-The checker takes no assumption on the inputs beyond constants, so it
-could not be used for the other five.
+The same mutant is also proved by the equivalence checker in its reset
+mode, from a netlist of the mutated module against the RTL. ``sh
+tools/mutant_eqcheck.sh KIT_TCL WORK part-108``, with the kit set up in a
+scratch folder, gave equivalent in 1.7 s, and with mutant 31 added
+(``part-108 part-31``) not equivalent in 1.2 s. The log excerpt in
+``tools/logs/`` is that of the release run, under the mutant's former
+number 107. The checker takes no assumption on the inputs beyond
+constants, so it cannot be used for the other survivors.
 
-3.4 Partition mutant 110
-------------------------
+3.4 Partition mutants 14 and 15
+-------------------------------
 
-The mutant's read position resets to 8 where the design's resets to 0.
-The read sequence always starts by loading 0 (offset 18 of a window),
-and it leaves the position at 0 when it ends, so the two positions
-differ only from a reset to the next read start. In that time the
-position reaches two places. It gives the bank address, but a request
-is enabled only by a write, which takes the write address, or by a
-read start, which needs ``read_active``. It also gives the first-beat
-tag, which is only taken with a valid beat.
+Both mutations act on the output register of soft RAM 1 (lane 1 of the
+skew buffer) alone. With mutant 14 its gate is open on every edge. With
+mutant 15 it is open on every edge outside a reset, and in a reset only
+after a read, where the design's is open on every reset edge. The
+wrapper's ``scan_en`` and ``rst`` reach nothing but that gate, so each
+mutation is applied at the port of ``u_soft_ram1`` in ``soft_skew`` (edits
+``part-14`` and ``part-15``).
 
-The harness holds both copies of ``est_bank`` with every input and
-``rst`` free, and proves by k-induction (depth 2) that every output
-agrees, that ``ram_ce``, ``ram_we`` and the write data agree, and that
-``ram_addr`` agrees on every cycle with a request enabled. Further
-invariants state that every other register agrees, that the first-beat
-tags agree wherever their beat is valid, and that the read positions are
-equal or are 0 and 8 with no read sequence running. The SRAM macros are
-replaced by a stub, so their contents are not compared. The model of
-the macro reads its address only under ``ce_in``, so macros driven with
-these pins hold and return the same words. That last step is an
-argument.
+The skew buffer takes ``ram_rdata`` only on read slots while its read
+clock runs, into the read holding register, and in a pass that started
+on a write slot straight into ``soft_x``. Within a refinement pass every
+read slot has a read two cycles before it, so the design's register and
+the mutant's hold the same word there. They differ where the read clock
+runs without such a read, which happens at the first read slot of a
+pass, in the three drain cycles after it and in a reset. What ``soft_x``
+takes then shows only on cycles that no refinement sample meets, so
+``corr`` never accumulates it into a window.
+
+The proof has two steps, the same for both mutants.
+
+* ``skew_rdata`` (``part14_skew.sv``) holds both copies of ``soft_skew``
+  behind a ``part_ingress`` with free grid inputs, with the soft stream and
+  ``rst`` free. Each macro is replaced by ``skew_ram_free.sv``. A read
+  returns a free word, the same for the same lane of both copies, and
+  after any other edge the port takes a free value in each copy. That is
+  weaker than the kit, whose macro returns the old word on a write edge.
+  The step proves the macro pins equal in every cycle, which makes the
+  shared words sound, and ``soft_x`` equal in both lanes on cycle
+  ``t + 4`` of every refinement sample ``t`` with no reset from ``t`` to
+  ``t + 3``. Ghost flags record whether each lane's output register,
+  holding register and ``soft_x`` agree, and are updated from the two
+  copies' gate enables. The read pipeline invariants are those of
+  ``lead_reads_written`` (section 3.8).
+* ``corr_window_agrees`` is the lemma of top mutant 107 (section 3.8). Two
+  copies of ``corr`` whose ``soft_x`` agree on every sample of a window,
+  on the same cycles, load the same result at its close.
+
+By the first step every window that ``corr`` closes has agreeing samples,
+so by the second both copies load the same ``corr_full`` and ``corr_half``.
+Both start at zero and load only at a close, so they agree on every
+cycle. ``soft_x`` reaches only ``corr``, whose results reach only
+``joint_solve`` and then ``est_bank``, so every output of the partition
+agrees. This combination is an argument. Partition mutants 14 and 15 are
+equivalent.
 
 .. code-block:: text
 
-   summary: engine_0 (smtbmc z3) returned pass for basecase
-   summary: engine_0 (smtbmc z3) returned pass for induction
+   summary: engine_0 (smtbmc yices) returned pass for induction
    summary: successful proof by k-induction.
    DONE (PASS, rc=0)
 
-3.5 Top mutant 108
+3.5 Top mutant 22
+-----------------
+
+In bank 1 of ``u_part4``'s estimate bank, ``read_taken`` follows ``ce``
+alone, so the output register also loads after an edge that writes bank
+1. Both banks share ``ram_we``. A beat leaves ``est_bank`` only through
+``beat_value``, taken from ``ram_rdata[tag_bank[2]]`` on a cycle with
+``tag_valid[2]``, and ``eb_data`` is the only output that it reaches. A
+window writes its bank at offsets 2 to 13 (2 to 9 in the half window)
+and reads it at offsets 19 to 66 (19 to 42). Each word's beats are taken
+in the four cycles after its read loads the register, and the next read
+of the bank loads it only after the last of them. No write of a bank
+falls between a read of it and the beats of that read, so the extra
+loads never reach a beat.
+
+Step ``bank1_beats`` (``top22_bank.sv``) holds ``part_ingress`` and
+``est_bank`` as written, wired as in the partition with every input and
+``rst`` free, and a copy of the mutated wrapper (edit ``top-22``) beside
+``u_est_ram1`` on the same pins. Each macro is replaced by
+``bank_ram_free.sv``, which returns the same free word to both macros of
+bank 1 on a read and a free value of its own after any other edge,
+writes included. The step proves that the copy's ``rdata`` equals that of
+``u_est_ram1`` on every cycle on which the bank takes a beat of bank 1.
+The window start ghosts and the schedule relations are those of step
+``schedule`` of top mutant 91 (section 3.7). Further invariants tie the
+word and read sequences to the window offset, and each beat tag to the
+request of its word.
+
+The mutated ``est_bank`` differs from the design only in that wrapper,
+and reads its ``rdata`` only in ``beat_value``, so every output of the
+bank, and of the partition and the top, agrees. That last step is an
+argument. Top mutant 22 is equivalent.
+
+.. code-block:: text
+
+   summary: engine_0 (smtbmc yices) returned pass for induction
+   summary: successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+3.6 Top mutant 108
 ------------------
 
 Without its reset, ``flush_left`` can be left at 1 by the first edge of a
@@ -230,8 +340,8 @@ in the proof.
    summary: engine_0 (smtbmc yices) returned pass for induction
    summary: successful proof by k-induction.
 
-3.6 Top mutant 91
-------------------------
+3.7 Top mutant 91
+-----------------
 
 With ``step_active`` read as 1, the solve clock runs on every cycle, and
 after its 37 steps the step counter keeps counting. At step 64 it wraps
@@ -259,23 +369,7 @@ The proof has three parts.
   three slots (busy up to age 287, count equal to age plus 1), the last
   fire (age 288 on) and the bank (start count 325 minus the age of
   window 0, offset equal to the age minus 325) to them. These make the
-  property inductive. The
-  invariant ties the ingress position in the pass, the three slot
-  counters and the bank's window, offset and start counter together,
-  across two passes that overlap in the bank. A k-induction with those
-  invariants written out has not been attempted. Within one pass they
-  follow from the delays: a window fires 287 cycles and starts in the
-  bank 325 cycles after its ``ig_sow``. At offset ``o`` of a full bank
-  window, ``since`` is ``o + 37`` up to offset 89, 127 (its saturated
-  value) up to offset 130 and ``o - 131`` after. The slot of the next
-  window is busy with count ``o + 158`` up to offset 130, and that of the
-  window after it with count ``o - 10`` from offset 12. In the half
-  window ``since`` is ``o + 37``, and before window 0 it is
-  ``37 - start_count`` from a start count of 37 down. These relations
-  follow from the constants of the RTL and are not yet checked by a tool.
-  The start of the next pass, which may follow the last sample with any
-  gap and restarts the bank's start counter during its last windows, is
-  not covered by them.
+  property inductive, across two passes that overlap in the bank.
 
 The solve is split into one check per cycle (``top91_window.sv``). A
 property lists what is known of the two copies at each cycle after the
@@ -317,7 +411,7 @@ refuted it. The estimates of steps 19, 24, 28 and 31 reach ``js_data``
 
 Top mutant 91 is equivalent.
 
-3.7 Top mutant 107
+3.8 Top mutant 107
 ------------------
 
 With the ring position reset to 32, the mutant writes every word 32 words
@@ -419,6 +513,10 @@ mutant 107 is equivalent under the soft lead.
 
 The proof of each step, in the order of the table:
 
+* ``same_data`` and ``lead_reads_written`` replace each macro by one
+  watched word (``skew_ram_watch.sv``). After an edge without ``ce`` the
+  port takes a free value, and the ghosts of the output register follow
+  its gated loads, after a read edge or in a reset.
 * ``lead_reads_written`` holds both copies of ``soft_skew`` with the
   watched words of ``same_data``, and takes the grid pass from a
   ``part_ingress`` with free grid inputs. A ghost count of the words written
@@ -443,7 +541,14 @@ The proof of each step, in the order of the table:
   ``corr_full``.
 * ``bank_ignores_unset_layers`` feeds the bank macros of both copies one
   free word for each bank and cycle, and proves their pins equal in every
-  cycle. That equal pins then give equal words is an argument.
+  cycle. That equal pins then give equal words is an argument. The
+  output register gates of the SRAM wrappers are held open in both
+  copies (``clock_gate_open.sv``), so the step runs on one clock as
+  before. Each register behind them then loads on every edge a free word
+  that is the same in both copies, which covers every word that the gated
+  register can hold. With the gates and multiclock the induction gave no
+  answer in 900 s with z3, and none in 3 minutes with yices, when that
+  run was stopped.
 * ``soft_starts_agree`` holds ``soft_port``, carrier 0's ``gram_acc``, the skew
   buffer of ``u_part3`` and both reset paths register for register. A Gram
   start on the first reset cycle loads the pass tag but produces no Gram
@@ -469,40 +574,47 @@ The proof of each step, in the order of the table:
 4 Self-tests
 ============
 
-Each harness was run with a mutant that the testbench catches
-(release run, ``mutants.csv``, unless noted) added to the proof's own
-mutation, and each was refuted. The results are listed below.
+Each harness was run with a mutant that a testbench catches, or with a
+change that is not equivalent, added to the proof's own mutation, and
+each was refuted. Unless noted, the mutant and
+its verdict are those of this run's ``mutants.csv`` at the same level.
+The results are listed below.
 
 =========  ============================================  ===================  ==========
 Proof      Mutant added                                  Step refuted         Evidence
 =========  ============================================  ===================  ==========
-part 8     76, ``reg_nid`` never written (drawn, not     cfg_in_top           step 17
-           run by the sign-off: no ``part_cfg`` mutant
-           was caught)
+part 8     76 of the release run's draw,                 cfg_in_top           step 17
+           ``reg_nid`` never written
 part 102   0, ``ls_valid`` stuck at 0                    ls_stream            step 29
 part 102   22, ``beat[1]`` stuck at 0 in ``advance``     fir_reads\_...       1 unproven
-part 107   31, ``est_out_sow`` stuck at 1                egress               base case
-part 110   97, ``start_count[8]`` stuck at 1 where it    bank                 step 1
-           counts down
-top 91     108 of the partition, ``start`` at a start    schedule             step 1
-           count of 0
-top 107    17, ``step`` starts at 16 at a fire           unran_solve\_...     step 1
-top 91     94, slot count loads off ``ig_sow``           shared               step 1
+part 14    ``skew-hold-always``, not a mutant            skew_rdata           step 13
+           of the sign-off
+part 14    106 of the top, ``write_now`` stuck at 0      skew_rdata           step 3
+part 15    ``skew-hold-always``, not a mutant            skew_rdata           step 13
+           of the sign-off
+part 108   31, ``est_out_sow`` stuck at 1                egress               base case
+top 22     104, bank 1's ``read_taken`` with ``ce``      bank1_beats          step 1
+           stuck at 1
 top 91     17, ``step`` starts at 16 at a fire           solve_fire_ran       step 1
+top 91     94, slot count loads off ``ig_sow``           shared               step 1
+top 91     109, ``start`` at a start count of 0          schedule             step 1
 top 107    1, ``in_pass`` held in reset                  skew                 step 3
-top 107    15, ``rdata[57]`` of the lane 0 SRAM stuck    same_data            step 11
-           at 1
-top 107    24 of the top, the clock pin of one queue     bcast_needs\_...     step 7
-           entry's gate stuck at 1
+top 107    15 of the release run, ``rdata[57]`` of       same_data            step 11
+           the lane 0 SRAM stuck at 1
+top 107    24 of the top in the release run, the         bcast_needs\_...     step 7
+           clock pin of one queue entry's gate
+           stuck at 1
 top 107    106 of the top, ``write_now`` stuck at 0      lead_reads\_...      step 5
-top 107    9, layer 2 of ``acc_q`` adds at a window      corr_window\_...     step 1
+top 107    10, layer 2 of ``acc_q`` adds at a window     corr_window\_...     step 1
            start and holds after
-top 107    9, as above                                   solve_reads\_...     step 1
+top 107    10, layer 2 of ``acc_q`` adds at a window     solve_reads\_...     step 1
+           start and holds after
 top 107    32 of the top, a slot fires at count 32       solve_reads\_...     step 1
-top 107    106, ``base_q1`` loads without an issue       solve_corr\_...      step 3
-                                                         (both steps)
+top 107    107, ``base_q1`` loads without an issue       solve_corr\_...      step 3
+top 107    107, ``base_q1`` loads without an issue       solve_corr\_...      step 3
 top 107    5, ``tag_layer[2]`` bit 0 stuck at 0 in one   bank_ignores\_...    step 1
            read of ``data_term_i``
+top 107    17, ``step`` starts at 16 at a fire           unran_solve\_...     step 1
 top 107    93 of the top, ``~in_pass`` inverted in the   soft_starts\_...     step 5
            skew buffer's start
 top 107    98 of the top, ``inv_valid`` on every step    bcast_needs_early\_  step 1
@@ -515,52 +627,56 @@ top 108    101, ``product_valid`` stuck at 1             fir                  ba
 =========  ============================================  ===================  ==========
 
 Each self-test runs only the step that it is expected to refute, with
-the mutant added to every copy of the mutated module in that step. The
-refuted steps took 1 s (solve, mutant 17), 40 s (same_data, mutant 15)
-and 2 s (bcast_needs_inverse, mutant 24) of wall time, and each new step
-of top mutant 107 under 30 s.
+the mutant added to every copy of the mutated module in that step.
+``skew-hold-always`` is not a mutant of the sign-off. With it the read
+holding register of the skew buffer loads on every cycle of the read clock, so
+it also takes ``rdata`` one cycle after a read slot, where the design's
+output register still holds the word of the read. Added to mutant 14 or
+15 it hands ``soft_x`` a word from a free port, and a bounded check from
+zeros (24 steps) finds it. The first assertion to fail is that of the
+ghost flags of ``skew_rdata``. The same check for mutant 14 with those
+flags left out, run once by hand, fails on the claim itself at step 15.
+Mutant 106 of the top stops every write of the skew buffer, and the
+step's check of the macro pins refutes it at once.
 
-Most self-tests of the new steps of top mutant 107 are bounded checks
-from a free start that satisfies the step's invariants (``refute_free``),
-or from zeros for ``lead_reads_written`` (16 steps),
-``fire_takes_own_slot`` (24 steps) and ``solve_corr_agrees`` (8 steps from
-a free start). Each refutes one of the step's strengthening invariants
-rather than its claim, because a counterexample to the claim itself lies
-hundreds of cycles deep (about 23,000 for mutant 98). Where such a claim
-was also checked against a hand-made change, the change was refuted:
-``bcast_needs_early_soft`` fails on its claim at window 136 with a bound
-of 113 cycles in place of 114, and ``lead_reads_written`` fails on its
-claim with a lead of 1 cycle in place of 8. Those runs are not part of
-``prove.py``.
+Mutant 104 of the partition loads bank 1's output register after every
+edge. Its self-test starts from any state that satisfies the relations of
+``bank1_beats`` (``refute_free``) and refutes the relations of the beat
+tags one edge in.
 
-The counterexample of mutant 15 needs a reset, a soft ``sop``, a write
-and a read from the tag, which is deeper than the induction of
-``same_data``. Its self-test therefore runs the harness as a bounded
-check from the zero state (``refute_depth``, 24 steps, yices), and only a
-counterexample counts. Mutant 15 lies in ``sram_256x128.sv`` and mutant
-24 in ``clock_gate.sv``. Each is written as an edit of the module that
-holds the instance (``soft_skew`` of the mutated copy, and
-``inv_bcast``), so that only the sign-off's instance changes. Mutant 24
-is a mutant of the top, which its testbench catches, because
-``inv_bcast`` is not in the partition. The verdicts of mutants 15 and 24
-are read from the ``mutants.csv`` files of runs p12 and t39, whose draw
-gives the same numbers as that of runs p10 and t36.
+Most self-tests of the steps of top mutant 107 are bounded checks from a
+free start that satisfies the step's invariants (``refute_free``), or
+from zeros for ``same_data`` (24 steps), ``lead_reads_written`` (16
+steps), ``fire_takes_own_slot`` (24 steps) and ``solve_corr_agrees`` (8
+steps from a free start). Each refutes one of the step's strengthening
+invariants rather than its claim, because a counterexample to the claim
+itself lies hundreds of cycles deep (about 23,000 for mutant 98). Where
+such a claim was also checked against a hand-made change, the change was
+refuted: ``bcast_needs_early_soft`` fails on its claim at window 136 with
+a bound of 113 cycles in place of 114, and ``lead_reads_written`` fails on
+its claim with a lead of 1 cycle in place of 8. Those runs and the hand
+run of ``skew_rdata`` are not part of ``prove.py``.
 
-Mutant 6 (``grid_out_sop`` stuck at 0), tried first on part 107, only
-shows 348 cycles after a ``sop``, past the induction depth, so it gave an
-induction failure and not a counterexample. The same holds for mutant 100
-(``read_index[2]`` stuck at 0), tried first on part 110: a read sequence
-starts 342 cycles after ``ig_sop``.
+Three self-test mutants are not in this run's draw. Partition mutant 15
+of the release run (``rdata[57]`` of the lane 0 SRAM stuck at 1) and top
+mutant 24 of the release run are taken as caught from runs p12 and t39.
+Partition mutant 76 of the release run's draw was drawn but not run,
+since the sign-off has no ``part_cfg`` mutant that the testbench catches.
+Each of the first two is written as an edit of the module that holds the
+instance (``soft_skew`` of the mutated copy, and ``inv_bcast``), so that
+only the sign-off's instance changes. Mutant 24 is a mutant of the top,
+which its testbench catches, because ``inv_bcast`` is not in the
+partition.
 
-Mutants 97 and 100 are taken as caught by the partition's testbench
-because the release run's control draw ran them before mutant 110 and
-neither is among its survivors. Neither can be equivalent: mutant 97
-never lets the window schedule start, and mutant 100 never ends a read
-sequence. The lemma steps reset_two_edges, first_after_reset and
-schedule have none of their own. The PDR and k-induction styles are
-refuted in the other harnesses. Of the 78 solve checks only the first
-is refuted. Each later check starts from the property that the check
-before it shows. The other tool's self-test (mutant 107 with 31 added)
+Mutant 6 (``grid_out_sop`` stuck at 0), tried first on partition mutant
+108, only shows 348 cycles after a ``sop``, past the induction depth, so it
+gave an induction failure and not a counterexample. The lemma steps
+reset_two_edges, first_after_reset and schedule, and the lemma
+``corr_window_agrees`` where partition mutants 14 and 15 take it, have no
+self-test of their own. The PDR and k-induction styles are refuted in the
+other harnesses. Of the 78 solve checks only the first is refuted. Each
+later check starts from the property that the check before it shows.
+The equivalence checker's self-test (partition mutant 108 with 31 added)
 ended not equivalent.
 
 5 Open items
@@ -569,20 +685,25 @@ ended not equivalent.
 * Top mutant 107 is proved equivalent only under the soft lead of the
   specification (section 2.2). Its translation from the pins to the
   signals of ``soft_skew`` (three registers on each stream) is an
-  argument, as is the combination of its steps (section 3.7).
+  argument, as is the combination of its steps (section 3.8).
 * The proof of top mutant 107 covers carrier 0 and ``u_part3``, the only
   partition that holds the mutant. Its product cuts, the shared bank
-  words of ``bank_ignores_unset_layers`` and the data cuts of
-  ``bcast_needs_early_soft`` rest on written arguments (section 3.7).
+  words and open output register gates of ``bank_ignores_unset_layers``
+  and the data cuts of ``bcast_needs_early_soft`` rest on written
+  arguments (section 3.8).
+* The proofs of partition mutants 14 and 15 end at ``soft_x`` and take the
+  rest of the partition from the lemma ``corr_window_agrees`` and a
+  written argument (section 3.4). The proof of top mutant 22 ends at the
+  beats of bank 1, and the outputs follow from a written argument
+  (section 3.5).
 * The solve checks of top mutant 91 leave one edge of the design's
-  closed clock gate to an argument (section 3.6).
-* The proof of top mutant 108 leaves ``f_data`` to an argument, and the
-  proof of partition mutant 110 leaves the SRAM contents to an argument.
+  closed clock gate to an argument (section 3.7).
+* The proof of top mutant 108 leaves ``f_data`` to an argument.
 * Every harness but the solve checks of top mutant 91 starts from zeros:
   a power-up state other than zeros, before the first reset, is not
   covered.
-* The self-test mutants of part 110 are taken as caught from the draw
-  order, and those of ``same_data`` and ``bcast_needs_inverse`` from
-  runs p12 and t39, as are those of ``schedule`` and
-  ``unran_solve_clears_ok`` (partition mutants 108 and 17) and every
-  self-test mutant of the new steps of top mutant 107.
+* Three self-test mutants are not in this run's draw and are taken as
+  caught from earlier runs (section 4). The self-tests of partition
+  mutants 14 and 15 add a change that is not a mutant of the sign-off,
+  and several self-tests refute a strengthening invariant rather than
+  the claim.
