@@ -10,7 +10,7 @@
 # runs in mode reset with free registers: eqcheck takes no assumption on
 # the inputs beyond constants, so it can prove only a mutant that is
 # equivalent for every input sequence after a reset (partition mutant
-# 107). Exit 0 means equivalent, as eqcheck's own exit code.
+# 108). Exit 0 means equivalent, as eqcheck's own exit code.
 set -e
 kit_tcl=$1
 work=$(realpath -m "$2")
