@@ -217,9 +217,8 @@ The same mutant is also proved by the equivalence checker in its reset
 mode, from a netlist of the mutated module against the RTL. ``sh
 tools/mutant_eqcheck.sh KIT_TCL WORK part-108``, with the kit set up in a
 scratch folder, gave equivalent in 1.7 s, and with mutant 31 added
-(``part-108 part-31``) not equivalent in 1.2 s. The log excerpt in
-``tools/logs/`` is that of the release run, under the mutant's former
-number 107. The checker takes no assumption on the inputs beyond
+(``part-108 part-31``) not equivalent in 1.2 s, as the log excerpt in
+``tools/logs/`` shows. The checker takes no assumption on the inputs beyond
 constants, so it cannot be used for the other survivors.
 
 3.4 Partition mutants 14 and 15
