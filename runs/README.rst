@@ -104,6 +104,12 @@ p19  part   GDS                 +22.9     0         +8.0       no overflow      
 t65  top    GDS                 +5.9      0         +9.0       no overflow         0    495.1 x 659.9  76         clean run, d570f44
 p20  part   GDS                 +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         Release 1.1
 t66  top    GDS                 +5.9      0         +9.0       no overflow         0    495.1 x 659.9  76         Release 1.1
+p21  part   trial: GDS          +22.9     0         +8.0       no overflow         0    98.9 x 297.0   55         rebuild of ``03280f5``
+p22  part   trial: GDS          ..        ..        ..         no overflow         0    98.9 x 297.0   55         SRAM load enable
+p23  part   trial: GDS          +18.9     0         +8.7       no overflow         0    98.9 x 297.0   55         SRAM output gates
+p24  part   GDS                 +18.9     0         +8.7       no overflow         0    98.9 x 297.0   55         Release 1.2
+t67  top    GDS                 -14.3     -0.04     +10.1      no overflow         0    495.1 x 659.9  76         flat setup -7.1 ps
+t68  top    GDS                 +7.3      0         +10.1      no overflow         0    495.1 x 659.9  76         Release 1.2
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -226,3 +232,18 @@ byte, and the partition's that of p12. Runs p20 and t66 are the clean ``make
 signoff`` of ``b98ef95``, the release run of release 1.1, which differs from
 ``d570f44`` in the open items and the documents only; their layouts equal
 those of p19 and t65 byte for byte.
+
+Runs p21 to p23 took the partition alone from synthesis to GDS on the
+working trees of this release (record *SRAM read port after a deselected
+edge*): p21 rebuilt release 1.1's partition at ``03280f5`` as the
+reference, p22 the load-enable version of the SRAM wrappers (``74093ad``),
+whose slacks were not read from the final report, and p23 the clock-gated
+version, whose RTL ``b99a730`` holds. Runs p24 and t67 are the clean ``make
+signoff`` of ``b99a730``; p24's layout equals p23's byte for byte, and t67's
+flat timing missed setup by 7.1 ps on an input port register after the
+ECO's clock trim, so the run was stopped before the top's sign-off. Run
+t68 carried the same build on at ``f93ab82``, whose ECO repairs setup
+after the trim; the partition's stages came out unchanged, and the top was
+laid out again from its floorplan. The partition's GDS, written again in
+that build with new dates, was signed off once more before the top's
+sign-off. Runs p24 and t68 are the release run of release 1.2.

@@ -486,7 +486,39 @@ stay in the layout, the taps drawing 15 uW, and were not taken out in this
 release. The partition's groups of t66's run (rows 1 to 9) equal those of
 section 4.
 
-8 Not checked
+8 Release 1.2 (runs p24 and t68)
+================================
+
+``make power-breakdown`` on the release run of release 1.2 (runs p24 and
+t68, commit ``f93ab82``) reproduced sign-off's figures at both levels. The
+main rows of one partition and of the top's own cells are listed below
+against release 1.1 (p20 and t66), in mW (TT, the sustained workload).
+
+=============================================  =========  =========  =========
+Group                                          p20, t66   p24, t68   Change
+=============================================  =========  =========  =========
+partition: SRAMs (estimate)                    21.260     21.275     +0.015
+partition: register clock pins                 7.638      6.968      -0.670
+partition: of which ``est_bank``               3.02       2.534      -0.49
+partition: clock network in all                11.101     10.226     -0.875
+partition: clock gates (ICG)                   0.010      0.034      +0.024
+partition: setup and design repair             1.329      1.390      +0.061
+partition: units                               4.842      4.739      -0.103
+one partition (sign-off's power_mw)            39.16      38.258     -0.90
+top: clock network                             12.824     12.829     +0.005
+top: hold buffers                              0.372      0.440      +0.068
+top: setup and design repair                   18.166     19.152     +0.986
+the top's own cells                            39.622     40.769     +1.147
+the block (sign-off's power_mw)                352.919    346.831    -6.088
+=============================================  =========  =========  =========
+
+The clock gates of the SRAM output registers take 0.67 mW a partition off
+the register clock pins and 0.2 mW off the tree and load pins, as section 6
+foresaw for the estimate banks. The top of t68 is a new layout, and its
+setup and design repair draws 0.99 mW more than t66's, which keeps the
+top's own cells over the release's 36.0 mW (``signoff/pending``).
+
+9 Not checked
 =============
 
 Glitch power is not counted, since the workload runs without cell delays,
