@@ -161,12 +161,31 @@ K10  sign-off's timer counts an output budget's        medium    listed in ``sig
      ``scan_out[15]`` read +69.3 ps at sign-off and
      -5.0 ps in the layout tool's timer with the
      same reference (t57); tried again on t65:
-     +88.6 ps at sign-off, +11.2 ps flat
+     +88.6 ps at sign-off, +11.2 ps flat, and on
+     t68: ``scan_out[41]`` +87.6 ps, +10.3 ps flat
 K11  the delay-cell pads scale from SS to FF by 1.84   low       none in this release: the trim balances at SS alone         ``make hold-report``; pending row
      (RVT 2.0), the trunk's wires by 1.3 to 1.8, so                                                                          ``top_hold_buffers``
      the padded groups near the pin stand earlier at
      FF: the die's FF skew rose from 47.6 to 59.3 ps
      and the hold buffers from 4,412 to 4,710 (t63)
+===  ================================================  ========  ==========================================================  ===================================
+
+Findings K12 and K13 came from release 1.2 (record *SRAM read port after a
+deselected edge*). Both are covered by its release run, p24 and t68.
+
+===  ================================================  ========  ==========================================================  ===================================
+ID   Failing case                                      Severity  Fix                                                         Covered by
+===  ================================================  ========  ==========================================================  ===================================
+K12  the estimate banks took beats 1 to 3 of every     high      each SRAM wrapper clocks its output register through a      the sign-off bench check with the
+     bank word from the 64x256 SRAM's read port on               clock gate open only in the cycle after a read edge, so     project's SRAM models, which make
+     the cycles after the read, while the macro was              the register holds the word until the next read; the        the read port unknown after an
+     deselected; with models that follow the kit's               project's SRAM models follow the kit's read behaviour       edge without a read
+     read behaviour every partition test failed at
+     beat 1 (release 1.1's RTL)
+K13  the ECO's clock trim, after its setup repair,     medium    the first check after the trim repairs setup where it is    ``make flat-timing``; the router's
+     left an input port register at -14.3 ps behind              short, then hold where needed                               final report
+     three hold cells with 76 ps of hold slack at FF
+     (t67); flat timing read -7.1 ps
 ===  ================================================  ========  ==========================================================  ===================================
 
 The reviewer also checked the port-register windows (14.5 ps from the mean

@@ -121,17 +121,18 @@ west edge, and the 24 scan pins at the south end of the west span.
 1.5 Utilization
 ---------------
 
-The partition is placed at the planned 54 % utilization, as the following
-table shows. The first outline (85.104 um by 237.600 um) held it at 85 %
-(Partition outline at 54 % utilization, section 1).
+The partition of release 1.2 (run p24) is placed at the planned 54 %
+utilization, as the following table shows from the check of its placed
+layout and the placer's log. The first outline (85.104 um by 237.600 um)
+held it at 85 % (Partition outline at 54 % utilization, section 1).
 
 =======================================  ==========  ============
 Figure                                   Plan        Placed
 =======================================  ==========  ============
-Cells of the netlist                     28,000      47,223
-Registers (all scan after the swap)      ..          9,364
-Cell area with taps (um2)                ..          8,020
-Utilization, cells and macros (%)        54          53.9
+Cells of the netlist                     28,000      47,042
+Registers (all scan after the swap)      ..          9,369
+Cell area with taps (um2)                ..          8,076
+Utilization, cells and macros (%)        54          54.1
 Density in the rows left free (%)        ..          40
 =======================================  ==========  ============
 
@@ -141,8 +142,8 @@ repair of a later netlist but not for a return to the dense outline.
 1.6 Routed layout
 -----------------
 
-The routed partition of the release runs p12 and p15 (the same layout) is
-shown below, drawn from its final DEF by ``make pictures``. The five SRAMs stand along the east side,
+The routed partition of release 1.2 (run p24) is shown below, drawn from
+its final DEF by ``make pictures``. The five SRAMs stand along the east side,
 the estimate banks in the south, the grid delay line in the middle and the
 skew buffers in the north. The M5 and M6 straps cross the whole core, and
 the logic fills the west of the core and the rows around the macros.
@@ -289,13 +290,13 @@ M6       straps, east-west     0.288     5.400     1.000     M5, supply pins
 =======  ====================  ========  ========  ========  ==============================
 
 The two straps of a pair stand 0.072 um (M5) and 0.096 um (M6) apart. The
-M5 pitch of 2.700 um keeps the static drop at 0.40 % (2.8 mV at 39.2 mW,
-sign-off's drop analysis, an estimate on the SRAMs' typical views); at
-5.400 um it was 1.12 %, over the partition's 1.0 % share, at a clock buffer
-beside the north-west skew buffer. The
-M5 and M6 straps run over the SRAMs, which close M1 to M4 only, and M5 picks
-up the SRAMs' M4 supply stripes. The M6 straps are the partition's supply
-pins.
+M5 pitch of 2.700 um keeps the static drop at 0.52 % (3.6 mV at 38.3 mW in
+run p24, sign-off's drop analysis, an estimate on the SRAMs' typical views),
+where release 1.1 read 0.40 %. At 5.400 um it was 1.12 %, over the
+partition's 1.0 % share, at a clock buffer beside the north-west skew
+buffer. The M5 and M6 straps run over the SRAMs, which close M1 to M4 only,
+and M5 picks up the SRAMs' M4 supply stripes. The M6 straps are the
+partition's supply pins.
 
 3.2 Top
 -------
@@ -409,7 +410,8 @@ rest are the port registers of the west and east bands, the per-partition
 copies at the partitions' pins and the south band's configuration. A
 partition's own tree takes 203.7 ps at SS (121.7 ps at FF) from its pin to
 the mean of its registers, so the top must reach the pins that much ahead
-of its own registers.
+of its own registers. In release 1.2 the flat clock report of run t68 puts
+the partitions' registers 199 ps at SS and 121 ps at FF after their pins.
 
 The distribution is a trunk with ribs, built by ``flow/clock_distribution.tcl``
 after placement. It finds the partitions, their clock pins, the channels
@@ -468,7 +470,9 @@ its spacing, which keeps the neighbours' coupling off the trunk.
 
 The stages and their delays are listed below from run t54, whose trunk,
 ribs and taps equal those of both release runs of release 1.1, on sign-off's extraction at
-SS and FF (midpoint of early and late arrival). A stage is a buffer and the
+SS and FF (midpoint of early and late arrival). They were not read again on
+the top of release 1.2 (run t68), whose clock reaches the partitions' pins
+22.3 ps later (section 4.4). A stage is a buffer and the
 wire that it drives. The pads' rows come from the timer on the kit's
 Liberty views without wire (record *Top clock distribution*, section 10). The router's extraction of run t49 read the trunk
 between ribs at 38 to 44 ps and a rib stage at 33 ps at SS.
@@ -541,50 +545,51 @@ sees a partition only through its timing view.
 ------------
 
 The arrivals measured flat across both levels by ``make clock-report`` are
-listed below for the release runs of both releases, in ps (midpoint of early
-and late arrival, ``func``), with run t57, the run of release 1.1 before the
-delay-cell pads. Runs t57 and t65 read the top on OpenRCX's extraction,
-as sign-off does; t39 and the first release run t51 were read on the
-router's extraction, which put t51's partitions' pins at 329.1 ps and the
-whole die at 533.7 ps with 40.1 ps of skew, and OpenRCX's extraction of the
-same layout at 337.9, 544.5 and 68.3 ps.
+listed below for the release runs of the three releases, in ps (midpoint of
+early and late arrival, ``func``), with run t57, the run of release 1.1
+before the delay-cell pads. Release 1.1's release run t66 has the layout of
+t65 byte for byte, and ``make clock-report`` on it printed the same report,
+so the t65 columns are those of release 1.1. The t68 columns are those of
+release 1.2, whose top is a new layout. Runs t57, t65 and t68 read the top
+on OpenRCX's extraction, as sign-off does. Run t39 and the first release
+run t51 were read on the router's extraction, which put t51's partitions'
+pins at 329.1 ps and the whole die at 533.7 ps with 40.1 ps of skew, and
+OpenRCX's extraction of the same layout at 337.9, 544.5 and 68.3 ps.
 
-====================================  ============  ============  ============  ============  ============  ============
-Group, ``clk``                        t39 SS mean   t39 SS skew   t57 SS mean   t57 SS skew   t65 SS mean   t65 SS skew
-====================================  ============  ============  ============  ============  ============  ============
-top registers                         743.4         37.3          570.0         22.3          569.0         20.4
-port registers                        739.4         36.9          571.4         6.4           569.6         8.4
-per-partition copies                  744.8         29.0          571.6         17.9          568.7         16.1
-registers of all partitions           734.8         39.1          570.2         20.0          569.3         22.0
-partitions' clock pins                531.1         20.1          366.0         2.1           365.1         4.4
-whole die                             736.0         43.5          570.2         27.1          569.3         26.9
-====================================  ============  ============  ============  ============  ============  ============
+====================================  ============  ============  ============  ============  ============  ============  ============  ============
+Group, ``clk``                        t39 SS mean   t39 SS skew   t57 SS mean   t57 SS skew   t65 SS mean   t65 SS skew   t68 SS mean   t68 SS skew
+====================================  ============  ============  ============  ============  ============  ============  ============  ============
+top registers                         743.4         37.3          570.0         22.3          569.0         20.4          591.9         18.6
+port registers                        739.4         36.9          571.4         6.4           569.6         8.4           591.9         10.3
+per-partition copies                  744.8         29.0          571.6         17.9          568.7         16.1          591.3         13.9
+registers of all partitions           734.8         39.1          570.2         20.0          569.3         22.0          586.7         27.0
+partitions' clock pins                531.1         20.1          366.0         2.1           365.1         4.4           387.4         4.5
+whole die                             736.0         43.5          570.2         27.1          569.3         26.9          587.4         27.7
+====================================  ============  ============  ============  ============  ============  ============  ============  ============
 
-At FF the whole die of run t65 has a mean of 349.0 ps and a skew of 59.3 ps
-(t57: 354.3 and 47.6 ps; t39: 450.9 and 30.1 ps), and the partitions' pins a
-mean of 225.2 ps. Each partition's registers keep their own skew of 17.8 ps
-at SS, and the partitions' means lie within 4.1 ps of each other. The
-balance is made at SS; at FF the far partitions come up to 38.6 ps later
-than the near ones (t57: 29.5 ps), since the long trunk stages scale less
-from SS to FF than the pads do, and the delay-cell pads scale a little more
-than the buffer pads of t57 (record *Top clock distribution*, section 10.3).
-The port registers stand within 8.4 ps of each other at SS and 59.3 ps at
-FF, at most 37.4 ps from their mean, against the 55.5 ps window of
-sign-off's clocks check. ``pclk`` reaches its 88 registers at 66.6 ps with
-1.5 ps of skew. The distribution has 7 trunk, 66 branch and 44 tap buffers,
-and the balance left 223 pads (501 in t57). The targets of 330 ps at the
-pins and 550 ps for the die are missed on this extraction
-(``signoff/pending``); the skew target of 45 ps is met.
-
-The release run of release 1.1, t66 (commit ``b98ef95``), has the layout of
-t65 byte for byte, and ``make clock-report`` on it printed the same report
-as on t65, so the figures of t65 above are those of the release.
+At FF the whole die of run t68 has a mean of 359.3 ps and a skew of 64.7 ps
+(t65: 349.0 and 59.3 ps, t57: 354.3 and 47.6 ps, t39: 450.9 and 30.1 ps),
+and the partitions' pins a mean of 236.6 ps. Each partition's registers keep
+their own skew of 22.6 ps at SS (17.8 ps in t65), and the partitions' means
+lie within 4.5 ps of each other. The balance is made at SS, and at FF the
+far partitions come up to 40.3 ps later than the near ones (t65: 38.6 ps,
+t57: 29.5 ps), since the long trunk stages scale less from SS to FF than
+the pads do, and the delay-cell pads scale a little more than the buffer
+pads of t57 (record *Top clock distribution*, section 10.3). The port
+registers stand within 10.3 ps of each other at SS and 56.0 ps at FF, at
+most 37.3 ps from their mean, against the 55.5 ps window of sign-off's
+clocks check. ``pclk`` reaches its 88 registers at 63.4 ps with 1.1 ps of
+skew. The distribution has 7 trunk, 66 branch and 44 tap buffers. The
+balance after the tree builder left 190 pads, and the ECO stage's balance
+on the routed layout brought them to 235 (223 in t65, 501 in t57). The
+targets of 330 ps at the pins and 550 ps for the die are missed on this
+extraction (``signoff/pending``), and the skew target of 45 ps is met.
 
 4.5 Routed clock distribution
 -----------------------------
 
-The picture below is drawn from the routed DEF of run t65, whose layout t66
-repeats, by ``scripts/clock_picture.py`` (``make picture-clock``). The
+The picture below is drawn from the routed DEF of run t68, the top of
+release 1.2, by ``scripts/clock_picture.py`` (``make picture-clock``). The
 trunk, ribs and taps are drawn by level over the partitions, the leaf level
 fainter, and the gated nets apart.
 
@@ -612,7 +617,7 @@ the chains listed below.
 =========  ========================  ======================  ========================
 Level      Scan flops                Chains                  Flops per chain
 =========  ========================  ======================  ========================
-Partition  9,364                     12 in clk               780 or 781
+Partition  9,369                     12 in clk               780 or 781
 Top        12,099 (12,013 in clk,    13 in clk, 1 in pclk    924 or 925 in clk, 86
            86 in pclk)                                       in pclk
 =========  ========================  ======================  ========================

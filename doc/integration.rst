@@ -16,18 +16,29 @@ its own logic in four bands around them. The core clock ``clk`` runs at
 900 MHz (1.111 ns) and the APB clock ``pclk`` at 150 MHz (6.666 ns). The
 ports, registers and protocols are defined in the interface description.
 
-The release run of release 1.1 is the clean ``make signoff`` of commit
-``b98ef95``, run p20 for the partition and run t66 for the top; its
-sign-off results are listed in the README, section 1. Its layouts equal
-those of runs p19 and t65 (the clean ``make signoff`` of ``d570f44``) byte
-for byte, and its own checks printed the same reports, so figures below that
-name p19 or t65 are those of the release as well. It differs
-from release 1.0 (p12 and t39 of commit ``81571f3``) in the top's clock
-distribution, its delay pads and its hold repair (floorplan description,
-section 4). The
-partition's layout is the same as that of p12. Every figure below names
-its run, which is the release run unless the text says otherwise. The items
-that remain open at the release are listed in section 11.
+Release 1.2 is commit ``f93ab82``. Its release run started as the clean
+``make signoff`` of commit ``b99a730``, run p24 for the partition and run
+t67 for the top. The partition's sign-off passed (28 checks). The top of
+t67 missed flat timing by 7.1 ps and was stopped before its sign-off, and
+the same build was then carried on at ``f93ab82`` as run t68, which laid
+out the top again and ran the project's own checks and the top's sign-off.
+The own checks passed 8 of 8. The build had also written the partition's
+GDS again, equal in every shape, so the partition's sign-off was run again
+on that file (SIGNOFF PASS, 28 checks) before the top's, which gave SIGNOFF
+PASS (29 checks). The release figures are those of p24 for the partition
+and t68 for the top.
+
+Release 1.2 differs from release 1.1 (runs p20 and t66 of commit
+``b98ef95``, whose layouts equal those of p19 and t65) in two points. Each
+SRAM wrapper clocks its output register through a clock gate of its own,
+open only in the cycle after a read edge and while the core reset is
+asserted (section 10), so the partition has 9,369 registers, 5 more clock
+gates and 47,042 logic cells at synthesis (9,364 and 47,223 before). The
+top's ECO stage repairs setup once more after its clock trim. Both levels
+are new layouts. Release 1.0 is commit ``81571f3`` (runs p12 and t39).
+Every figure below names its run, which is the release run unless the text
+says otherwise. The items that remain open at the release are listed in
+section 11.
 
 2 Placement and abutment
 ========================
@@ -157,8 +168,8 @@ tester clock can drive both ports. ``scan_en`` selects the mode, 0 for
 grid pins, and the modem's clock must be brought there. The top distributes
 it over a designed trunk, ribs and taps (floorplan description, section 4).
 The clock arrivals of the release layout are listed below, measured flat
-across both levels by ``make clock-report`` on run t65 with the partition of
-run p19, in ``func`` mode, on OpenRCX's extraction of the top as sign-off
+across both levels by ``make clock-report`` on run t68 with the partition of
+run p24, in ``func`` mode, on OpenRCX's extraction of the top as sign-off
 reads it. A register's arrival is the midpoint of its early
 and late arrival, the mean is taken over the group, and the skew is the
 spread between the earliest and the latest midpoint, all in ps.
@@ -166,53 +177,63 @@ spread between the earliest and the latest midpoint, all in ps.
 =========================================  ======  =======  =======  =======  =======
 Group                                      Pins    SS mean  SS skew  FF mean  FF skew
 =========================================  ======  =======  =======  =======  =======
-``clk``, the top's registers               12,015  569.0    20.4     358.1    59.3
-``clk``, the top's port registers          1,856   569.6    8.4      353.6    59.3
-``clk``, per-partition copies              2,193   568.7    16.1     346.9    58.4
-``clk``, registers of all partitions       74,912  569.3    22.0     347.5    52.8
-``clk``, partitions' clock pins            8       365.1    4.4      225.2    38.8
-``clk``, whole die                         86,927  569.3    26.9     349.0    59.3
-``pclk``, its registers                    88      66.6     1.5      37.5     1.7
-``pclk``, its port registers               79      66.5     1.4      37.5     1.7
+``clk``, the top's registers               12,015  591.9    18.6     370.8    61.2
+``clk``, the top's port registers          1,856   591.9    10.3     364.9    56.0
+``clk``, per-partition copies              2,193   591.3    13.9     359.8    61.2
+``clk``, registers of all partitions       74,952  586.7    27.0     357.4    62.2
+``clk``, partitions' clock pins            8       387.4    4.5      236.6    40.5
+``clk``, whole die                         86,967  587.4    27.7     359.3    64.7
+``pclk``, its registers                    88      63.4     1.1      36.0     1.3
+``pclk``, its port registers               79      63.3     1.1      36.0     1.3
 =========================================  ======  =======  =======  =======  =======
 
 The partitions' clock pins lead their registers by the partition's own
-insertion delay, 204 ps at SS and 122 ps at FF. The top pads its taps so
+insertion delay, 199 ps at SS and 121 ps at FF. The top pads its taps so
 that the partitions' registers land with its own, and the two means agree
-within 0.3 ps at SS and 11 ps at FF, where the far partitions come up to
-38.6 ps later than the near ones. Release 1.0 (run t39) reached the
-partitions' pins at 531.1 ps and the whole die at 736.0 ps at SS; the first
-release run of release 1.1 (t51) read 329.1 and 533.7 ps on the router's
-extraction, 337.9 and 544.5 ps on OpenRCX's, and run t57, before the
-delay-cell pads, 366.0 and 570.2 ps with 27.1 ps of skew at SS and 47.6 ps
-at FF.
+within 5.2 ps at SS and 13.4 ps at FF, where the far partitions come up to
+40.3 ps later than the near ones. Release 1.1 (runs t65 and t66) reached the
+partitions' pins at 365.1 ps and the whole die at 569.3 ps at SS, with
+26.9 ps of skew at SS and 59.3 ps at FF. Release 1.2 thus reaches the pins
+22.3 ps later, while a partition's registers follow its pin 4.9 ps sooner.
+The cause of the later arrival at the pins was not analysed. Release 1.0
+(run t39) reached the pins at 531.1 ps and the whole die at 736.0 ps at SS.
+The first release run of release 1.1 (t51) read 329.1 and 533.7 ps on the
+router's extraction and 337.9 and 544.5 ps on OpenRCX's. Run t57, before
+the delay-cell pads, read 366.0 and 570.2 ps with 27.1 ps of skew at SS and
+47.6 ps at FF.
 
 Sign-off times each level on its own extraction. The port budgets of
 section 5 count from the mean arrival at the port registers in sign-off's
 timing, so the neighbours' registers should be clocked at about that
 arrival. The partition's figures are listed below from its sign-off run.
-For the top, sign-off of run t65 puts the port registers' mean arrival at
-569.0 ps at SS, 434.5 ps at TT and 358.1 ps at FF, and their largest offset
-from it at 41.9 ps (FF), within the window of 55.6 ps (its clocks check
-passed, 16 of 16 items). The flat figures of the table above read 569.6 and
-353.6 ps. Sign-off of t57 had read 570.0 and 362.0 ps, with 30.1 ps.
+For the top, sign-off of run t68 puts that mean arrival at 591.9 ps at SS,
+451.0 ps at TT and 370.8 ps at FF, and the port registers' largest offset
+from it at 43.3 ps (FF), within the window of 55.6 ps (its clocks check
+passed, 16 of 16 items). The flat figures of the table above read 591.9 and
+364.9 ps. Sign-off of release 1.1 (run t65) had read 569.0 ps at SS and
+358.1 ps at FF, with 41.9 ps, and that of t57 570.0 and 362.0 ps, with
+30.1 ps.
 
 =============================================  ==========  ==============
 Figure                                         Partition   Limit
 =============================================  ==========  ==============
-``clk``, mean arrival at port registers, SS    213.8 ps    ..
-``clk``, mean arrival at port registers, TT    158.3 ps    ..
-``clk``, mean arrival at port registers, FF    127.0 ps    ..
-``clk``, largest offset from that mean, SS     8.5 ps      55.6 ps in
+``clk``, mean arrival at port registers, SS    208.2 ps    ..
+``clk``, mean arrival at port registers, TT    154.7 ps    ..
+``clk``, mean arrival at port registers, FF    124.9 ps    ..
+``clk``, largest offset from that mean, SS     14.6 ps     55.6 ps in
                                                            ``func``
-``clk``, skew over all registers, SS           15.5 ps     ..
-clock-pin slew at a register, TT               32.8 ps     60 ps
-Run                                            p19         ..
+``clk``, skew over all registers, SS           23.0 ps     ..
+clock-pin slew at a register, TT               33.4 ps     60 ps
+Run                                            p24         ..
 =============================================  ==========  ==============
 
-Release 1.0 (run t39) clocked the top's port registers at 773.8 ps (SS) and
-482.2 ps (FF) in sign-off's timing, so a neighbour balanced to it must move
-its clock by about 204 ps at SS.
+The partition of release 1.1 (run p19) read 213.8, 158.3 and 127.0 ps, with
+8.5 ps of offset and 15.5 ps of skew. Release 1.1 (run t65) clocked the
+top's registers 22.9 ps sooner at SS and 12.7 ps sooner at FF than release
+1.2, so a neighbour balanced to release 1.1 must clock its registers about
+that much later. Release 1.0 (run t39) clocked them at 773.8 ps (SS) and
+482.2 ps (FF) in sign-off's timing, about 182 ps later at SS than release
+1.2.
 
 5 Port timing
 =============
@@ -259,26 +280,33 @@ figure is the worst of the two modes.
 ==================================  ==============================================  =================
 Check                               Result                                          Run
 ==================================  ==============================================  =================
-top, setup                          +7.8 ps at sign-off, +5.9 ps by the router      t65
+top, setup                          +9.8 ps at sign-off, +7.3 ps by the router      t68
                                     (three corners in one session)
-top, hold                           +9.7 ps at sign-off, +9.0 ps by the router      t65
-partition, setup                    +29.9 ps at sign-off, +22.9 ps by the router    p19
-partition, hold                     +7.4 ps at sign-off (``scan_in[4]``), +8.0 ps   p19
+top, hold                           +10.2 ps at sign-off, +10.1 ps by the router    t68
+partition, setup                    +26.6 ps at sign-off, +18.9 ps by the router    p24
+partition, hold                     +3.6 ps at sign-off (``scan_in[11]``), +8.7 ps  p24
                                     by the router
-flat, ``func``                      +5.9 ps setup (SS), +8.0 ps hold (FF)           t65, flat timing
-flat, ``shift``                     +6,478.2 ps setup (SS), +8.0 ps hold (FF)       t65, flat timing
+flat, ``func``                      +10.3 ps setup (SS), +8.7 ps hold (FF)          t68, flat timing
+flat, ``shift``                     +6,543.7 ps setup (SS), +8.7 ps hold (FF)       t68, flat timing
 ==================================  ==============================================  =================
 
-The top's setup slack excludes paths inside the partitions, which flat timing
-covers. The setup miss of run t29 at carrier 1's ``soft_in_pass`` input
+The top's setup slack excludes paths inside the partitions, which flat
+timing covers. Release 1.1 read +7.8 ps of setup and +9.7 ps of hold at the
+top and +29.9 ps and +7.4 ps in the partition at sign-off (runs t65 and
+p19), and +5.9 ps of setup flat. The first top of release 1.2 (run t67)
+missed setup flat by 7.1 ps at an input port register of carrier 1's soft
+symbols. Its ECO stage had repaired setup before the clock trim, which then
+moved the groups' arrivals, and the ECO stage now repairs setup once more
+after that trim (record *SRAM read port after a deselected edge*,
+section 3). The setup miss of run t29 at carrier 1's ``soft_in_pass`` input
 (-9.8 ps) was closed by the ECO stage on the routed layout (record *Top
 clock tree and hold buffers*, section 6.1).
 
 The worst slack at each group of the top's ports is listed below, from
 sign-off's timing of release 1.0's run t39 in ``func`` mode. These figures
-were not read again for release 1.1, whose clock reaches the port registers
-about 214 ps sooner at SS and whose worst port paths are covered by the
-rows above.
+were not read again for release 1.1 or release 1.2. The clock of release
+1.2 reaches the top's registers about 182 ps sooner at SS than that of
+release 1.0, and the worst port paths are covered by the rows above.
 
 =============================  ==========  ============  ==========
 Ports                          Budget      Setup (SS)    Hold (FF)
@@ -299,7 +327,12 @@ with +1,098.2 ps (``rst_n``) and +6,656.2 ps (``presetn``) at SS.
 
 The partition's ports are listed below against its own budgets
 (constraints description, section 4.3), from sign-off's timing of run p12
-in ``func`` mode. The layouts of runs p15, p16 and p19 are the same.
+in ``func`` mode, whose layout releases 1.0 and 1.1 share. The partition of
+release 1.2 (run p24) is a new layout, and these figures by group were not
+read again for it. Its sign-off read the worst output path at +250.2 ps of
+setup at SS (``est_out_data[61]``) and +53.0 ps of hold at FF
+(``grid_out_data[30]``), and its worst hold of all paths, +3.6 ps at FF, on
+the path from ``scan_in[11]``.
 
 =========  ================  ========  ============  ==========
 Edge       Ports             Budget    Setup (SS)    Hold (FF)
@@ -423,11 +456,12 @@ grid (floorplan description, section 3.2).
 The M6-to-M7 arrays use a cut pitch of 0.340 by 0.080 um and the M8-to-M9
 arrays one of 0.114 um, and the M7 straps take the landings, so the via
 stacks meet the deck's V6 spacing and M7 width rules. The DRC deck found no
-judged marker at either level (runs p19 and t65). At the top it ran on 660
+judged marker at either level (runs p24 and t68). At the top it ran on 660
 of the die's 3,300 windows, as the sign-off configuration draws them, and
-the 380,140 markers in the 16 rules that the kit's stock blocks also break
-were not judged (32,852 markers in 10 such rules on 60 of 300 windows in
-the partition).
+the 386,067 markers in the 16 rules that the kit's stock blocks also break
+were not judged (35,651 markers in 10 such rules on 60 of 300 windows in
+the partition). Release 1.1 (runs p19 and t65) left 380,140 and 32,852 such
+markers.
 
 7.3 Static drop
 ---------------
@@ -443,16 +477,19 @@ are estimates.
 =========  ======  ====  ================  ============================================  =====
 Level      Share   Rail  Result            Worst point                                   Run
 =========  ======  ====  ================  ============================================  =====
-partition  1.0 %   VDD   0.40 % (2.83 mV)  an SRAM clock buffer at the north edge        p19
-partition  1.0 %   VSS   0.19 % (1.36 mV)  an SRAM clock buffer at the north edge        p19
-top        2.0 %   VDD   1.37 % (9.60 mV)  a leaf clock buffer at the north-east corner  t66
-top        2.0 %   VSS   1.09 % (7.64 mV)  partition 7, at (402.0, 168.9) um             t66
+partition  1.0 %   VDD   0.52 % (3.62 mV)  a hold buffer at the north edge               p24
+partition  1.0 %   VSS   0.17 % (1.21 mV)  an SRAM clock buffer at the north edge        p24
+top        2.0 %   VDD   1.37 % (9.61 mV)  a clock buffer at the north-east corner       t68
+top        2.0 %   VSS   1.07 % (7.47 mV)  partition 7, at (402.0, 168.9) um             t68
 =========  ======  ====  ================  ============================================  =====
 
 Both levels are within their shares. The top's rails are read from the
-items of sign-off's drop check in run t66; run t65, whose layout is the
-same, gave the same worse rail. Run t57 read 1.38 %, the first release run t51 1.39 % (VDD) and 1.09 % (VSS)
-at the top, release 1.0 (run t39) 1.32 % and 1.09 %. Run t29 read 4.8 % on VSS and 3.6 % on
+items of sign-off's drop check in run t68, which counts each partition at
+the 38.26 mW of its own run. Release 1.1 read
+0.40 % (VDD) and 0.19 % (VSS) in the partition (run p19) and 1.37 % and
+1.09 % at the top (run t66). Run t57 read 1.38 % on VDD at the top, the
+first release run t51 1.39 % (VDD) and 1.09 % (VSS), and release 1.0 (run
+t39) 1.32 % and 1.09 %. Run t29 read 4.8 % on VSS and 3.6 % on
 VDD at the top, where the bands' grid joined M9 through few stacks. The M7
 straps, the unbroken M8 and the halved M9 pitch closed this (record *Top
 power grid*).
@@ -467,27 +504,30 @@ soft lead of 500 cycles) at 1.111 ns. The activity comes from a simulation
 without cell delays, so glitch power is left out. The figures are listed
 below, from ``runs/signoff.csv`` and the power reports of the two runs.
 
-=====================================  ==========  =====
+=====================================  ==========  ================
 Item                                   Power       Run
-=====================================  ==========  =====
-one partition (``u_part0`` measured)   39.16 mW    p19
-the five SRAMs of a partition          21.26 mW    p19
-the top's own cells                    39.62 mW    t65
-the block, 8 partitions and the top    352.92 mW   t65
-=====================================  ==========  =====
+=====================================  ==========  ================
+one partition (``u_part0`` measured)   38.26 mW    p24
+the five SRAMs of a partition          21.28 mW    p24
+the top's own cells                    40.77 mW    t68
+the block, 8 partitions and the top    346.83 mW   t68
+=====================================  ==========  ================
 
-The top's sign-off figure of 352.92 mW is the whole block. It counts each of
-the eight partitions at the 39.16 mW of run p19 and adds the top's own
-cells, 39.62 mW (16.97 mW internal, 22.61 mW switching and 0.04 mW
-leakage). The 223 delay-cell pads draw 0.31 mW of it, where the 501 buffer
-pads of run t57 drew 0.99 mW (t57: 40.52 mW for the top, 353.82 mW for the
-block). Release 1.0 (run t39) drew 353.28 mW, of which 39.98 mW in
-the top's own cells. That is about
-0.50 A at 0.7 V. The SRAMs count with the power of their typical views
-(12.86 mW for a partition's five) plus the fixed figures of
+The top's own cells draw 40.77 mW, of which the setup and design repair
+takes 19.15 mW (``make power-breakdown``). The 235 pads of the clock
+distribution draw 0.30 mW, from the instance table of the top's power
+check. Release 1.1 (run t65) drew 352.92 mW at sign-off, of which 39.16 mW
+in each partition and 39.62 mW in the top's own cells, with 0.31 mW in its
+223 pads. Run t57 drew 353.82 mW, 40.52 mW in the top's own cells and
+0.99 mW in its 501 buffer pads, and release 1.0 (run t39) 353.28 mW,
+39.98 mW in the top's own cells. The block's sum is about 0.50 A at 0.7 V.
+The SRAMs count with the power of their typical views (12.88 mW for a
+partition's five) plus the fixed figures of
 ``signoff/dace_part.limits.toml`` (2.0 mW for each ``fakeram_256x128`` and
 1.2 mW for each ``fakeram7_64x256``, 8.4 mW a partition), so all figures
-are estimates.
+are estimates. The clock gates of the SRAM output registers save about
+0.9 mW a partition against release 1.1 (record *SRAM read port after a
+deselected edge*, section 2).
 
 8 Scan
 ======
@@ -496,9 +536,12 @@ Every flop is a scan flop except the four flops of the two reset
 synchronizers, which are on no chain. The chains are stitched by location
 after global placement (``flow/scan_stitch.tcl``) and never mix clocks. At
 the top the stitch also keeps the flops of each clock gate together
-(``scan_chain_by_gate``), and 70 links of its chains join flops of different
-gates in runs t51, t57 and t65 (74 in t39). The 110 chain ports are listed below, with the
-lengths of the release run (p19 and t65), which release 1.1 did not change.
+(``scan_chain_by_gate``), and 71 links of its chains join flops of
+different gates in run t68 (70 in runs t51, t57 and t65 of release 1.1, 74
+in t39). The 110 chain ports are listed below, with the lengths of the
+release run (p24 and t68). The partition's 9,369 flops make nine chains of
+781 and three of 780, where release 1.1's 9,364 made four of 781 and eight
+of 780. The top's chains are as long as in release 1.1.
 
 =========================  ====================================  ========  ===================
 ``scan_in``, ``scan_out``  Chain                                 Clock     Flops
@@ -506,14 +549,15 @@ lengths of the release run (p19 and t65), which release 1.1 did not change.
 0 to 11                    the top's own                         ``clk``   924
 12                         the top's own                         ``clk``   925
 13                         the top's own                         ``pclk``  86
-``14 + 12p + i``           chain ``i`` of partition ``p``        ``clk``   781 for ``i`` = 0,
-                                                                           3, 6 and 9, 780
+``14 + 12p + i``           chain ``i`` of partition ``p``        ``clk``   780 for ``i`` = 3,
+                                                                           7 and 11, 781
                                                                            for the others
 =========================  ====================================  ========  ===================
 
-The scan shift simulation of the release netlists passed through the 12
-chains of the partition (909 shifts) and the 110 chains of the top with the
-partitions inside (1,053 shifts), with no wrong bit.
+The scan shift simulation of the release netlists (own checks of run t68)
+passed through the 12 chains of the partition (909 shifts) and the 110
+chains of the top with the partitions inside (1,053 shifts), with no wrong
+bit.
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10.0 ns. ``scan_en``
 also holds every clock gate open, through the gates' test enable. The scan
@@ -540,33 +584,35 @@ corners, netlists, constraints by mode, pin table and pin order) are written
 by ``make handoff`` from the signed-off layouts of both levels. They are
 described, with the command that rebuilds them, in *Antigorite-DACE hand-off
 views*. The views of the release run are listed below with their sizes in
-bytes, from the hand-off manifest of release 1.1 (runs p20 and t66), which
-names the release commit ``b98ef95`` and a clean tree.
+bytes, from the hand-off manifest of release 1.2 (runs p24 and t68), which
+names the release commit ``f93ab82``.
 
 ==========================================  ===============  ===============
-View                                        ``dace_part``    ``dace_top``   
+View                                        ``dace_part``    ``dace_top``
 ==========================================  ===============  ===============
-GDS (``LEVEL.gds``)                         71,739,922       220,387,180    
-LEF (``LEVEL.lef``)                         78,243           368,450        
-Liberty, SS                                 1,129,843        5,346,708      
-Liberty, TT                                 1,144,137        5,435,288      
-Liberty, FF                                 1,158,194        5,431,690      
-parasitics, SS                              57,254,233       155,818,494    
-parasitics, TT                              57,254,232       155,818,494    
-parasitics, FF                              57,254,237       155,818,494    
-netlist, logic cells (``LEVEL.v``)          6,973,929        9,681,564      
-netlist, physical (``LEVEL_physical.v``)    10,496,847       24,036,657     
-constraints, ``func``                       202,709          956,547        
-constraints, ``shift``                      202,735          956,733        
-pin table (``LEVEL_pins.csv``)              20,743           102,511        
-pin order (``LEVEL.pins``)                  3,244            7,479          
-total                                       264,913,248      740,166,289    
+GDS (``LEVEL.gds``)                         72,989,944       223,534,656
+LEF (``LEVEL.lef``)                         78,243           368,450
+Liberty, SS                                 1,209,818        5,369,856
+Liberty, TT                                 1,217,535        5,446,803
+Liberty, FF                                 1,221,715        5,437,513
+parasitics, SS                              57,142,993       158,607,548
+parasitics, TT                              57,143,043       158,607,548
+parasitics, FF                              57,143,046       158,607,548
+netlist, logic cells (``LEVEL.v``)          6,980,017        9,630,879
+netlist, physical (``LEVEL_physical.v``)    10,432,534       23,922,703
+constraints, ``func``                       200,873          1,010,705
+constraints, ``shift``                      200,899          1,010,891
+pin table (``LEVEL_pins.csv``)              20,743           102,511
+pin order (``LEVEL.pins``)                  3,244            7,479
+total                                       265,984,647      751,665,090
 ==========================================  ===============  ===============
 
-With the library set-up script (2,055 bytes), the router's logs
-(31,477 bytes) and the manifest itself (5,554 bytes), the files add up to
-1,005,118,623 bytes. The partition's LEF
-and Liberty views are the ones on which the top was laid out and signed off.
+With the library set-up script (2,055 bytes) and the router's logs
+(31,474 bytes), the files other than the manifest add up to
+1,017,683,266 bytes. The partition's LEF and Liberty views are the ones on
+which the top was laid out and timed at sign-off. The partition's GDS is the
+one that run t68's build wrote again from p24's final DEF, which the
+partition's second sign-off run judged.
 
 9.2 The partition's Liberty against flat timing
 -----------------------------------------------
@@ -582,21 +628,23 @@ better than flat timing.
 =========  ==============  ===========  ==========  ==============  ==========  ==========
 Group      Setup, Liberty  Setup, flat  Difference  Hold, Liberty   Hold, flat  Difference
 =========  ==============  ===========  ==========  ==============  ==========  ==========
-grid_in    87.5            87.5         0.0         38.0            38.0        0.0
-soft_in    150.2           150.2        0.0         68.4            68.5        -0.1
-bcast      151.7           151.7        0.0         75.7            75.7        0.0
-cfg        180.3           180.3        0.0         107.4           107.4       0.0
-rst_n      209.0           209.0        0.0         199.1           199.1       0.0
-grid_out   104.5           104.8        -0.3        30.1            30.1        0.0
-est_out    102.9           103.2        -0.3        30.7            30.7        0.0
-scan       11.2            11.8         -0.6        61.3            61.3        0.0
+grid_in    103.8           103.7        0.1         33.8            33.8        0.0
+soft_in    114.1           114.1        0.0         46.4            46.4        0.0
+bcast      169.8           169.8        0.0         60.3            60.3        0.0
+cfg        199.6           199.6        0.0         92.0            92.0        0.0
+rst_n      210.4           210.4        0.0         153.6           153.6       0.0
+grid_out   125.9           126.8        -0.9        22.2            21.8        0.4
+est_out    141.1           141.8        -0.7        23.5            23.5        0.0
+scan       12.7            13.0         -0.3        64.2            64.2        0.0
 =========  ==============  ===========  ==========  ==============  ==========  ==========
 
-The Liberty view and flat timing agree within 0.6 ps at every group, and the
-view is never optimistic, against the check's limit of 5 ps (release runs
-p19 and t65). The scan group, which missed setup by 3.2 ps in the view and
-2.6 ps flat in run t57, meets by 11.2 ps. TT and the ``shift`` mode are not
-compared.
+The Liberty view and flat timing agree within 0.9 ps at every group (release
+runs p24 and t68). The view reads better than flat timing at two points, by
+0.1 ps at the setup of grid_in and by 0.4 ps at the hold of grid_out, well
+inside the check's limit of 5 ps. Release 1.1 (runs p19 and t65) agreed
+within 0.6 ps and was never optimistic. The scan group, which missed setup
+by 3.2 ps in the view and 2.6 ps flat in run t57, meets by 12.7 ps. TT and
+the ``shift`` mode are not compared.
 
 10 SRAMs and their typical views
 ================================
@@ -604,6 +652,9 @@ compared.
 The partition takes an SRAM's read port only in the cycle after an edge
 that takes a read (``ce_in`` high, ``we_in`` low), as the kit defines the
 macro family, and holds the word in its own register until the next read.
+Each SRAM wrapper clocks that register through a clock gate of its own,
+open only in the cycle after a read edge and while the core reset is
+asserted (record *SRAM read port after a deselected edge*).
 A memory put in place of the kit's macros may therefore leave its read port
 undefined after an edge without a read. The project's simulation models of
 both SRAMs make the read port unknown after such an edge.
@@ -630,19 +681,30 @@ end at registers and pass through no SRAM.
 11 Open items
 =============
 
-``signoff/pending`` is empty at the release. The items below remain open
-and bear on integration.
+``signoff/pending`` holds four rows at the release. Three are targets of the
+top that release 1.2 misses (``top_own_power``, ``top_clock_arrival`` and
+``top_hold_buffers``), and one is a limitation of the sign-off tool
+(``output_reference_clock``). The items below remain open and bear on
+integration.
 
-* Hold buffers and clock structure of the top. The port-register offset of
-  the clock tree is not built, and the release holds 8,956 hold buffers at
-  the top, 5,088 after the tree and 3,868 on the global routes (record *Top
-  clock tree and hold buffers*, sections 4 and 6). The scan chains kept
-  within each clock gate brought this down from the 13,797 of run t36.
-* Surviving mutants. The seven survivors of the release run (partition
-  8, 102, 107 and 110, top 91, 107 and 108) are proved equivalent (record
-  *Proofs of the surviving mutants*). Top mutant 107 is proved only for
-  inputs that keep the soft lead of 8 to 500 cycles (specification,
-  section 2.2).
+* Hold buffers of the top. The top's final netlist holds 4,559 hold buffers
+  against the target of 4,500 (run t68, release 1.1: 4,760). The delay-cell
+  pads widen the die's skew at FF to 64.7 ps, and a trim that also balances
+  at FF is not built (record *Top clock distribution*, section 10.3).
+* Power of the top's own cells. They draw 40.77 mW against the target of
+  36.0 mW (run t68, release 1.1: 39.62 mW).
+* Clock arrival of the top. The partitions' clock pins are reached at a mean
+  of 387.4 ps and the whole die at 587.4 ps at SS, against targets of 330
+  and 550 ps (run t68, section 4.2). The skew target of 45 ps is met.
+* Output budgets at sign-off. Sign-off's timer counts the reference pin of
+  an output budget at its late clock arrival, so it reads an output up to
+  the clock's early-to-late spread optimistic. Flat timing, which counts the
+  early arrival, stands in (design review, finding K10).
+* Surviving mutants. The nine survivors of the sign-off mutants check on
+  commit ``b99a730`` (partition 8, 14, 15, 102 and 108, top 22, 91, 107 and
+  108) are proved equivalent (record *Proofs of the surviving mutants*).
+  Top mutant 107 is proved only for inputs that keep the soft lead of 8 to
+  500 cycles (specification, section 2.2).
 * Four-state reset simulation. A register that lacks its reset, but whose
   unknown reset input selects a branch that loads a known value, still
   comes out known, so that simulation cannot find the missing reset there
