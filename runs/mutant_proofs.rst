@@ -327,7 +327,7 @@ Two lemmas are proved on the design as written: the partition's ``rst``,
 as the top drives it, is never high on one edge alone (reset_two_edges),
 and after any reset edge the first LS position carries ``ls_first``
 (first_after_reset, front end with free inputs). Step ``fir`` assumes both
-and proves, by k-induction with helper invariants, that the two copies of
+and proves, by k-induction with auxiliary invariants, that the two copies of
 ``est_fir`` agree on ``f_valid``, ``f_first`` and ``f_port``, on every
 operand register and on the clock gate enable. Behind the operand
 registers the data path is the same in both copies, so ``f_data`` agrees
