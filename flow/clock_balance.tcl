@@ -518,23 +518,41 @@ proc clock_balance_extracted {} {
 }
 
 # After the route, on its extraction: every padded group is trimmed
-# once more, and the residual of each group is reported. Returns the
-# pads that changed size.
+# once more, and the residual of each group is reported. A group that
+# its smallest pads still leave later than the aim by more than the
+# threshold loses the pad nearest its load, and the rest are trimmed
+# again: on a trial layout after run t68 the soft-symbol port gate of
+# carrier 1 ended 18.6 ps late behind two pads of the smallest size.
+# Returns the pads that changed size and the nets whose wires a removed
+# pad changed.
 proc clock_trim_extracted {} {
+  global clock_pad_threshold
   set loads  [timed_loads]
   set target [balance_aim $loads]
   set changed {}
+  set nets {}
+  set removed 0
   set worst 0.0
   foreach load $loads {
     lassign $load iterm arrival pads lead
     set aim [expr {$target - $lead}]
     lassign [trim_pads $iterm $aim] after pads_changed
+    set taken 0
+    while {$after - $aim > $clock_pad_threshold && [set pad [pad_before $iterm]] ne {}} {
+      set pads_changed [lsearch -all -inline -not -exact $pads_changed $pad]
+      remove_pad $iterm $pad
+      lappend nets [[$iterm getNet] getName]
+      incr taken
+      lassign [trim_pads $iterm $aim] after more
+      lappend pads_changed {*}$more
+    }
+    incr removed $taken
     lappend changed {*}$pads_changed
     set worst [expr {max($worst, abs($aim - $after))}]
-    puts [format "clock trim: %-48s %7.1f -> %7.1f ps, aim %7.1f, %d pads resized" \
-      [[$iterm getInst] getName] $arrival $after $aim [llength $pads_changed]]
+    puts [format "clock trim: %-48s %7.1f -> %7.1f ps, aim %7.1f, %d pads resized, %d taken off" \
+      [[$iterm getInst] getName] $arrival $after $aim [llength $pads_changed] $taken]
   }
-  puts [format "clock trim: aim %.1f ps, %d pads resized, worst group %.1f ps from its aim" \
-    $target [llength $changed] $worst]
-  return $changed
+  puts [format "clock trim: aim %.1f ps, %d pads resized, %d taken off, worst group %.1f ps from its aim" \
+    $target [llength $changed] $removed $worst]
+  return [list $changed [lsort -unique $nets]]
 }

@@ -137,7 +137,10 @@ set row_height [um [$site getHeight]]
 
 # Each gate moves to the middle of the box of the registers that it
 # drives, so that the tree behind it is as shallow as the spread of its
-# registers allows. Its enable path has most of a period to spare.
+# registers allows. Its enable path has most of a period to spare. A gate
+# with a thousand registers or more drives its tree's root at the larger
+# size: on run t68 the tree behind carrier 1's accumulator gate (1,160
+# registers) reached them about 10 ps sooner at SS, with the same tree.
 foreach iterm [$clock_net getITerms] {
   set gate [$iterm getInst]
   if {[$iterm isOutputSignal] || ![regexp $clock_gate_masters [[$gate getMaster] getName]]} {
@@ -155,6 +158,9 @@ foreach iterm [$clock_net getITerms] {
   set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   $gate setLocation $x $y
+  if {[llength $xs] >= $clock_gate_large_sinks} {
+    replace_cell [$gate getName] [lindex [get_lib_cells */$clock_gate_large_cell] 0]
+  }
 }
 
 # ---------------------------------------------------------------------
@@ -291,9 +297,14 @@ foreach x $ribs {
 # ---------------------------------------------------------------------
 
 # A partition's pin goes to its own tap, and a clock gate to the north
-# band net nearest to it. Every other sink goes to the nearest channel
-# or band tap, and an input port register to a second tap beside it,
-# which the balance clocks early by the port offset.
+# band net nearest to it. The east end of one rib's tee and the west end
+# of the next rib's stand about 1 um apart; a gate between them goes to
+# the rib nearer the pin, which the trunk reaches one trunk stage
+# earlier, unless the other end is nearer by more than the tie distance
+# (on run t68 four gates of the broadcast queue went to the later rib by
+# 1.2 um, and their groups came 50 to 63 ps later). Every other sink goes
+# to the nearest channel or band tap, and an input port register to a
+# second tap beside it, which the balance clocks early by the port offset.
 set tap_loads {}
 set port_taps {}
 foreach sink $sinks {
@@ -303,7 +314,7 @@ foreach sink $sinks {
     foreach node $north_nodes {
       lassign $node node_x node_net
       set distance [expr {abs($x - $node_x)}]
-      if {$best eq {} || $distance < [lindex $best 0]} {
+      if {$best eq {} || $distance < [lindex $best 0] - $clock_gate_tie} {
         set best [list $distance [list [$node_net getName] gate $node_net]]
       }
     }
@@ -358,7 +369,7 @@ foreach tap $clock_taps {
 }
 
 # Nets for the tree builder: the taps that drive registers and gates,
-# and the nets behind the clock gates that they drive
+# and apart from them the nets behind the clock gates that they drive
 set clock_leaf_nets {}
 foreach tap $clock_taps {
   lassign $tap name kind net
@@ -366,11 +377,12 @@ foreach tap $clock_taps {
     lappend clock_leaf_nets [$net getName]
   }
 }
+set clock_gated_nets {}
 foreach inst [$block getInsts] {
   if {[regexp $clock_gate_masters [[$inst getMaster] getName]]} {
     set input [[$inst findITerm $clock_gate_input] getNet]
     if {$input ne "NULL" && [string match clock_* [$input getName]]} {
-      lappend clock_leaf_nets [[[$inst findITerm $clock_gate_output] getNet] getName]
+      lappend clock_gated_nets [[[$inst findITerm $clock_gate_output] getNet] getName]
     }
   }
 }
@@ -388,4 +400,5 @@ foreach net [$block getNets] {
 
 global_connect
 puts "clock plan: [llength $clock_buffers] buffers, [llength $clock_taps] taps,\
-      [llength $clock_leaf_nets] nets left to the tree builder"
+      [llength $clock_leaf_nets] tap nets and [llength $clock_gated_nets] gated nets left to the\
+      tree builder"

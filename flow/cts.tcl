@@ -90,17 +90,30 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------
 
 # Where the level has a designed distribution, the tree builder builds
-# only the level under its taps and behind the clock gates.
-set tree_nets {}
+# only the level under its taps and behind the clock gates. The trees
+# behind the gates are built in a call of their own: built in one call
+# with the taps' trees, the tree behind carrier 1's accumulator gate of
+# run t68 took five levels and 189 ps at SS from the gate's output, and
+# on its own three levels and 151 ps. That group, the latest without a
+# pad, sets the balance's aim for every other group.
+proc build_trees {nets} {
+  global cts_buffers cts_root_buffer cts_max_skew cts_max_slew cts_useful_skew \
+         cts_cluster_size cts_cluster_diameter
+  clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew -max_slew $cts_max_slew \
+    -useful_skew $cts_useful_skew -may_skew $cts_useful_skew \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter {*}$nets
+}
 if {[info exists clock_distribution_clock]} {
   source $::env(FLOW_DIR)/clock_distribution.tcl
-  set tree_nets [list -clk_nets [concat $clock_leaf_nets $clock_other_nets]]
+  build_trees [list -clk_nets [concat $clock_leaf_nets $clock_other_nets]]
+  if {[llength $clock_gated_nets] > 0} {
+    build_trees [list -clk_nets $clock_gated_nets]
+  }
+} else {
+  build_trees {}
 }
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -max_skew $cts_max_skew -max_slew $cts_max_slew \
-  -useful_skew $cts_useful_skew -may_skew $cts_useful_skew \
-  -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter {*}$tree_nets
 if {[info exists clock_distribution_clock]} {
   source $::env(FLOW_DIR)/clock_balance.tcl
   clock_balance_estimated

@@ -199,11 +199,14 @@ set clock_partition_pin  clk
 set clock_gate_masters   {^ICG}
 set clock_gate_input     CLK
 set clock_gate_output    GCLK
+set clock_gate_large_sinks 1000
+set clock_gate_large_cell  ICGx2_ASAP7_75t_R
 set clock_trunk_cell     BUFx16f_ASAP7_75t_L
 set clock_rib_cell       BUFx16f_ASAP7_75t_L
 set clock_tap_cell       BUFx12f_ASAP7_75t_L
 set clock_trunk_pitch    112
 set clock_band_pitch     110
+set clock_gate_tie       5.0
 set clock_rib_pitch      95
 set clock_ndr_width      {M6:M7 0.160}
 set clock_ndr_spacing    {M6:M7 0.064}

@@ -269,16 +269,17 @@ if {$setup_slack < $eco_setup_margin || $hold_slack < $eco_hold_margin || $balan
 
 # The pads added above had no extracted wire when they were chosen, so
 # the new route is extracted once more and the padded groups are sized
-# to their aim. Only the resized pads and the cells that legalization
-# moves around them are routed again.
+# to their aim, a group that stays late losing a pad. Only the resized
+# pads, the nets of removed ones and the cells that legalization moves
+# around them are routed again.
 if {[info exists clock_distribution_clock]} {
   routed_parasitics 7_eco_trim
   lassign [report_slack "before the clock trim"] setup_slack hold_slack
   set placed [placed_cells]
-  set trimmed [clock_trim_extracted]
-  if {$trimmed ne {}} {
+  lassign [clock_trim_extracted] trimmed trim_nets
+  if {$trimmed ne {} || $trim_nets ne {}} {
     global_route -start_incremental
-    eco_reroute $placed {} trimmed
+    eco_reroute $placed $trim_nets trimmed
   }
 }
 
