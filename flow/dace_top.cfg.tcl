@@ -306,6 +306,14 @@ set eco_hold_rounds      2
 # 30 ps takes one cell in place of two or three.
 set eco_hold_cells       {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# After the repairs, data-path cells in LVT whose outputs keep slack are
+# given their RVT twins (eco.tcl), in steps of 80 to 25 ps of setup slack
+# at SS, each swap keeping at least 15 ps, 5 ps over the setup margin.
+set eco_vt_from          {_ASAP7_75t_L$}
+set eco_vt_to            _ASAP7_75t_R
+set eco_vt_steps         {80 60 45 35 25}
+set eco_vt_floor         15
+
 # ---------------------------------------------------------------------
 # Final layout
 # ---------------------------------------------------------------------

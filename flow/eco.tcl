@@ -284,6 +284,157 @@ if {[info exists clock_distribution_clock]} {
 }
 
 # ---------------------------------------------------------------------
+# Threshold-voltage recovery
+# ---------------------------------------------------------------------
+
+# The repairs pick the faster flavour wherever it gains a few ps, also on
+# paths that end with far more slack than they need. Each such cell of
+# the data paths is given its twin in the slower flavour, whose outline
+# and pins are the same, so no cell moves and no wire changes; the timer
+# keeps the extracted wires of a cell that it replaces. Cells are taken
+# in steps of the setup slack at their outputs (for a register, at its
+# data input too), from the most, with scan_en held low as in the setup
+# repair; a cell is swapped where the step's slack is still there after
+# the steps before, and every swap that leaves less than the level's
+# floor is taken back, round by round. Cells on clock nets keep their
+# flavour. The hold check below extracts the layout again and repairs
+# what the swaps leave short. On a trial layout after run t68, 18,455 of
+# 23,223 cells were swapped, setup stayed at +10.9 ps, and the top's own
+# power fell from 40.09 to 39.51 mW (the timer on the trial's netlist
+# and extraction, with the activity of run t68's sign-off).
+
+# The least setup slack at the named pins, in ps
+proc worst_output {pins} {
+  set worst 1e9
+  foreach name $pins {
+    set slack [get_property [get_pins $name] slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+# Takes swaps back from CELLS (name, master, twin, pins) where their
+# pins have less than FLOOR ps. The cells of a path that ends short share
+# its slack, so every other one of them goes back in a round, until none
+# is short. Returns the cells kept and those taken back.
+proc take_back {cells floor step} {
+  set back {}
+  set now $cells
+  for {set round 1} {$round <= 30} {incr round} {
+    set short {}
+    set kept {}
+    foreach c $now {
+      if {[worst_output [lindex $c 3]] < $floor} {
+        lappend short $c
+      } else {
+        lappend kept $c
+      }
+    }
+    if {$short eq {}} {
+      return [list $now $back]
+    }
+    set index 0
+    foreach c $short {
+      if {$index % 2 == 0 || [llength $short] == 1} {
+        replace_cell [lindex $c 0] [lindex [get_lib_cells */[lindex $c 1]] 0]
+        lappend back $c
+      } else {
+        lappend kept $c
+      }
+      incr index
+    }
+    set now $kept
+  }
+  error "vt recovery: swaps still short of $floor ps after 30 rounds (step $step)"
+}
+
+# Swaps to the flavour TO each data-path cell whose master ends in FROM,
+# by the STEPS of slack, keeping FLOOR ps; returns the swapped cells
+proc vt_recovery {from to steps floor} {
+  set block [ord::get_db_block]
+  set_case_analysis 0 [get_ports scan_en]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || ![regsub $from $master $to twin]
+        || [regexp {^(ICG|HB|DECAP|TAPCELL|FILLER)} $master]} {
+      continue
+    }
+    # A cell is timed at its outputs and at the drivers of its inputs, a
+    # register at its data input too; any other cell on a clock net
+    # stays as it is.
+    set register [regexp {^(DFF|SDF)} $master]
+    set clock 0
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set type [$net getSigType]
+      set pin [[$iterm getMTerm] getName]
+      if {$type in {POWER GROUND}} {
+        continue
+      }
+      if {$type ne "SIGNAL"} {
+        if {$register && $pin eq "CLK"} {
+          continue
+        }
+        set clock 1
+        break
+      }
+      if {[$iterm isOutputSignal] || ($register && $pin eq "D")} {
+        lappend outputs [$inst getName]/$pin
+      }
+      # a new input capacitance moves the paths through its driver too
+      if {[$iterm isInputSignal]} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend outputs [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        }
+      }
+    }
+    if {$clock || $outputs eq {}} {
+      continue
+    }
+    lappend candidates [list [$inst getName] $master $twin $outputs]
+  }
+  set swapped {}
+  set rest $candidates
+  foreach step $steps {
+    set now {}
+    set left {}
+    foreach c $rest {
+      if {[worst_output [lindex $c 3]] >= $step} {
+        lappend now $c
+      } else {
+        lappend left $c
+      }
+    }
+    foreach c $now {
+      replace_cell [lindex $c 0] [lindex [get_lib_cells */[lindex $c 2]] 0]
+    }
+    lassign [take_back $now $floor $step] now back
+    lappend swapped {*}$now
+    set rest [concat $left $back]
+    puts "vt recovery: step $step ps, [llength $now] swapped, [llength $back] taken back"
+  }
+  lassign [take_back $swapped $floor last] swapped back
+  puts "vt recovery: [llength $back] more taken back after the last step"
+  puts [format "vt recovery: %d of %d cells swapped, worst setup %.1f ps" [llength $swapped] \
+    [llength $candidates] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  unset_case_analysis [get_ports scan_en]
+  return [lmap c $swapped {lindex $c 0}]
+}
+
+if {[info exists eco_vt_steps]} {
+  set recovered [vt_recovery $eco_vt_from $eco_vt_to $eco_vt_steps $eco_vt_floor]
+  lassign [report_slack "after the threshold-voltage recovery"] setup_slack hold_slack
+}
+
+# ---------------------------------------------------------------------
 # Hold check
 # ---------------------------------------------------------------------
 
