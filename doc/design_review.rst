@@ -143,7 +143,7 @@ K8  the plan timed the trunk and ribs with the        high      the routed top i
 
 Findings K9 to K11 came from the power recovery of the pads and the flat
 timing miss of run t57 (record *Top clock distribution*, section 10). K9 and
-K10  are covered by the clean run t65; K11 is open.
+K10  are covered by the clean run t65; K11 is not fixed.
 
 ===  ================================================  ========  ==========================================================  ===================================
 ID   Failing case                                      Severity  Fix                                                         Covered by
@@ -161,10 +161,11 @@ K10  sign-off's timer counts an output budget's        medium    listed in ``sig
      ``scan_out[15]`` read +69.3 ps at sign-off and
      -5.0 ps in the layout tool's timer with the
      same reference (t57); tried again on t65:
-     +88.6 ps at sign-off, +11.2 ps flat, and on
-     t68: ``scan_out[41]`` +87.6 ps, +10.3 ps flat
-K11  the delay-cell pads scale from SS to FF by 1.84   low       none in this release: the trim balances at SS alone         ``make hold-report``; pending row
-     (RVT 2.0), the trunk's wires by 1.3 to 1.8, so                                                                          ``top_hold_buffers``
+     +88.6 ps at sign-off, +11.2 ps flat, on t68:
+     ``scan_out[41]`` +87.6 ps, +10.3 ps flat, and on
+     t76: ``scan_out[26]`` +78.1 ps, +6.1 ps flat
+K11  the delay-cell pads scale from SS to FF by 1.84   low       none: the trim balances at SS alone; the hold buffers of    ``make hold-report``
+     (RVT 2.0), the trunk's wires by 1.3 to 1.8, so                release 1.3 (4,052, t76) are within the target of 4,500
      the padded groups near the pin stand earlier at
      FF: the die's FF skew rose from 47.6 to 59.3 ps
      and the hold buffers from 4,412 to 4,710 (t63)
@@ -186,6 +187,29 @@ K13  the ECO's clock trim, after its setup repair,     medium    the first check
      left an input port register at -14.3 ps behind              short, then hold where needed                               final report
      three hold cells with 76 ps of hold slack at FF
      (t67); flat timing read -7.1 ps
+===  ================================================  ========  ==========================================================  ===================================
+
+Findings K14 to K17 came from release 1.3 (record *Top clock distribution*,
+section 11). All are covered by its release run, p25 and t76.
+
+===  ================================================  ========  ==========================================================  ===================================
+ID   Failing case                                      Severity  Fix                                                         Covered by
+===  ================================================  ========  ==========================================================  ===================================
+K14  the balance's aim is the latest group without a   medium    the trees behind the clock gates are built in a call of     ``make clock-report``; the tree
+     pad, the tree behind carrier 1's Gram                       their own (151 ps for that tree on t68's placement); the    stage's log, lines ``clock balance``
+     accumulator gate, whose depth the tree builder              four gates with over 1,000 registers are ``ICGx2``, about
+     chooses: on t68 it took a fifth level and every             10 ps sooner with the same tree
+     group came 29 ps later on the routed extraction
+K15  a gate between two meeting tee ends hung on the   medium    such a gate hangs on the rib nearer the pin unless the      the tree stage's log, lines ``clock
+     later rib, nearer by 1.2 um: carrier 1's four               other end is nearer by more than 5 um                       tap`` and ``clock balance``
+     broadcast gates came 50 to 63 ps later (t68)
+K16  the trim after the ECO route only sizes pads: a   low       the trim takes off the pad nearest the load of a group      ECO log, lines ``clock trim``
+     group behind two pads of the smallest size                  that its smallest pads leave more than 12 ps late, and
+     ended 18.6 ps late (trial t73)                              routes the changed nets again
+K17  the repairs leave LVT cells on paths with far     medium    the ECO stage gives each LVT cell of the data paths its     sign-off's power check; ``make
+     more setup slack than they need; on a new                   RVT twin where at least 15 ps of setup slack stays, with    power-breakdown``
+     placement of the same RTL the top's own power               no cell moved or wire changed
+     rose by 1.15 mW (t68)
 ===  ================================================  ========  ==========================================================  ===================================
 
 The reviewer also checked the port-register windows (14.5 ps from the mean

@@ -410,7 +410,7 @@ rest are the port registers of the west and east bands, the per-partition
 copies at the partitions' pins and the south band's configuration. A
 partition's own tree takes 203.7 ps at SS (121.7 ps at FF) from its pin to
 the mean of its registers, so the top must reach the pins that much ahead
-of its own registers. In release 1.2 the flat clock report of run t68 puts
+of its own registers. In release 1.3 the flat clock report of run t76 puts
 the partitions' registers 199 ps at SS and 121 ps at FF after their pins.
 
 The distribution is a trunk with ribs, built by ``flow/clock_distribution.tcl``
@@ -434,10 +434,12 @@ channel taps    beside each partition tap, for the registers of the channel,  ``
                 and at every rib buffer in the west and east bands
 band taps       south band at each rib's end; north band at each rib's end    ``BUFx12f`` LVT
                 and at both ends of a tee 55 um to either side
-clock gates     moved to the middle of their registers' box, hung on the      22 ICG
-                nearest north band net
-leaf level      built by the tree builder under each tap and behind each      ``BUFx4``, ``BUFx8``,
-                gate, at most 30 sinks and 40 um a cluster                    ``BUFx12f`` LVT
+clock gates     moved to the middle of their registers' box, hung on the      22 ICG, the four
+                nearest north band net; between two meeting tee ends, on the  with over 1,000
+                rib nearer the pin                                            registers ``ICGx2``
+leaf level      built by the tree builder under each tap, and in a call of    ``BUFx4``, ``BUFx8``,
+                its own behind each gate, at most 30 sinks and 40 um a        ``BUFx12f`` LVT
+                cluster
 pads            in front of early taps and gates, to one arrival              ``HB3xp67`` LVT, sized
                                                                               from ``BUFx2`` to
                                                                               ``HB4xp67``, LVT or
@@ -468,45 +470,45 @@ its spacing, which keeps the neighbours' coupling off the trunk.
 4.2 Stages
 ----------
 
-The stages and their delays are listed below from run t54, whose trunk,
-ribs and taps equal those of both release runs of release 1.1, on sign-off's extraction at
-SS and FF (midpoint of early and late arrival). They were not read again on
-the top of release 1.2 (run t68), whose clock reaches the partitions' pins
-22.3 ps later (section 4.4). A stage is a buffer and the
-wire that it drives. The pads' rows come from the timer on the kit's
-Liberty views without wire (record *Top clock distribution*, section 10). The router's extraction of run t49 read the trunk
-between ribs at 38 to 44 ps and a rib stage at 33 ps at SS.
+The stages and their delays are listed below for the release run of
+release 1.3 (t76) and of release 1.2 (t68), read by the timer on sign-off's
+extraction with one corner loaded (late arrival, rising edge). A stage is a
+buffer and the wire that it drives, from the buffer's input to the latest
+input that it drives; a range runs over the stages of that kind. The taps
+count only those that drive a load.
 
-=================================  =========  =====  ======  ======
-Stage                              Cell       Wire   SS      FF
-                                              (um)   (ps)    (ps)
-=================================  =========  =====  ======  ======
-root, from the pin's driver        BUFx16f    11     30.9    17.1
-trunk, between ribs                BUFx16f    109    47 to   33 to
-                                                     56      41
-trunk, east band half-span         BUFx16f    63     27 to   18 to
-                                                     31      21
-rib driver                         BUFx16f    ..     21 to   13 to
-                                                     29      18
-rib repeater                       BUFx16f    up to  25 to   17 to
-                                              95     50      36
-tee                                BUFx16f    55     21 to   13 to
-                                                     29      20
-tap to its first leaf buffer       BUFx12f    ..     15 to   9 to
-                                                     19      12
-pad, in a chain                    HB3xp67    ..     46      25
-pad, in front of a tap             HB3xp67    ..     61      33
-=================================  =========  =====  ======  ======
+=================================  =========  =====  ==============  ==============  ==============  ==============
+Stage                              Cell       Wire   t76 SS (ps)     t76 FF (ps)     t68 SS (ps)     t68 FF (ps)
+                                              (um)
+=================================  =========  =====  ==============  ==============  ==============  ==============
+root                               BUFx16f    11     25.1            14.5            25.2            14.5
+trunk, between ribs (4)            BUFx16f    109    40.3 to 58.8    26.2 to 43.3    40.0 to 57.6    26.2 to 42.6
+trunk, east band (2)               BUFx16f    63     24.8, 31.6      15.9, 20.7      24.9, 32.0      15.9, 21.0
+rib driver (10)                    BUFx16f    ..     26.8 to 42.0    17.7 to 29.1    26.9 to 40.7    17.7 to 28.3
+rib repeater (40)                  BUFx16f    up to  25.1 to 47.6    15.9 to 34.2    25.4 to 46.5    16.1 to 33.6
+                                              95
+tee (21)                           BUFx16f    55     20.8 to 31.5    12.6 to 19.9    22.7 to 32.3    13.9 to 21.1
+tap (34)                           BUFx12f    ..     18.3 to 32.0    11.1 to 18.1    17.9 to 32.4    10.7 to 17.9
+pad, in a chain                    HB3xp67    ..     16.1 to 90.9,   9.1 to 45.9,    17.4 to 91.6,   9.9 to 45.5,
+                                   and sizes         mean 40.9       mean 21.7       mean 44.0       mean 23.3
+pad, before its load               HB3xp67    ..     17.3 to 98.5,   9.9 to 49.5,    18.8 to 104.3,  10.7 to 51.7,
+                                   and sizes         mean 45.0       mean 24.0       mean 45.1       mean 23.8
+=================================  =========  =====  ==============  ==============  ==============  ==============
 
-The trunk's buffers put out the clock at 30.9, 54.2, 104.2, 160.4, 207.1,
-238.5 and 265.6 ps at SS (17.1 to 179.9 ps at FF), from the root to the east
-band. The latest group is now the tap of partition 3, at the far end of the
-trunk's north-east rib, and every other group is padded to it. The
-partitions' taps therefore stand at about 366 ps at SS, so that their
-registers, 204 ps later, land with the top's. Wire delays scale from SS to
-FF by 0.55 at the root and up to 0.75 on the long trunk stages, so a balance
-made at SS moves groups apart by up to 47 ps at FF, within the port
-registers' window.
+The trunk's buffers bring the clock to their loads at 35.0, 78.6, 137.4,
+190.9, 231.2, 262.8 and 287.6 ps at SS on t76 (19.7 to 195.4 ps at FF), from
+the root to the east band; t68's trunk stood within 5.1 ps of that, and the
+rebuilt top of release 1.1 (run t69) within 2.1 ps. The trunk and ribs
+were not what made release 1.2's clock later (record *Top clock
+distribution*, section 11). The latest group without a pad is the tree
+behind carrier 1's Gram accumulator gate, which hangs on rib 3's band net,
+and every other group is padded to it; on t76 the routed extraction put
+it at 603.8 ps (late, SS), against 642.1 ps on t68 and 613.5 ps on t66.
+The partitions' taps therefore stand at about 355.8 ps at SS (midpoint of
+early and late), so that their registers, 199 ps later, land with the
+top's. Wire delays scale from SS to FF less than the pads do, so a balance
+made at SS leaves the far partitions' pins up to 37.5 ps after the near
+ones at FF.
 
 4.3 Balance
 -----------
@@ -532,8 +534,9 @@ wires. The balance runs three times:
 * in the ECO stage on the extracted wires of the routed layout (OpenRCX,
   as at sign-off), adding or removing whole pads and trimming every group
   at once, a new pad on its unwired nets;
-* after the ECO stage's route, on its extraction, trimming again, which
-  changes no net and so is timed exactly.
+* after the ECO stage's route, on its extraction, trimming again; a group
+  that its smallest pads still leave more than 12 ps late loses the pad
+  nearest its load, and the nets that change are routed again.
 
 Every cell of the tree is held in place once balanced, so later
 legalizations move only the logic. The partitions' insertion in the balance
@@ -545,51 +548,51 @@ sees a partition only through its timing view.
 ------------
 
 The arrivals measured flat across both levels by ``make clock-report`` are
-listed below for the release runs of the three releases, in ps (midpoint of
-early and late arrival, ``func``), with run t57, the run of release 1.1
-before the delay-cell pads. Release 1.1's release run t66 has the layout of
-t65 byte for byte, and ``make clock-report`` on it printed the same report,
-so the t65 columns are those of release 1.1. The t68 columns are those of
-release 1.2, whose top is a new layout. Runs t57, t65 and t68 read the top
-on OpenRCX's extraction, as sign-off does. Run t39 and the first release
-run t51 were read on the router's extraction, which put t51's partitions'
-pins at 329.1 ps and the whole die at 533.7 ps with 40.1 ps of skew, and
-OpenRCX's extraction of the same layout at 337.9, 544.5 and 68.3 ps.
+listed below for the release runs of the four releases, in ps (midpoint of
+early and late arrival, ``func``). Release 1.1's release run t66 has the
+layout of t65 byte for byte, and ``make clock-report`` on it printed the
+same report, so the t65 columns are those of release 1.1. Runs t65, t68
+and t76 read the top on OpenRCX's extraction, as sign-off does. Run t39 and
+the first release run t51 were read on the router's extraction, which put
+t51's partitions' pins at 329.1 ps and the whole die at 533.7 ps with
+40.1 ps of skew, and OpenRCX's extraction of the same layout at 337.9, 544.5
+and 68.3 ps.
 
 ====================================  ============  ============  ============  ============  ============  ============  ============  ============
-Group, ``clk``                        t39 SS mean   t39 SS skew   t57 SS mean   t57 SS skew   t65 SS mean   t65 SS skew   t68 SS mean   t68 SS skew
+Group, ``clk``                        t39 SS mean   t39 SS skew   t65 SS mean   t65 SS skew   t68 SS mean   t68 SS skew   t76 SS mean   t76 SS skew
 ====================================  ============  ============  ============  ============  ============  ============  ============  ============
-top registers                         743.4         37.3          570.0         22.3          569.0         20.4          591.9         18.6
-port registers                        739.4         36.9          571.4         6.4           569.6         8.4           591.9         10.3
-per-partition copies                  744.8         29.0          571.6         17.9          568.7         16.1          591.3         13.9
-registers of all partitions           734.8         39.1          570.2         20.0          569.3         22.0          586.7         27.0
-partitions' clock pins                531.1         20.1          366.0         2.1           365.1         4.4           387.4         4.5
-whole die                             736.0         43.5          570.2         27.1          569.3         26.9          587.4         27.7
+top registers                         743.4         37.3          569.0         20.4          591.9         18.6          560.7         23.1
+port registers                        739.4         36.9          569.6         8.4           591.9         10.3          560.5         14.0
+per-partition copies                  744.8         29.0          568.7         16.1          591.3         13.9          560.3         20.6
+registers of all partitions           734.8         39.1          569.3         22.0          586.7         27.0          555.1         28.0
+partitions' clock pins                531.1         20.1          365.1         4.4           387.4         4.5           355.8         6.2
+whole die                             736.0         43.5          569.3         26.9          587.4         27.7          555.9         31.4
 ====================================  ============  ============  ============  ============  ============  ============  ============  ============
 
-At FF the whole die of run t68 has a mean of 359.3 ps and a skew of 64.7 ps
-(t65: 349.0 and 59.3 ps, t57: 354.3 and 47.6 ps, t39: 450.9 and 30.1 ps),
-and the partitions' pins a mean of 236.6 ps. Each partition's registers keep
-their own skew of 22.6 ps at SS (17.8 ps in t65), and the partitions' means
-lie within 4.5 ps of each other. The balance is made at SS, and at FF the
-far partitions come up to 40.3 ps later than the near ones (t65: 38.6 ps,
-t57: 29.5 ps), since the long trunk stages scale less from SS to FF than
-the pads do, and the delay-cell pads scale a little more than the buffer
-pads of t57 (record *Top clock distribution*, section 10.3). The port
-registers stand within 10.3 ps of each other at SS and 56.0 ps at FF, at
-most 37.3 ps from their mean, against the 55.5 ps window of sign-off's
-clocks check. ``pclk`` reaches its 88 registers at 63.4 ps with 1.1 ps of
-skew. The distribution has 7 trunk, 66 branch and 44 tap buffers. The
-balance after the tree builder left 190 pads, and the ECO stage's balance
-on the routed layout brought them to 235 (223 in t65, 501 in t57). The
-targets of 330 ps at the pins and 550 ps for the die are missed on this
-extraction (``signoff/pending``), and the skew target of 45 ps is met.
+At FF the whole die of run t76 has a mean of 343.8 ps and a skew of 63.7 ps
+(t68: 359.3 and 64.7 ps, t65: 349.0 and 59.3 ps, t39: 450.9 and 30.1 ps),
+and the partitions' pins a mean of 221.4 ps. Each partition's registers keep
+their own skew of 22.6 ps at SS, and the partitions' means lie within 5.3 ps
+of each other. The balance is made at SS, and at FF the far partitions come
+up to 37.5 ps later than the near ones (t68: 40.3 ps, t65: 38.6 ps), since
+the long trunk stages scale less from SS to FF than the pads do (record
+*Top clock distribution*, section 10.3). The port registers stand within
+14.0 ps of each other at SS and 58.4 ps at FF, at most 37.7 ps from their
+mean, against the 55.5 ps window of sign-off's clocks check; carrier 1's
+soft-symbol port gate ends 2.5 ps after the aim, behind one pad fewer than
+the balance gave it. ``pclk`` reaches its 88 registers at 63.0 ps with
+0.9 ps of skew. The distribution has 7 trunk, 66 branch and 44 tap buffers.
+The balance after the tree builder left 161 pads, and the ECO stage's
+balance on the routed layout brought them to 210, and its trim took one off, leaving 209 (235 in t68, 223 in
+t65). The targets of 330 ps at the pins and 550 ps for the die are missed
+on this extraction (``signoff/pending``), and the skew target of 45 ps is
+met.
 
 4.5 Routed clock distribution
 -----------------------------
 
-The picture below is drawn from the routed DEF of run t68, the top of
-release 1.2, by ``scripts/clock_picture.py`` (``make picture-clock``). The
+The picture below is drawn from the routed DEF of run t76, the top of
+release 1.3, by ``scripts/clock_picture.py`` (``make picture-clock``). The
 trunk, ribs and taps are drawn by level over the partitions, the leaf level
 fainter, and the gated nets apart.
 

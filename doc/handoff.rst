@@ -49,9 +49,9 @@ when a layout is missing. ``make handoff-part`` and ``make handoff-top`` write
 the views of one level.
 
 The router runs one session for each view and corner, at 4 threads
-(``HANDOFF_THREADS``). The hand-off of release 1.2's release run wrote every
-view in 258 s while the top's sign-off ran beside it, and the Liberty check
-took another 28 s (release 1.1: about 56 s and 20 s). The folder occupies
+(``HANDOFF_THREADS``). The hand-off of release 1.3's release run wrote every
+view in 326 s while the top's sign-off ran beside it, and the Liberty check
+took another 27 s (release 1.2: 258 s and 28 s). The folder occupies
 about 1.0 GB, most of it in the top's GDS and SPEF files. The manifest is
 written on every call, and fails on a file that no rule writes any more, so
 a view left over from an earlier hand-off must be deleted by hand.
@@ -128,7 +128,7 @@ three corners loaded and FF read last, the top's apart from its date line.
 The SS and TT files of the partition differ from them in the node values of
 a few nets, with the same total capacitance on every net. The top's three
 files, which OpenRCX extracts, differ only in their date line. The counts
-of the release run's views (runs p24 and t68) are given below, read by
+of the release run's views (runs p25 and t76) are given below, read by
 comparing each net of the SS and TT files with the FF file.
 
 =============  ======  =====================  =====================
@@ -232,41 +232,45 @@ group. The limit is the top's hold margin
 -----------
 
 The slacks below come from ``make handoff liberty-check`` on the release
-run of release 1.2 (p24 and t68, commit ``f93ab82``). A positive difference
+run of release 1.3 (p25 and t76, commit ``4131f4c``). A positive difference
 means that the Liberty view reads better than flat timing.
 
 =========  ===========  ===========  ==========  ==========  ==========  ==========
 Group      Setup, view  Setup, flat  Difference  Hold, view  Hold, flat  Difference
            SS (ps)      SS (ps)      (ps)        FF (ps)     FF (ps)     (ps)
 =========  ===========  ===========  ==========  ==========  ==========  ==========
-grid_in    103.8        103.7        0.1         33.8        33.8        0.0
-soft_in    114.1        114.1        0.0         46.4        46.4        0.0
-bcast      169.8        169.8        0.0         60.3        60.3        0.0
-cfg        199.6        199.6        0.0         92.0        92.0        0.0
-rst_n      210.4        210.4        0.0         153.6       153.6       0.0
-grid_out   125.9        126.8        -0.9        22.2        21.8        0.4
-est_out    141.1        141.8        -0.7        23.5        23.5        0.0
-scan       12.7         13.0         -0.3        64.2        64.2        0.0
+grid_in    16.8         16.8         0.0         33.6        33.6        0.0
+soft_in    13.4         13.4         0.0         61.3        61.4        -0.1
+bcast      20.6         20.6         0.0         51.6        51.6        0.0
+cfg        114.2        114.1        0.1         97.7        97.7        0.0
+rst_n      45.3         45.3         0.0         202.7       202.7       0.0
+grid_out   16.6         16.6         0.0         25.8        25.5        0.3
+est_out    9.4          9.7          -0.3        26.5        26.5        0.0
+scan       13.1         13.5         -0.4        77.5        77.7        -0.2
 =========  ===========  ===========  ==========  ==========  ==========  ==========
 
-The view and the flat netlist agree within 0.9 ps at every group. The view
-reads better than flat timing by 0.1 ps at the setup of grid_in and by
-0.4 ps at the hold of grid_out, both far inside the limit of 5 ps. The
-release run of release 1.1 (p20 and t66) agreed within 0.6 ps and was never
-optimistic, the run before the delay-cell pads (p16 and t57) within 0.8 ps,
-the first release run of release 1.1 (p15 and t51, on the router's
-extraction of the top) within 0.5 ps and release 1.0's run (p12 and t39)
-within 0.7 ps. In t57 the scan group missed setup by 3.2 ps in the view and
-2.6 ps flat, on the paths from partition 0's last scan flops to
-``scan_out[14]`` and ``scan_out[15]``. The top's ECO stage now repairs the
-scan outputs against a tighter budget, and the group meets by 12.7 ps in
-the view and 13.0 ps flat. This check counts the scan outputs' budget from
-a register chosen in its own session, as the flat timing does, and sign-off
-reads the same outputs with a reference pin at its late clock arrival
-(design review, finding K10). The scan group holds ``scan_in`` and
-``scan_out``, whose paths run between the top's scan ports and the
-partition's first and last scan flops. ``scan_en`` is held at 0 in func
-mode and has no paths.
+The view and the flat netlist agree within 0.4 ps at every group. The view
+reads better than flat timing by 0.1 ps at the setup of cfg and by 0.3 ps
+at the hold of grid_out, both far inside the limit of 5 ps. The setup
+slacks through the partitions' pins are smaller than release 1.2's (t68:
+103.8 ps at grid_in, 169.8 ps at bcast), since the top's threshold-voltage
+recovery spends the top's share of those paths down to its floor of 15 ps
+(record *Top clock distribution*, section 11.3). The release run of
+release 1.2 (p24 and t68) agreed within 0.9 ps, that of release 1.1 (p20
+and t66) within 0.6 ps and was never optimistic, the run before the
+delay-cell pads (p16 and t57) within 0.8 ps, the first release run of
+release 1.1 (p15 and t51, on the router's extraction of the top) within
+0.5 ps and release 1.0's run (p12 and t39) within 0.7 ps. In t57 the scan
+group missed setup by 3.2 ps in the view and 2.6 ps flat, on the paths from
+partition 0's last scan flops to ``scan_out[14]`` and ``scan_out[15]``. The
+top's ECO stage now repairs the scan outputs against a tighter budget, and
+the group meets by 13.1 ps in the view and 13.5 ps flat. This check counts
+the scan outputs' budget from a register chosen in its own session, as the
+flat timing does, and sign-off reads the same outputs with a reference pin
+at its late clock arrival (design review, finding K10). The scan group
+holds ``scan_in`` and ``scan_out``, whose paths run between the top's scan
+ports and the partition's first and last scan flops. ``scan_en`` is held at
+0 in func mode and has no paths.
 
 The check was seen to fail once. A copy of the FF model whose hold checks at
 ``grid_in_sop`` were made 20 ps looser read the grid_in group 7.4 ps better
@@ -281,49 +285,49 @@ into a timer. No other tool read the LEF, Liberty or SPEF files. The SRAM
 arcs rest on the typical-only views, so the slacks of paths through an SRAM
 are estimates at both corners.
 
-5 Release 1.2 views
+5 Release 1.3 views
 ===================
 
-``make handoff`` on the release database of release 1.2 (runs p24 and t68,
-commit ``f93ab82``) wrote 1,017,683,266 bytes under ``build/handoff``
-besides the manifest, against release 1.1's 1,005,113,069 bytes. The top's
+``make handoff`` on the release database of release 1.3 (runs p25 and t76,
+commit ``4131f4c``) wrote 1,046,619,631 bytes under ``build/handoff``
+besides the manifest, against release 1.2's 1,017,683,266 bytes. The top's
 SPEF is OpenRCX's extraction of the final DEF, as sign-off's is. The
-partition's GDS is the file that run t68's build wrote again from a final
-DEF equal to p24's, and the partition's sign-off was run again on that file
-before the top's. The manifest, written on a clean checkout of that
-commit, opens with the commit and a clean tree and lists the views below
-(bytes).
+partition's views equal release 1.2's but for the GDS's header dates; its
+GDS is the file that run p25 wrote again from p24's final database, and
+the partition's sign-off of p25 judged that file. The manifest, written on
+a clean checkout of that commit, opens with the commit and a clean tree and
+lists the views below (bytes).
 
 .. code-block:: text
 
-   commit f93ab829c6c08d8fd4196bbaae798a97c327703e
+   commit 4131f4c970f321c5a35d3637a0f9f4b52da7ab28
 
-   dace_part/dace_part.func.sdc          200,873
-   dace_part/dace_part.gds            72,989,944
-   dace_part/dace_part.lef                78,243
-   dace_part/dace_part.pins                3,244
-   dace_part/dace_part.shift.sdc         200,899
-   dace_part/dace_part.v               6,980,017
-   dace_part/dace_part_FF.lib          1,221,715
-   dace_part/dace_part_FF.spef        57,143,046
-   dace_part/dace_part_SS.lib          1,209,818
-   dace_part/dace_part_SS.spef        57,142,993
-   dace_part/dace_part_TT.lib          1,217,535
-   dace_part/dace_part_TT.spef        57,143,043
-   dace_part/dace_part_physical.v     10,432,534
-   dace_part/dace_part_pins.csv           20,743
-   dace_top/dace_top.func.sdc          1,010,705
-   dace_top/dace_top.gds             223,534,656
-   dace_top/dace_top.lef                 368,450
-   dace_top/dace_top.pins                  7,479
-   dace_top/dace_top.shift.sdc         1,010,891
-   dace_top/dace_top.v                 9,630,879
-   dace_top/dace_top_FF.lib            5,437,513
-   dace_top/dace_top_FF.spef         158,607,548
-   dace_top/dace_top_SS.lib            5,369,856
-   dace_top/dace_top_SS.spef         158,607,548
-   dace_top/dace_top_TT.lib            5,446,803
-   dace_top/dace_top_TT.spef         158,607,548
-   dace_top/dace_top_physical.v       23,922,703
-   dace_top/dace_top_pins.csv            102,511
-   libraries.tcl                           2,055
+   dace_part/dace_part.func.sdc           200,873
+   dace_part/dace_part.gds             72,989,944
+   dace_part/dace_part.lef                 78,243
+   dace_part/dace_part.pins                 3,244
+   dace_part/dace_part.shift.sdc          200,899
+   dace_part/dace_part.v                6,980,017
+   dace_part/dace_part_FF.lib           1,221,715
+   dace_part/dace_part_FF.spef         57,143,046
+   dace_part/dace_part_SS.lib           1,209,818
+   dace_part/dace_part_SS.spef         57,142,993
+   dace_part/dace_part_TT.lib           1,217,535
+   dace_part/dace_part_TT.spef         57,143,043
+   dace_part/dace_part_physical.v      10,432,534
+   dace_part/dace_part_pins.csv            20,743
+   dace_top/dace_top.func.sdc             952,381
+   dace_top/dace_top.gds              228,632,582
+   dace_top/dace_top.lef                  368,450
+   dace_top/dace_top.pins                   7,479
+   dace_top/dace_top.shift.sdc            952,567
+   dace_top/dace_top.v                  9,683,987
+   dace_top/dace_top_FF.lib             5,399,805
+   dace_top/dace_top_FF.spef          166,537,096
+   dace_top/dace_top_SS.lib             5,343,395
+   dace_top/dace_top_SS.spef          166,537,096
+   dace_top/dace_top_TT.lib             5,391,405
+   dace_top/dace_top_TT.spef          166,537,096
+   dace_top/dace_top_physical.v        24,155,605
+   dace_top/dace_top_pins.csv             102,511
+   libraries.tcl                            2,055

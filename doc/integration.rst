@@ -16,29 +16,28 @@ its own logic in four bands around them. The core clock ``clk`` runs at
 900 MHz (1.111 ns) and the APB clock ``pclk`` at 150 MHz (6.666 ns). The
 ports, registers and protocols are defined in the interface description.
 
-Release 1.2 is commit ``f93ab82``. Its release run started as the clean
-``make signoff`` of commit ``b99a730``, run p24 for the partition and run
-t67 for the top. The partition's sign-off passed (28 checks). The top of
-t67 missed flat timing by 7.1 ps and was stopped before its sign-off, and
-the same build was then carried on at ``f93ab82`` as run t68, which laid
-out the top again and ran the project's own checks and the top's sign-off.
-The own checks passed 8 of 8. The build had also written the partition's
-GDS again, equal in every shape, so the partition's sign-off was run again
-on that file (SIGNOFF PASS, 28 checks) before the top's, which gave SIGNOFF
-PASS (29 checks). The release figures are those of p24 for the partition
-and t68 for the top.
+Release 1.3 is commit ``4131f4c``. Its release run carried the build of
+release 1.2's run on at that commit in a fresh clone: run p25 for the
+partition, whose layout equals release 1.2's (run p24) byte for byte, and
+run t76 for the top, laid out again from its floorplan. The partition's
+sign-off gave SIGNOFF PASS (28 checks), the top's SIGNOFF PASS
+(29 checks), with the lock compared at both levels, and the
+project's own checks passed 8 of 8. The release figures are those of p25
+(equal to p24's) for the partition and t76 for the top.
 
-Release 1.2 differs from release 1.1 (runs p20 and t66 of commit
-``b98ef95``, whose layouts equal those of p19 and t65) in two points. Each
-SRAM wrapper clocks its output register through a clock gate of its own,
-open only in the cycle after a read edge and while the core reset is
-asserted (section 10), so the partition has 9,369 registers, 5 more clock
-gates and 47,042 logic cells at synthesis (9,364 and 47,223 before). The
-top's ECO stage repairs setup once more after its clock trim. Both levels
-are new layouts. Release 1.0 is commit ``81571f3`` (runs p12 and t39).
-Every figure below names its run, which is the release run unless the text
-says otherwise. The items that remain open at the release are listed in
-section 11.
+Release 1.3 differs from release 1.2 (runs p24 and t68, commit ``f93ab82``)
+in the top's layout flow only: the trees behind the top's clock gates are
+built apart from the taps' trees, the four large gates are ``ICGx2``, a gate
+between two meeting tee ends hangs on the rib nearer the pin, the trim after
+the ECO route may take a pad off a late group, and the ECO stage gives LVT
+cells of the data paths with setup slack to spare their RVT twins. Its
+``clk`` reaches the partitions' pins 31.6 ps sooner at SS than release
+1.2's and 9.3 ps sooner than release 1.1's. Release 1.2 changed the SRAM
+wrappers (section 10) and the top's ECO stage against release 1.1 (runs
+p20 and t66, commit ``b98ef95``). Release 1.0 is commit ``81571f3`` (runs
+p12 and t39). Every figure below names its run, which is the release run
+unless the text says otherwise. The items that remain open at the release
+are listed in section 11.
 
 2 Placement and abutment
 ========================
@@ -168,8 +167,8 @@ tester clock can drive both ports. ``scan_en`` selects the mode, 0 for
 grid pins, and the modem's clock must be brought there. The top distributes
 it over a designed trunk, ribs and taps (floorplan description, section 4).
 The clock arrivals of the release layout are listed below, measured flat
-across both levels by ``make clock-report`` on run t68 with the partition of
-run p24, in ``func`` mode, on OpenRCX's extraction of the top as sign-off
+across both levels by ``make clock-report`` on run t76 with the partition of
+run p25, in ``func`` mode, on OpenRCX's extraction of the top as sign-off
 reads it. A register's arrival is the midpoint of its early
 and late arrival, the mean is taken over the group, and the skew is the
 spread between the earliest and the latest midpoint, all in ps.
@@ -177,42 +176,43 @@ spread between the earliest and the latest midpoint, all in ps.
 =========================================  ======  =======  =======  =======  =======
 Group                                      Pins    SS mean  SS skew  FF mean  FF skew
 =========================================  ======  =======  =======  =======  =======
-``clk``, the top's registers               12,015  591.9    18.6     370.8    61.2
-``clk``, the top's port registers          1,856   591.9    10.3     364.9    56.0
-``clk``, per-partition copies              2,193   591.3    13.9     359.8    61.2
-``clk``, registers of all partitions       74,952  586.7    27.0     357.4    62.2
-``clk``, partitions' clock pins            8       387.4    4.5      236.6    40.5
-``clk``, whole die                         86,967  587.4    27.7     359.3    64.7
-``pclk``, its registers                    88      63.4     1.1      36.0     1.3
-``pclk``, its port registers               79      63.3     1.1      36.0     1.3
+``clk``, the top's registers               12,015  560.7    23.1     353.4    59.2
+``clk``, the top's port registers          1,856   560.5    14.0     349.9    58.4
+``clk``, per-partition copies              2,193   560.3    20.6     342.2    59.2
+``clk``, registers of all partitions       74,952  555.1    28.0     342.2    59.1
+``clk``, partitions' clock pins            8       355.8    6.2      221.4    37.5
+``clk``, whole die                         86,967  555.9    31.4     343.8    63.7
+``pclk``, its registers                    88      63.0     0.9      35.8     1.2
+``pclk``, its port registers               79      63.0     0.9      35.7     1.2
 =========================================  ======  =======  =======  =======  =======
 
 The partitions' clock pins lead their registers by the partition's own
 insertion delay, 199 ps at SS and 121 ps at FF. The top pads its taps so
 that the partitions' registers land with its own, and the two means agree
-within 5.2 ps at SS and 13.4 ps at FF, where the far partitions come up to
-40.3 ps later than the near ones. Release 1.1 (runs t65 and t66) reached the
-partitions' pins at 365.1 ps and the whole die at 569.3 ps at SS, with
-26.9 ps of skew at SS and 59.3 ps at FF. Release 1.2 thus reaches the pins
-22.3 ps later, while a partition's registers follow its pin 4.9 ps sooner.
-The cause of the later arrival at the pins was not analysed. Release 1.0
-(run t39) reached the pins at 531.1 ps and the whole die at 736.0 ps at SS.
-The first release run of release 1.1 (t51) read 329.1 and 533.7 ps on the
-router's extraction and 337.9 and 544.5 ps on OpenRCX's. Run t57, before
-the delay-cell pads, read 366.0 and 570.2 ps with 27.1 ps of skew at SS and
-47.6 ps at FF.
+within 5.6 ps at SS and 11.2 ps at FF, where the far partitions' pins come
+up to 37.5 ps later than the near ones. Release 1.2 (run t68) reached the
+partitions' pins at 387.4 ps and the whole die at 587.4 ps at SS, with
+27.7 ps of skew at SS and 64.7 ps at FF, and release 1.1 (runs t65 and t66)
+at 365.1 and 569.3 ps, with 26.9 and 59.3 ps. On both, the latest group
+without a pad, to which every other group is padded, was the tree behind
+carrier 1's Gram accumulator gate; release 1.3 builds the gated trees apart
+from the taps' trees and sizes that gate up (floorplan description,
+section 4.2). Release 1.0 (run t39) reached the pins at 531.1 ps and the
+whole die at 736.0 ps at SS. The first release run of release 1.1 (t51)
+read 329.1 and 533.7 ps on the router's extraction and 337.9 and 544.5 ps on
+OpenRCX's.
 
 Sign-off times each level on its own extraction. The port budgets of
 section 5 count from the mean arrival at the port registers in sign-off's
 timing, so the neighbours' registers should be clocked at about that
 arrival. The partition's figures are listed below from its sign-off run.
-For the top, sign-off of run t68 puts that mean arrival at 591.9 ps at SS,
-451.0 ps at TT and 370.8 ps at FF, and the port registers' largest offset
-from it at 43.3 ps (FF), within the window of 55.6 ps (its clocks check
-passed, 16 of 16 items). The flat figures of the table above read 591.9 and
-364.9 ps. Sign-off of release 1.1 (run t65) had read 569.0 ps at SS and
-358.1 ps at FF, with 41.9 ps, and that of t57 570.0 and 362.0 ps, with
-30.1 ps.
+For the top, sign-off of run t76 puts that mean arrival at 560.6 ps at SS,
+428.5 ps at TT and 353.4 ps at FF, and the port registers' largest offset
+from it at 41.3 ps (FF), within the window of 55.6 ps (its clocks check
+passed, 16 of 16 items). The flat figures of the table above read 560.5 and
+349.9 ps. Sign-off of release 1.2 (run t68) had read 591.9 ps at SS and
+370.8 ps at FF, with 43.3 ps, and that of release 1.1 (run t65) 569.0 and
+358.1 ps, with 41.9 ps.
 
 =============================================  ==========  ==============
 Figure                                         Partition   Limit
@@ -224,16 +224,15 @@ Figure                                         Partition   Limit
                                                            ``func``
 ``clk``, skew over all registers, SS           23.0 ps     ..
 clock-pin slew at a register, TT               33.4 ps     60 ps
-Run                                            p24         ..
+Run                                            p25         ..
 =============================================  ==========  ==============
 
 The partition of release 1.1 (run p19) read 213.8, 158.3 and 127.0 ps, with
-8.5 ps of offset and 15.5 ps of skew. Release 1.1 (run t65) clocked the
-top's registers 22.9 ps sooner at SS and 12.7 ps sooner at FF than release
-1.2, so a neighbour balanced to release 1.1 must clock its registers about
-that much later. Release 1.0 (run t39) clocked them at 773.8 ps (SS) and
-482.2 ps (FF) in sign-off's timing, about 182 ps later at SS than release
-1.2.
+8.5 ps of offset and 15.5 ps of skew. Release 1.2 (run t68) clocked the
+top's registers 31.3 ps later at SS than release 1.3, and release 1.1 (run
+t65) 8.4 ps later, so a neighbour balanced to an earlier release must
+clock its registers about that much sooner. Release 1.0 (run t39) clocked
+them at 773.8 ps (SS) and 482.2 ps (FF) in sign-off's timing.
 
 5 Port timing
 =============
@@ -280,20 +279,22 @@ figure is the worst of the two modes.
 ==================================  ==============================================  =================
 Check                               Result                                          Run
 ==================================  ==============================================  =================
-top, setup                          +9.8 ps at sign-off, +7.3 ps by the router      t68
+top, setup                          +9.6 ps at sign-off, +9.4 ps by the router      t76
                                     (three corners in one session)
-top, hold                           +10.2 ps at sign-off, +10.1 ps by the router    t68
-partition, setup                    +26.6 ps at sign-off, +18.9 ps by the router    p24
-partition, hold                     +3.6 ps at sign-off (``scan_in[11]``), +8.7 ps  p24
+top, hold                           +9.1 ps at sign-off, +9.2 ps by the router      t76
+partition, setup                    +26.6 ps at sign-off, +18.9 ps by the router    p25
+partition, hold                     +3.6 ps at sign-off (``scan_in[11]``), +8.7 ps  p25
                                     by the router
-flat, ``func``                      +10.3 ps setup (SS), +8.7 ps hold (FF)          t68, flat timing
-flat, ``shift``                     +6,543.7 ps setup (SS), +8.7 ps hold (FF)       t68, flat timing
+flat, ``func``                      +6.1 ps setup (SS), +8.7 ps hold (FF)           t76, flat timing
+flat, ``shift``                     +6,482.7 ps setup (SS), +8.7 ps hold (FF)       t76, flat timing
 ==================================  ==============================================  =================
 
 The top's setup slack excludes paths inside the partitions, which flat
-timing covers. Release 1.1 read +7.8 ps of setup and +9.7 ps of hold at the
-top and +29.9 ps and +7.4 ps in the partition at sign-off (runs t65 and
-p19), and +5.9 ps of setup flat. The first top of release 1.2 (run t67)
+timing covers; the worst flat path of t76 ends at ``scan_out[26]``.
+Release 1.2 read +9.8 ps of setup and +10.2 ps of hold at the top at
+sign-off and +10.3 ps of setup flat (run t68). Release 1.1 read +7.8 ps of
+setup and +9.7 ps of hold at the top and +29.9 ps and +7.4 ps in the
+partition at sign-off (runs t65 and p19), and +5.9 ps of setup flat. The first top of release 1.2 (run t67)
 missed setup flat by 7.1 ps at an input port register of carrier 1's soft
 symbols. Its ECO stage had repaired setup before the clock trim, which then
 moved the groups' arrivals, and the ECO stage now repairs setup once more
@@ -328,8 +329,8 @@ with +1,098.2 ps (``rst_n``) and +6,656.2 ps (``presetn``) at SS.
 The partition's ports are listed below against its own budgets
 (constraints description, section 4.3), from sign-off's timing of run p12
 in ``func`` mode, whose layout releases 1.0 and 1.1 share. The partition of
-release 1.2 (run p24) is a new layout, and these figures by group were not
-read again for it. Its sign-off read the worst output path at +250.2 ps of
+release 1.2 (run p24, equal to p25 of release 1.3) is a new layout, and
+these figures by group were not read again for it. Its sign-off read the worst output path at +250.2 ps of
 setup at SS (``est_out_data[61]``) and +53.0 ps of hold at FF
 (``grid_out_data[30]``), and its worst hold of all paths, +3.6 ps at FF, on
 the path from ``scan_in[11]``.
@@ -456,12 +457,12 @@ grid (floorplan description, section 3.2).
 The M6-to-M7 arrays use a cut pitch of 0.340 by 0.080 um and the M8-to-M9
 arrays one of 0.114 um, and the M7 straps take the landings, so the via
 stacks meet the deck's V6 spacing and M7 width rules. The DRC deck found no
-judged marker at either level (runs p24 and t68). At the top it ran on 660
+judged marker at either level (runs p25 and t76). At the top it ran on 660
 of the die's 3,300 windows, as the sign-off configuration draws them, and
-the 386,067 markers in the 16 rules that the kit's stock blocks also break
+the 395,063 markers in the 16 rules that the kit's stock blocks also break
 were not judged (35,651 markers in 10 such rules on 60 of 300 windows in
-the partition). Release 1.1 (runs p19 and t65) left 380,140 and 32,852 such
-markers.
+the partition). Release 1.2 (runs p24 and t68) left 386,067 and 35,651
+such markers, release 1.1 (runs p19 and t65) 380,140 and 32,852.
 
 7.3 Static drop
 ---------------
@@ -477,15 +478,16 @@ are estimates.
 =========  ======  ====  ================  ============================================  =====
 Level      Share   Rail  Result            Worst point                                   Run
 =========  ======  ====  ================  ============================================  =====
-partition  1.0 %   VDD   0.52 % (3.62 mV)  a hold buffer at the north edge               p24
-partition  1.0 %   VSS   0.17 % (1.21 mV)  an SRAM clock buffer at the north edge        p24
-top        2.0 %   VDD   1.37 % (9.61 mV)  a clock buffer at the north-east corner       t68
-top        2.0 %   VSS   1.07 % (7.47 mV)  partition 7, at (402.0, 168.9) um             t68
+partition  1.0 %   VDD   0.52 % (3.62 mV)  a hold buffer at the north edge               p25
+partition  1.0 %   VSS   0.17 % (1.21 mV)  an SRAM clock buffer at the north edge        p25
+top        2.0 %   VDD   1.34 % (9.35 mV)  a clock buffer at the north-east corner       t76
+top        2.0 %   VSS   1.07 % (7.47 mV)  partition 7, at (402.0, 168.9) um             t76
 =========  ======  ====  ================  ============================================  =====
 
 Both levels are within their shares. The top's rails are read from the
-items of sign-off's drop check in run t68, which counts each partition at
-the 38.26 mW of its own run. Release 1.1 read
+items of sign-off's drop check in run t76, which counts each partition at
+the 38.26 mW of its own run. Release 1.2 read 1.37 % (VDD) and 1.07 % (VSS)
+at the top (run t68). Release 1.1 read
 0.40 % (VDD) and 0.19 % (VSS) in the partition (run p19) and 1.37 % and
 1.09 % at the top (run t66). Run t57 read 1.38 % on VDD at the top, the
 first release run t51 1.39 % (VDD) and 1.09 % (VSS), and release 1.0 (run
@@ -507,16 +509,17 @@ below, from ``runs/signoff.csv`` and the power reports of the two runs.
 =====================================  ==========  ================
 Item                                   Power       Run
 =====================================  ==========  ================
-one partition (``u_part0`` measured)   38.26 mW    p24
-the five SRAMs of a partition          21.28 mW    p24
-the top's own cells                    40.77 mW    t68
-the block, 8 partitions and the top    346.83 mW   t68
+one partition (``u_part0`` measured)   38.26 mW    p25
+the five SRAMs of a partition          21.28 mW    p25
+the top's own cells                    39.49 mW    t76
+the block, 8 partitions and the top    345.55 mW   t76
 =====================================  ==========  ================
 
-The top's own cells draw 40.77 mW, of which the setup and design repair
-takes 19.15 mW (``make power-breakdown``). The 235 pads of the clock
+The top's own cells draw 39.49 mW, of which the setup and design repair
+takes 18.18 mW (``make power-breakdown``). The 209 pads of the clock
 distribution draw 0.30 mW, from the instance table of the top's power
-check. Release 1.1 (run t65) drew 352.92 mW at sign-off, of which 39.16 mW
+check. Release 1.2 (run t68) drew 346.83 mW, 40.77 mW in the top's own
+cells, of which 19.15 mW in the repair. Release 1.1 (run t65) drew 352.92 mW at sign-off, of which 39.16 mW
 in each partition and 39.62 mW in the top's own cells, with 0.31 mW in its
 223 pads. Run t57 drew 353.82 mW, 40.52 mW in the top's own cells and
 0.99 mW in its 501 buffer pads, and release 1.0 (run t39) 353.28 mW,
@@ -537,9 +540,9 @@ synchronizers, which are on no chain. The chains are stitched by location
 after global placement (``flow/scan_stitch.tcl``) and never mix clocks. At
 the top the stitch also keeps the flops of each clock gate together
 (``scan_chain_by_gate``), and 71 links of its chains join flops of
-different gates in run t68 (70 in runs t51, t57 and t65 of release 1.1, 74
-in t39). The 110 chain ports are listed below, with the lengths of the
-release run (p24 and t68). The partition's 9,369 flops make nine chains of
+different gates in runs t68 and t76, whose placements are equal (70 in
+runs t51, t57 and t65 of release 1.1, 74 in t39). The 110 chain ports are
+listed below, with the lengths of the release run (p25 and t76). The partition's 9,369 flops make nine chains of
 781 and three of 780, where release 1.1's 9,364 made four of 781 and eight
 of 780. The top's chains are as long as in release 1.1.
 
@@ -554,7 +557,7 @@ of 780. The top's chains are as long as in release 1.1.
                                                                            for the others
 =========================  ====================================  ========  ===================
 
-The scan shift simulation of the release netlists (own checks of run t68)
+The scan shift simulation of the release netlists (own checks of run t76)
 passed through the 12 chains of the partition (909 shifts) and the 110
 chains of the top with the partitions inside (1,053 shifts), with no wrong
 bit.
@@ -584,35 +587,35 @@ corners, netlists, constraints by mode, pin table and pin order) are written
 by ``make handoff`` from the signed-off layouts of both levels. They are
 described, with the command that rebuilds them, in *Antigorite-DACE hand-off
 views*. The views of the release run are listed below with their sizes in
-bytes, from the hand-off manifest of release 1.2 (runs p24 and t68), which
-names the release commit ``f93ab82``.
+bytes, from the hand-off manifest of release 1.3 (runs p25 and t76), which
+names the release commit ``4131f4c``.
 
 ==========================================  ===============  ===============
 View                                        ``dace_part``    ``dace_top``
 ==========================================  ===============  ===============
-GDS (``LEVEL.gds``)                         72,989,944       223,534,656
+GDS (``LEVEL.gds``)                         72,989,944       228,632,582
 LEF (``LEVEL.lef``)                         78,243           368,450
-Liberty, SS                                 1,209,818        5,369,856
-Liberty, TT                                 1,217,535        5,446,803
-Liberty, FF                                 1,221,715        5,437,513
-parasitics, SS                              57,142,993       158,607,548
-parasitics, TT                              57,143,043       158,607,548
-parasitics, FF                              57,143,046       158,607,548
-netlist, logic cells (``LEVEL.v``)          6,980,017        9,630,879
-netlist, physical (``LEVEL_physical.v``)    10,432,534       23,922,703
-constraints, ``func``                       200,873          1,010,705
-constraints, ``shift``                      200,899          1,010,891
+Liberty, SS                                 1,209,818        5,343,395
+Liberty, TT                                 1,217,535        5,391,405
+Liberty, FF                                 1,221,715        5,399,805
+parasitics, SS                              57,142,993       166,537,096
+parasitics, TT                              57,143,043       166,537,096
+parasitics, FF                              57,143,046       166,537,096
+netlist, logic cells (``LEVEL.v``)          6,980,017        9,683,987
+netlist, physical (``LEVEL_physical.v``)    10,432,534       24,155,605
+constraints, ``func``                       200,873          952,381
+constraints, ``shift``                      200,899          952,567
 pin table (``LEVEL_pins.csv``)              20,743           102,511
 pin order (``LEVEL.pins``)                  3,244            7,479
-total                                       265,984,647      751,665,090
+total                                       265,984,647      780,601,455
 ==========================================  ===============  ===============
 
 With the library set-up script (2,055 bytes) and the router's logs
 (31,474 bytes), the files other than the manifest add up to
-1,017,683,266 bytes. The partition's LEF and Liberty views are the ones on
+1,046,619,631 bytes. The partition's LEF and Liberty views are the ones on
 which the top was laid out and timed at sign-off. The partition's GDS is the
-one that run t68's build wrote again from p24's final DEF, which the
-partition's second sign-off run judged.
+one that run p25 wrote again from p24's final database, which the
+partition's sign-off of p25 judged.
 
 9.2 The partition's Liberty against flat timing
 -----------------------------------------------
@@ -628,22 +631,26 @@ better than flat timing.
 =========  ==============  ===========  ==========  ==============  ==========  ==========
 Group      Setup, Liberty  Setup, flat  Difference  Hold, Liberty   Hold, flat  Difference
 =========  ==============  ===========  ==========  ==============  ==========  ==========
-grid_in    103.8           103.7        0.1         33.8            33.8        0.0
-soft_in    114.1           114.1        0.0         46.4            46.4        0.0
-bcast      169.8           169.8        0.0         60.3            60.3        0.0
-cfg        199.6           199.6        0.0         92.0            92.0        0.0
-rst_n      210.4           210.4        0.0         153.6           153.6       0.0
-grid_out   125.9           126.8        -0.9        22.2            21.8        0.4
-est_out    141.1           141.8        -0.7        23.5            23.5        0.0
-scan       12.7            13.0         -0.3        64.2            64.2        0.0
+grid_in    16.8            16.8         0.0         33.6            33.6        0.0
+soft_in    13.4            13.4         0.0         61.3            61.4        -0.1
+bcast      20.6            20.6         0.0         51.6            51.6        0.0
+cfg        114.2           114.1        0.1         97.7            97.7        0.0
+rst_n      45.3            45.3         0.0         202.7           202.7       0.0
+grid_out   16.6            16.6         0.0         25.8            25.5        0.3
+est_out    9.4             9.7          -0.3        26.5            26.5        0.0
+scan       13.1            13.5         -0.4        77.5            77.7        -0.2
 =========  ==============  ===========  ==========  ==============  ==========  ==========
 
-The Liberty view and flat timing agree within 0.9 ps at every group (release
-runs p24 and t68). The view reads better than flat timing at two points, by
-0.1 ps at the setup of grid_in and by 0.4 ps at the hold of grid_out, well
-inside the check's limit of 5 ps. Release 1.1 (runs p19 and t65) agreed
-within 0.6 ps and was never optimistic. The scan group, which missed setup
-by 3.2 ps in the view and 2.6 ps flat in run t57, meets by 12.7 ps. TT and
+The Liberty view and flat timing agree within 0.4 ps at every group (release
+runs p25 and t76). The view reads better than flat timing at two points, by
+0.1 ps at the setup of cfg and by 0.3 ps at the hold of grid_out, well
+inside the check's limit of 5 ps. The setup slacks through the partitions'
+pins are smaller than release 1.2's (103.8 ps at grid_in, 169.8 ps at
+bcast), since the top's threshold-voltage recovery spends the top's share of
+those paths down to 15 ps; the partition's own share is unchanged. Release
+1.2 (runs p24 and t68) agreed within 0.9 ps, release 1.1 (runs p19 and t65)
+within 0.6 ps. The scan group, which missed setup by 3.2 ps in the view and
+2.6 ps flat in run t57, meets by 13.1 ps. TT and
 the ``shift`` mode are not compared.
 
 10 SRAMs and their typical views
@@ -681,21 +688,16 @@ end at registers and pass through no SRAM.
 11 Open items
 =============
 
-``signoff/pending`` holds four rows at the release. Three are targets of the
-top that release 1.2 misses (``top_own_power``, ``top_clock_arrival`` and
-``top_hold_buffers``), and one is a limitation of the sign-off tool
-(``output_reference_clock``). The items below remain open and bear on
-integration.
+``signoff/pending`` holds three rows at the release. Two are targets of the
+top that release 1.3 misses (``top_own_power`` and ``top_clock_arrival``),
+and one is a limitation of the sign-off tool (``output_reference_clock``).
+The items below remain open and bear on integration.
 
-* Hold buffers of the top. The top's final netlist holds 4,559 hold buffers
-  against the target of 4,500 (run t68, release 1.1: 4,760). The delay-cell
-  pads widen the die's skew at FF to 64.7 ps, and a trim that also balances
-  at FF is not built (record *Top clock distribution*, section 10.3).
-* Power of the top's own cells. They draw 40.77 mW against the target of
-  36.0 mW (run t68, release 1.1: 39.62 mW).
+* Power of the top's own cells. They draw 39.49 mW against the target of
+  36.0 mW (run t76; release 1.2: 40.77 mW, release 1.1: 39.62 mW).
 * Clock arrival of the top. The partitions' clock pins are reached at a mean
-  of 387.4 ps and the whole die at 587.4 ps at SS, against targets of 330
-  and 550 ps (run t68, section 4.2). The skew target of 45 ps is met.
+  of 355.8 ps and the whole die at 555.9 ps at SS, against targets of 330
+  and 550 ps (run t76, section 4.2). The skew target of 45 ps is met.
 * Output budgets at sign-off. Sign-off's timer counts the reference pin of
   an output budget at its late clock arrival, so it reads an output up to
   the clock's early-to-late spread optimistic. Flat timing, which counts the

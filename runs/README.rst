@@ -110,6 +110,15 @@ p23  part   trial: GDS          +18.9     0         +8.7       no overflow      
 p24  part   GDS                 +18.9     0         +8.7       no overflow         0    98.9 x 297.0   55         Release 1.2
 t67  top    GDS                 -14.3     -0.04     +10.1      no overflow         0    495.1 x 659.9  76         flat setup -7.1 ps
 t68  top    GDS                 +7.3      0         +10.1      no overflow         0    495.1 x 659.9  76         Release 1.2
+t69  top    final views         +5.9      0         +9.0       no overflow         0    495.1 x 659.9  76         rebuild of ``b98ef95``
+t70  top    tree stage          ..        ..        ..         ..                  ..   495.1 x 659.9  76         gates a rib stage up
+t71  top    ECO trial           -55.0     ..        +6.1       no overflow         ..   495.1 x 659.9  76         gates on row nets, stopped
+t72  top    tree stage          ..        ..        ..         ..                  ..   495.1 x 659.9  76         gated trees apart
+t73  top    final views         +11.2     0         +5.6       no overflow         0    495.1 x 659.9  76         Gram gates ICGx2
+t74  top    final views         +10.9     0         +9.9       no overflow         0    495.1 x 659.9  76         trim takes pads off
+t75  top    final views         +9.4      0         +9.2       no overflow         0    495.1 x 659.9  76         threshold-voltage recovery
+p25  part   GDS                 +18.9     0         +8.7       no overflow         0    98.9 x 297.0   55         Release 1.3
+t76  top    GDS                 +9.4      0         +9.2       no overflow         0    495.1 x 659.9  76         Release 1.3
 ===  =====  ==================  ========  ========  =========  ==================  ===  =============  =========  ==========================
 
 Run t2 stopped in global placement (GPL-0301), and run t4 in the placement
@@ -247,3 +256,17 @@ after the trim; the partition's stages came out unchanged, and the top was
 laid out again from its floorplan. The partition's GDS, written again in
 that build with new dates, was signed off once more before the top's
 sign-off. Runs p24 and t68 are the release run of release 1.2.
+
+Run t69 built release 1.1's top again from ``b98ef95`` in a build of its
+own, on that commit's partition layout, to the final views; its synthesis,
+router figures and flat clock report equal t66's. Runs t70 to t75 were
+trials on the working trees between ``bcf66dd`` and ``4131f4c``, each with 8
+threads, restarted from the placed top of t68 (record *Top clock
+distribution*, section 11): t70 and t72 stopped after the tree stage, t71
+after the ECO stage's setup repair (-55.0 ps), and t73 to t75 ran to the
+final views, t74 and t75 from t73's routed layout. Runs p25 and t76 carried
+the build of p24 and t68 on at ``4131f4c`` in a fresh clone: the
+partition's stages ran again and gave p24's layout byte for byte, and the
+top was laid out again from its floorplan, with t68's placement byte for
+byte and t75's final netlist. Runs p25 and t76 are the release run of
+release 1.3.
