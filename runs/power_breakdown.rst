@@ -518,8 +518,34 @@ foresaw for the estimate banks. The top of t68 is a new layout, and its
 setup and design repair draws 0.99 mW more than t66's, which keeps the
 top's own cells over the release's 36.0 mW (``signoff/pending``).
 
-9 Not checked
-=============
+9 Release 1.3 (runs p25 and t76)
+================================
+
+``make power-breakdown`` on the release run of release 1.3 (runs p25 and
+t76, commit ``4131f4c``) reproduced sign-off's figures at both levels. The
+partition of p25 equals p24's layout and gave the same figures. The main
+rows of the top's own cells are listed below against release 1.2 (t68) and
+release 1.1 (t66), in mW (TT, the sustained workload).
+
+=============================================  =========  =========  =========
+Group                                          t66        t68        t76
+=============================================  =========  =========  =========
+top: clock network                             12.824     12.829     12.792
+top: hold buffers                              0.372      0.440      0.416
+top: setup and design repair                   18.166     19.152     18.175
+the top's own cells                            39.622     40.769     39.493
+the block (sign-off's power_mw)                352.919    346.831    345.555
+=============================================  =========  =========  =========
+
+The top of t76 holds t68's synthesis and placement. Its repair draws
+0.977 mW less than t68's: about 0.46 mW came with the mended clock
+(estimates of trials t73 and t74), and the rest after the ECO stage gave
+18,335 LVT cells of the data paths their RVT twins (record *Top clock
+distribution*, section 11.3). The top's own cells draw 0.129 mW less than
+t66's.
+
+10 Not checked
+==============
 
 Glitch power is not counted, since the workload runs without cell delays,
 and TT is the only corner. The SRAMs' power is their typical view and a
