@@ -576,14 +576,15 @@ lead under 8                                    and every valid, ``sop``, window
                                                 Below -29 every full window counts in ``LATE``, and below -113
                                                 the half window too. Later passes with a legal lead are
                                                 correct, except that after a lead below -113 the next grid pass
-                                                of the same number counts ``LATE`` on windows 0 to 135 and
-                                                ``DROPPED`` on its own inverses. Until the window 0 slot of a
-                                                grid pass of another number, the one or two stale inverses
+                                                of the same number counts ``LATE`` on every window before that
+                                                of the first stale inverse (windows 0 to 135 with one stale
+                                                inverse, 0 to 134 with two) and ``DROPPED`` on each of its own
+                                                inverses that finds the queue full. Until the window 0 slot of
+                                                a grid pass of another number, the one or two stale inverses
                                                 hold queue entries, so a refinement pass of another number
                                                 loses window ``j`` for every ``j >= 4 - n`` with
                                                 ``168 j <= L + 30``, ``n`` being the number of stale inverses,
-                                                with the DMRS estimate and counted in ``LATE`` and
-                                                ``DROPPED``.
+                                                with the DMRS estimate and counted in ``LATE`` and ``DROPPED``.
 lead over 500                                   Outside the protocol, as above. ``DROPPED`` counts from a lead
                                                 of 552, and each window whose inverse was dropped also counts
                                                 in ``LATE``.
