@@ -785,4 +785,7 @@ unknown and checks that each output is known after reset. A register
 that lacks its reset but whose unknown reset input selects a branch that
 loads a known value still comes out known, so that simulation cannot find
 the missing reset there. Sign-off's lost-reset mutants cover such
-registers only where a testbench run shows the difference.
+registers only where a testbench run shows the difference. The reset write
+simulation checks one of them at the ports: the top's write strobe of the
+configuration bus, which must not carry a write that the core met at edge
+``A + 1`` into the partitions after the reset (section 3.2).

@@ -31,6 +31,7 @@ check model        python3 model/test_model.py
 check slvt_fails   make slvt-selftest
 check floor_fails  make check-floorplan-selftest
 check reset_fails  make reset-x-selftest
+check reset_write_fails  make reset-write-selftest
 check sizes_fails  make unit-sizes-selftest
 
 # The top's bench, coverage and mutants take about as long as all the
@@ -47,10 +48,12 @@ rm -f build/ci/top_bench.result
 ) > build/ci/top_bench.txt &
 top_bench_pid=$!
 
-# Function: lock, design, bench and coverage of the partition, and the
-# control outputs after a reset from X
+# Function: lock, design, bench and coverage of the partition, the
+# control outputs after a reset from X, and the estimates after a reset
+# that cuts a write
 check part_bench   signoff run signoff/dace_part.toml --only lock,design,bench,coverage -j 4 --out build/ci/signoff_part_bench
 check reset_x      make reset-x
+check reset_write  make reset-write
 
 # Flow through global placement of the partition, then equivalence
 check part_flow    make ci-flow

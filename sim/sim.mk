@@ -2,7 +2,7 @@
 # sim.mk   reset and scan shift simulations
 # =====================================================================
 
-.PHONY: reset-x reset-x-selftest scan-shift-part scan-shift-top scan-shift-selftest
+.PHONY: reset-x reset-x-selftest reset-write reset-write-selftest scan-shift-part scan-shift-top scan-shift-selftest
 
 SIM_MODELS := sim/models/ICGx1_ASAP7_75t_R.sv sim/models/fakeram7_64x256.sv \
               sim/models/fakeram_256x128.sv
@@ -99,3 +99,33 @@ scan-shift-selftest: $(SCAN_DIR)/cells/cells.f
 	grep -q 'bits wrong' $(SCAN_CUT_DIR)/run.log
 	@grep 'scan shift:' $(SCAN_CUT_DIR)/run.log
 	@echo "scan shift fails on a cut chain, as expected"
+
+# =====================================================================
+# A core reset undoes a write performed just before it
+# =====================================================================
+
+RESET_WRITE_DIR := $(BUILD)/reset_write
+RESET_WRITE_TB  := sim/reset_write/reset_write_tb.sv
+
+reset-write:
+	mkdir -p $(RESET_WRITE_DIR)
+	printf '%s\n' $(SIM_MODELS) $(TOP_RTL) $(RESET_WRITE_TB) > $(RESET_WRITE_DIR)/files.f
+	$(call simulate,$(RESET_WRITE_DIR)/files.f,reset_write_tb,$(RESET_WRITE_DIR)/run.log)
+	grep -q 'RESET WRITE PASS' $(RESET_WRITE_DIR)/run.log
+	@grep 'reset write check' $(RESET_WRITE_DIR)/run.log
+
+# The check must fail on a copy of the RTL whose first stage of the
+# configuration bus keeps its write strobe through a reset
+RESET_WRITE_BAD := $(RESET_WRITE_DIR)/strobe_kept
+
+reset-write-selftest:
+	mkdir -p $(RESET_WRITE_BAD)
+	sed "s/^\( *\)bus_wr <= 1'b0;$$/\1;/" rtl/cfg_bus.sv > $(RESET_WRITE_BAD)/cfg_bus.sv
+	! cmp -s rtl/cfg_bus.sv $(RESET_WRITE_BAD)/cfg_bus.sv
+	printf '%s\n' $(SIM_MODELS) $(patsubst rtl/cfg_bus.sv,$(RESET_WRITE_BAD)/cfg_bus.sv,$(TOP_RTL)) \
+	    $(RESET_WRITE_TB) > $(RESET_WRITE_BAD)/files.f
+	if $(call sim_command,$(RESET_WRITE_BAD)/files.f,reset_write_tb,$(RESET_WRITE_BAD)/run.log); then \
+	    echo "reset write check passed a strobe kept through reset"; exit 1; fi
+	grep -q 'estimates after the reset differ' $(RESET_WRITE_BAD)/run.log
+	@grep 'reset write check' $(RESET_WRITE_BAD)/run.log
+	@echo "reset write check fails on a strobe kept through reset, as expected"
